@@ -1,0 +1,156 @@
+// =============================================================================
+// occ_fill.sv: fill port, tile in progress and tag sweep
+// =============================================================================
+
+module occ_fill (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         accept_enable,
+
+  // Fill port
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [255:0] fill_data,
+  input  logic [25:0]  fill_addr,
+  input  logic [1:0]   fill_beat,
+
+  // Head beat towards the arbiter
+  output logic         fill_request,
+  output logic [1:0]   fill_row,
+  output logic [7:0]   fill_slot,
+  output logic [255:0] fill_write_data,
+  output logic         fill_tag_write,
+  output logic [1:0]   fill_tag_parity,
+  output logic [5:0]   fill_tag_index,
+  output logic [27:0]  fill_tag_word,
+  input  logic         fill_go,
+
+  // Sweep
+  input  logic         sweep_command,
+  output logic         sweep_active,
+  output logic [5:0]   sweep_index,
+  output logic         sweep_next,
+  output logic         tile_in_progress
+);
+
+  typedef struct packed {
+    logic [25:0]  address;
+    logic [1:0]   beat;
+    logic [255:0] data;
+  } fill_beat_t;
+
+  fill_beat_t  entry [2];
+  fill_beat_t  incoming;
+  fill_beat_t  head;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        pop;
+
+  // ---------------------------------------------------------------------------
+  // Two-beat skid buffer
+  // ---------------------------------------------------------------------------
+  assign incoming.address = fill_addr;
+  assign incoming.beat    = fill_beat;
+  assign incoming.data    = fill_data;
+
+  assign push = fill_valid & fill_ready;
+  assign pop  = fill_go;
+
+  always_comb begin
+    count_next = count;
+    if (push & ~pop) begin
+      count_next = count + 2'd1;
+    end
+    if (pop & ~push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      entry[0] <= entry[1];
+    end
+    if (push & (count_next == 2'd1)) begin
+      entry[0] <= incoming;
+    end
+    if (push & (count_next == 2'd2)) begin
+      entry[1] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= 2'd0;
+      fill_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      fill_ready <= accept_enable & ~sweep_next & (count_next != 2'd2);
+    end
+  end
+
+  assign head = entry[0];
+
+  // ---------------------------------------------------------------------------
+  // Beat decode against the tile in progress
+  // ---------------------------------------------------------------------------
+  logic        tile_active;
+  logic [25:0] tile_address;
+  logic [1:0]  expected_beat;
+  logic [10:0] tile_x;
+  logic [10:0] tile_y;
+  logic [3:0]  level;
+  logic        in_sequence;
+  logic        completes;
+
+  assign tile_x = head.address[10:0];
+  assign tile_y = head.address[21:11];
+  assign level  = head.address[25:22];
+
+  assign in_sequence = tile_active & (head.address == tile_address) & (head.beat == expected_beat);
+  assign completes   = in_sequence & (head.beat == 2'd3);
+
+  assign fill_request    = count != 2'd0;
+  assign fill_row        = head.beat;
+  assign fill_slot       = {tile_y[3:0], tile_x[3:0]};
+  assign fill_write_data = head.data;
+  assign fill_tag_write  = ~in_sequence | completes;
+  assign fill_tag_parity = {tile_y[0], tile_x[0]};
+  assign fill_tag_index  = {tile_y[3:1], tile_x[3:1]};
+  assign fill_tag_word   = {completes, level, tile_y[10:4], tile_x[10:4], 9'd0};
+
+  // Only beat 0 starts a tile; any other beat out of order ends it
+  always_ff @(posedge clk) begin
+    if (reset | sweep_command) begin
+      tile_active <= 1'b0;
+    end else if (fill_go) begin
+      if (head.beat == 2'd0) begin
+        tile_active <= 1'b1;
+        tile_address <= head.address;
+        expected_beat <= 2'd1;
+      end else if (completes | ~in_sequence) begin
+        tile_active <= 1'b0;
+      end else begin
+        expected_beat <= expected_beat + 2'd1;
+      end
+    end
+  end
+
+  assign tile_in_progress = tile_active;
+
+  // ---------------------------------------------------------------------------
+  // Tag sweep, one index of all eight memories per cycle
+  // ---------------------------------------------------------------------------
+  assign sweep_next = sweep_command | (sweep_active & (sweep_index != 6'd63));
+
+  always_ff @(posedge clk) begin
+    if (reset | sweep_command) begin
+      sweep_active <= 1'b1;
+      sweep_index <= 6'd0;
+    end else if (sweep_active) begin
+      sweep_active <= sweep_index != 6'd63;
+      sweep_index <= sweep_index + 6'd1;
+    end
+  end
+
+endmodule
