@@ -1,0 +1,193 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings against the plan and their cover
+   ===========================================================================
+
+========================
+Yoakum-OCC Design Review
+========================
+
+1 Review
+========
+
+The architecture plan, from which the Yoakum-OCC Specification was written,
+was reviewed before design work by reviewers who had no part in it and had
+only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and reported only faults that they could show. The plan
+was fixed for findings R1 to R11. A second review of the plan found R12 to R15,
+each of which held for the plan and is fixed in this design.
+
+The reviewers checked the following and found them sound: distinct banks and
+tag memories for one footprint, tile and tag widths, the level range at the
+coordinate extremes, macro area and the 236 by 169 µm outline at 46%, bank
+rows and pin channels, edge pin counts, crossbar track demand at the channel
+mouths and the centre cut, the SRAM read and issue stage budgets, port
+budgets, SRAM hold at FF, and the cell estimate.
+
+2 Findings
+==========
+
+The findings are listed in the next table. Bench runs are runs of the
+top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 15 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - With ``vout_ready`` low, clusters 0 to 30 hold reorder entries, a fill
+       beat blocks cluster 31, and cluster 32 issues on lane 0 into entry 0,
+       which still holds the verdict of cluster 0. That verdict is lost and
+       the output deadlocks.
+     - The reorder entry is reserved in arrival order when a cluster enters
+       the issue queue, and a cluster enters only when an entry is free.
+     - ``+test=backpressure``
+     - test written
+   * - R2
+     - high
+     - Two clusters in one tile use the same tag parity, and a rule that such
+       clusters conflict kept them from pairing although each lane has its
+       own tag copy. The modelled rate fell to 1.06 clusters per cycle in
+       order and 1.21 with the window.
+     - Lanes conflict only on one bank at different slots. A tag memory is
+       blocked only by the tag write of a fill beat.
+     - ``+test=pair``, ``+test=workload``
+     - test written
+   * - R3
+     - high
+     - A core reset between the acknowledge of the core and its arrival in
+       ``reg_clk`` left the request high while the core waited for it to fall,
+       so ``reg_ack`` never rose. Releasing ``reg_rst_n`` before ``rst_n`` and
+       accessing at once hung in the same way.
+     - The register side drops its request while it sees the core in reset,
+       keeps the access and raises the request again afterwards. ``rst_n``
+       lasts at least 4 ``reg_clk`` periods so that the register side sees
+       it.
+     - ``+test=reset``
+     - test written
+   * - R4
+     - high
+     - The macro Liberty charges 1.345 pJ on each clock edge, 3.0 mW per macro
+       at 1.125 GHz, and sign-off adds the stated 1.2 and 0.3 mW. The total is
+       about 128 mW (3.2 W/mm²) against the 51 mW assumed, and one feed point
+       per bump would give about 5% drop.
+     - Each macro clock is gated on its accesses, the grid is sized for about
+       130 mW, and each bump feeds several points on the straps beneath it.
+     - Own IR estimate at the floorplan, ``signoff`` power and ir
+     - run pending
+   * - R5
+     - medium
+     - A completed tile stayed in progress. A refill of it with swapped depths
+       kept the tag valid, and a cluster reading between beats saw row 0 new
+       and rows 1 to 3 old. Its maximum fell from 0xF000 to 0x1000, and a
+       visible cluster at 0x8000 was culled.
+     - Completing a tile ends the tile in progress, as do a reset and the
+       start of a sweep, so every refill invalidates at beat 0. R12 tightens
+       the beat rule.
+     - ``+test=refill``, ``+test=random``
+     - test written
+   * - R6
+     - medium
+     - With a purely synchronous reset, ``cin_ready`` and ``fill_ready``
+       stayed high for up to three edges after ``rst_n`` fell, and clusters
+       and fill beats taken then were lost in reset.
+     - The handshake outputs are flip-flops that fall at the edge at which the
+       domain enters reset, so no transfer completes while the logic behind a
+       port is in reset. A transfer completed before that edge is part of the
+       traffic that the reset clears. The first fix, gating by an
+       asynchronously asserted reset, was replaced under R14.
+     - ``+test=reset``
+     - test written
+   * - R7
+     - medium
+     - The maximum of 36 texels needs six compare levels and the cull compare
+       a seventh, but the plan gave two cycles of three levels. The last
+       needed about 809 ps against about 750 ps.
+     - The reduction takes three cycles of two levels, with the compare in
+       the third. The latency is 9 cycles, with one in reserve.
+     - Placed timing at SS, ``+test=latency``
+     - test written, run pending
+   * - R8
+     - medium
+     - A fill beat takes a whole bank row, and the rate claim left fills out.
+       The rate was 1.89 without fills, 1.79 at one tile every 32 cycles and
+       1.47 at one every 8.
+     - The workload states and justifies its fill rate, and the model gives
+       the rate against the fill rate. Write buffers per bank (about 1,150
+       more flip-flops) are not adopted, because the fills of the pyramid
+       builder average about 1% of cycles over a frame.
+     - ``+test=workload``, model table of rate against fill rate
+     - test written
+   * - R9
+     - low
+     - In shift mode the SRAM enables came from scan data, so the tags filled
+       with random valid entries, and traffic without a reset could cull
+       against random depths.
+     - The SRAM wrappers hold chip enable and write enable low while
+       ``scan_en`` is high, and functional operation after scan starts with
+       a reset (both resets under R15).
+     - ``+test=scan``
+     - test written
+   * - R10
+     - low
+     - A choice of FOOTPRINT_TEXELS by nearest size could pick 2, which builds
+       the same hardware as 3 and culls at coarser levels.
+     - The choice is between 4 and 3, by the cell count at the first
+       synthesis.
+     - Cell-count record of the first synthesis
+     - run pending
+   * - R11
+     - low
+     - The stage budget used 55 ps clock to Q, where ``SDFHx1`` at SS gives 59
+       to 90 ps, and had the SRAM figures of 218 and 240 ps swapped.
+     - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
+       the macro Liberty and 240 ps after the 10% derate.
+     - Placed timing at SS
+     - run pending
+   * - R12
+     - high
+     - After a sweep or reset cut a tile short, its remaining beats 2 and 3
+       arrived. Beat 2 counted as a first beat and beat 3 completed the tile,
+       so the tile became valid with rows 0 and 1 holding whatever the slot
+       held before, old and new data mixed.
+     - Beats come in order 0 to 3, and only beat 0 starts a tile. Any
+       out-of-sequence beat writes the tag invalid and ends the tile.
+     - ``+test=refill``, ``+test=sweep``
+     - test written
+   * - R13
+     - high
+     - A core reset during the register acknowledge cleared the written
+       register after the register side had taken the access as done, so the
+       access was lost instead of repeated.
+     - The register side keeps each access until its acknowledge has been
+       delivered (``reg_req`` seen low with ``reg_ack`` high) and repeats it
+       if the synchronized core reset is seen first. The Yoakum-OCC Interface,
+       section 6.1, gives the window of 3 ``reg_clk`` periods in which an
+       acknowledged write can still be cleared.
+     - ``+test=reset``
+     - test written
+   * - R14
+     - medium
+     - The asynchronous assertion of a reset reached synchronous port outputs
+       through gates, so an output could fall inside the setup window of the
+       neighbouring register, and the two sides could disagree on a transfer.
+     - Assertion is synchronized as well as release, and the port handshake
+       outputs come from flip-flops on the clock of their port. The core
+       reset is synchronized into ``reg_clk`` for ``reg_ack``.
+     - ``+test=reset`` (ordering at the ports)
+     - test written
+   * - R15
+     - medium
+     - After scan, a core reset alone left the register side in its shifted
+       state, so it could carry out a random write once the core left reset.
+     - Both resets, overlapping and each for at least its minimum length, are
+       required before functional operation after scan.
+     - ``+test=scan``
+     - test written
