@@ -29,13 +29,26 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "occ_tb",
-    "files": ["tb/occ_tb.sv"],
+    "files": ["tb/occ_tb_pkg.sv", "tb/occ_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=random +seed=1"]
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=vectors",
+      "+test=latency",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=pair",
+      "+test=refill",
+      "+test=sweep",
+      "+test=reset",
+      "+test=scan"
+    ]
   },
+
   "spec": "doc/spec.rst",
   "model": "model/occ_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x28"],

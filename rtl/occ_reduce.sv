@@ -102,19 +102,18 @@ module occ_reduce
     if (carried_valid[0]) begin
       carried[1] <= carried[0];
     end
-    if (carried_valid[1]) begin
-      verdict_index <= carried[1].rob_index;
-      verdict_box_valid <= carried[1].box_valid;
-      verdict_hit <= carried[1].hit;
-      verdict_culled <= carried[1].hit & carried[1].cull_enable & (carried[1].depth > footprint_maximum);
-    end
     if (reset) begin
       carried_valid <= 2'b00;
-      verdict_valid <= 1'b0;
     end else begin
       carried_valid <= {carried_valid[0], selected_valid};
-      verdict_valid <= carried_valid[1];
     end
   end
+
+  // The reorder buffer registers the verdict at edge 8
+  assign verdict_valid     = carried_valid[1];
+  assign verdict_index     = carried[1].rob_index;
+  assign verdict_box_valid = carried[1].box_valid;
+  assign verdict_hit       = carried[1].hit;
+  assign verdict_culled    = carried[1].hit & carried[1].cull_enable & (carried[1].depth > footprint_maximum);
 
 endmodule

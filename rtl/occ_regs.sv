@@ -133,10 +133,10 @@ module occ_regs
     endcase
   end
 
+  // Not reset, because the register side can still take a read that
+  // completed just before a core reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_data <= 32'd0;
-    end else if (access & ~write) begin
+    if (access & ~write) begin
       read_data <= read_value;
     end
   end

@@ -1,0 +1,2740 @@
+// ============================================================================
+// occ_tb.sv  Self-checking top-level testbench of occ
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module occ_tb;
+  import occ_tb_pkg::*;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic [1:0]   cin_valid;
+  logic         cin_ready;
+  logic [175:0] cin_data;
+  logic [1:0]   vout_valid;
+  logic         vout_ready;
+  logic [35:0]  vout_data;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic [25:0]  fill_addr;
+  logic [1:0]   fill_beat;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  occ dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .cin_valid  (cin_valid),
+    .cin_ready  (cin_ready),
+    .cin_data   (cin_data),
+    .vout_valid (vout_valid),
+    .vout_ready (vout_ready),
+    .vout_data  (vout_data),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_data  (fill_data),
+    .fill_addr  (fill_addr),
+    .fill_beat  (fill_beat),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options, failures and the end of a run
+  // ==========================================================================
+
+  localparam int PIPELINE_EDGES = 9;
+  localparam int LATENCY_LIMIT  = 10;
+  localparam int REORDER_SLOTS  = 32;
+  localparam int OUTSTANDING_LIMIT = 48;
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real RESET_NS      = 40.0;
+
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  int        errors;
+  int        texels;
+  int        watchdog_edges;
+  int        core_edge;
+  int        reg_edge;
+  tile_cache cache;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns, clk edge %0d: %s", $realtime, core_edge, message);
+    if (errors == 40)
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns, clk edge %0d: %s", $realtime, core_edge, message);
+  endfunction
+
+  int clusters_accepted;
+  int verdicts_checked;
+  int fills_accepted;
+  int accesses_done;
+  int hits_seen;
+  int verdicts_exact;
+  int culls_seen;
+
+  function automatic void finish_run();
+    $display("summary: %0d clusters accepted, %0d verdicts checked (%0d with one outcome allowed, %0d hits, %0d culled), %0d fill beats, %0d register accesses",
+             clusters_accepted, verdicts_checked, verdicts_exact, hits_seen, culls_seen, fills_accepted, accesses_done);
+    if (cache.overflows != 0)
+      fail($sformatf("tile history of the bench too short in %0d lookups", cache.overflows));
+    $display("FIGURE cycles %0d", core_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Settings model: cull enable, count enable, base level
+  // ==========================================================================
+
+  // Each register write makes an entry that takes effect at some core edge
+  // between 'earliest' and 'latest' (FAR while the write is still open).
+  typedef struct {
+    int       earliest;
+    int       latest;
+    bit [5:0] value;
+  } setting_t;
+
+  setting_t settings[$];
+
+  function automatic int setting_push(bit [5:0] value, int first, int last);
+    setting_t entry;
+    entry.value = value;
+    entry.earliest = first;
+    entry.latest = last;
+    if (settings.size() > 0 && entry.earliest < settings[$].earliest)
+      entry.earliest = settings[$].earliest;
+    settings.push_back(entry);
+    return settings.size() - 1;
+  endfunction
+
+  function automatic bit [5:0] setting_now();
+    return settings[$].value;
+  endfunction
+
+  function automatic bit [63:0] settings_possible(int first, int last);
+    bit [63:0] values;
+    int later;
+    values = '0;
+    later = FAR;
+    for (int i = settings.size() - 1; i >= 0; i--) begin
+      if (later < first - 1)
+        break;
+      if (settings[i].earliest <= last + 1)
+        values[settings[i].value] = 1;
+      later = minimum(later, settings[i].latest);
+    end
+    return values;
+  endfunction
+
+  function automatic bit [31:0] cluster_options(int accepted);
+    bit [63:0] values;
+    bit [31:0] options;
+    values = settings_possible(accepted, accepted);
+    options = '0;
+    for (int v = 0; v < 64; v++)
+      if (values[v])
+        options[v % 32] = 1;
+    return options;
+  endfunction
+
+  function automatic void count_possible(int first, int last, output bit possible, output bit certain);
+    bit [63:0] values;
+    values = settings_possible(first, last);
+    possible = |values[63:32];
+    certain = ~|values[31:0];
+  endfunction
+
+  function automatic void settings_close_open(int edge_at);
+    foreach (settings[i])
+      if (settings[i].latest == FAR)
+        settings[i].latest = edge_at;
+  endfunction
+
+  // ==========================================================================
+  // Counter model
+  // ==========================================================================
+
+  bit [31:0] miss_base;
+  bit [31:0] cull_base;
+  bit [31:0] conflict_base;
+  longint    miss_low;
+  longint    miss_high;
+  longint    cull_low;
+  longint    cull_high;
+  longint    conflict_high;
+
+  function automatic void counters_clear();
+    miss_base = '0;
+    cull_base = '0;
+    conflict_base = '0;
+    miss_low = 0;
+    miss_high = 0;
+    cull_low = 0;
+    cull_high = 0;
+    conflict_high = 0;
+  endfunction
+
+  // ==========================================================================
+  // Register host state
+  // ==========================================================================
+
+  typedef struct {
+    bit        we;
+    bit [7:0]  addr;
+    bit [31:0] wdata;
+    int        ticket;
+  } request_t;
+
+  localparam int HOST_IDLE    = 0;
+  localparam int HOST_REQUEST = 1;
+  localparam int HOST_RELEASE = 2;
+
+  request_t  host_queue[$];
+  request_t  host_now;
+  int        host_state;
+  int        host_wait;
+  int        host_setting;
+  int        host_core_request;
+  bit        host_release_first;
+  bit        host_enabled;
+  int        tickets_issued;
+  bit        ticket_done      [int];
+  bit [31:0] ticket_rdata     [int];
+  bit        ticket_caught    [int];
+  bit        ticket_acked     [int];
+  bit        ticket_delivered [int];
+  realtime   ticket_request_time   [int];
+  realtime   ticket_delivered_time [int];
+  int        ticket_core_request   [int];
+  int        ticket_core_ack       [int];
+
+  realtime   core_fall_time;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  // ==========================================================================
+  // Core-side monitor state
+  // ==========================================================================
+
+  typedef struct {
+    cluster_t    cluster;
+    int          number;
+    int          accepted;
+    bit [31:0]   options;
+    bit          exact_on;
+    logic [17:0] exact;
+    int          expect_mask;
+  } pending_t;
+
+  typedef struct {
+    logic [1:0]   valid;
+    logic [175:0] data;
+    bit           hold;
+    bit           exact_on [2];
+    logic [17:0]  exact    [2];
+    int           expect_mask [2];
+  } cin_beat_t;
+
+  typedef struct {
+    bit           valid;
+    logic [25:0]  addr;
+    logic [1:0]   beat;
+    logic [255:0] data;
+  } fill_entry_t;
+
+  typedef struct {
+    int from;
+    int to;
+  } window_t;
+
+  pending_t    pending[$];
+  int          core_low_run;
+  bit          core_held;
+  bit          core_judging;
+  bit          scan_window;
+  int          quiet_until;
+  int          ready_due;
+  bit          hold_armed;
+  logic [1:0]  held_valid;
+  logic [35:0] held_data;
+  int          shown_since;
+  int          full_stall_run;
+  bit          saw_full_stall;
+  int          peak_outstanding;
+  window_t     fill_quiet[$];
+  window_t     fill_low[$];
+  int          fill_low_start;
+  window_t     last_stretch;
+  fill_entry_t held_beats[$];
+  int          held_edges[$];
+  int          presented_allowed [2];
+  int          last_fill_edge;
+  int          vout_beats;
+  int          all_miss_from;
+  bit          cin_fired;
+  bit          fill_fired;
+  int          core_resets;
+
+  // Directed runs record each cluster by its acceptance number
+  bit          record_on;
+  int          result_accepted [int];
+  int          result_shown    [int];
+  int          result_beat     [int];
+  logic [17:0] result_verdict  [int];
+
+  // Workload bookkeeping
+  bit          window_on;
+  int          window_accepted;
+  cluster_t    latest_cluster;
+  bit          latest_valid;
+  cluster_t    recent [16];
+  int          recent_count;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    int low_ps;
+    int before_ps;
+    int after_ps;
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    before_ps = maximum(1, period_ps / 20);
+    after_ps = maximum(1, period_ps / 10);
+    clk = 0;
+    core_edge = 0;
+    forever begin
+      #(real'(low_ps - before_ps) / 1000.0);
+      core_sample();
+      #(real'(before_ps) / 1000.0);
+      clk = 1;
+      core_edge++;
+      #(real'(after_ps) / 1000.0);
+      core_drive();
+      #(real'(high_ps - after_ps) / 1000.0);
+      clk = 0;
+    end
+  end
+
+  // The register clock starts at an odd phase, so its edges drift against clk.
+  initial begin : register_clock
+    reg_clk = 0;
+    reg_edge = 0;
+    #6.871;
+    forever begin
+      reg_sample();
+      #0.5;
+      reg_clk = 1;
+      reg_edge++;
+      #1.0;
+      reg_drive();
+      #4.0;
+      reg_clk = 0;
+      #4.5;
+    end
+  end
+
+  // ==========================================================================
+  // Core-side monitor, sampled just before each rising clk edge
+  // ==========================================================================
+
+  // A reset is in effect at edge k when rst_n was sampled low at edges k-3
+  // to k: two synchronizer flops and the reset register take three edges,
+  // and the handshake outputs fall with the reset register.
+  function automatic void core_sample();
+    int      e;
+    window_t stretch;
+    bit      was_held;
+    bit  possible;
+    bit  certain;
+    e = core_edge + 1;
+    cin_fired = 0;
+    fill_fired = 0;
+
+    was_held = core_held;
+    if (!rst_n)
+      core_low_run++;
+    else
+      core_low_run = 0;
+    core_held = core_low_run >= 4;
+    if (core_held && !was_held)
+      core_reset_actions(e);
+    if (!core_held && was_held) begin
+      quiet_until = e + 64;
+      ready_due = e + 64 + 300;
+    end
+    if (core_held)
+      core_judging = 1;
+
+    if (e > watchdog_edges) begin
+      fail($sformatf("watchdog: run exceeded %0d clk edges", watchdog_edges));
+      finish_run();
+    end
+
+    if (!core_judging || scan_window)
+      return;
+
+    // Reset and sweep quiet periods
+    if (core_held) begin
+      if (cin_ready !== 1'b0)
+        fail("cin_ready high while the core is in reset");
+      if (fill_ready !== 1'b0)
+        fail("fill_ready high while the core is in reset");
+      if (vout_valid !== 2'b00)
+        fail("vout_valid high while the core is in reset");
+      hold_armed = 0;
+      return;
+    end
+    if (e <= quiet_until) begin
+      if (cin_ready !== 1'b0)
+        fail($sformatf("cin_ready high %0d edges after reset release, during the reset sweep", e - quiet_until + 64));
+      if (fill_ready !== 1'b0)
+        fail($sformatf("fill_ready high %0d edges after reset release, during the reset sweep", e - quiet_until + 64));
+    end
+    if (ready_due != 0) begin
+      if (cin_ready === 1'b1)
+        ready_due = 0;
+      else if (e > ready_due) begin
+        fail("cin_ready still low 364 edges after reset release");
+        ready_due = 0;
+      end
+    end
+    while (fill_quiet.size() > 0 && fill_quiet[0].to < e)
+      void'(fill_quiet.pop_front());
+    foreach (fill_quiet[i])
+      if (e >= fill_quiet[i].from && e <= fill_quiet[i].to && fill_ready !== 1'b0)
+        fail("fill_ready high during an invalidation sweep");
+
+    // Verdict port
+    if (vout_valid === 2'b10)
+      fail("vout_valid[1] high without vout_valid[0]");
+    if (core_low_run > 0)
+      hold_armed = 0;
+    if (hold_armed && (vout_valid !== held_valid || vout_data !== held_data))
+      fail($sformatf("vout changed under back-pressure: valid %b data %h, was valid %b data %h",
+                     vout_valid, vout_data, held_valid, held_data));
+    if (vout_valid[0] === 1'b1 && !hold_armed) begin
+      shown_since = e - 1;
+      present_verdicts(vout_valid[1] === 1'b1);
+    end
+    if (vout_valid[0] === 1'b1 && vout_ready === 1'b1) begin
+      vout_beats++;
+      check_verdict(vout_data[17:0], 0);
+      if (vout_valid[1] === 1'b1)
+        check_verdict(vout_data[35:18], 1);
+    end
+    hold_armed = vout_valid[0] === 1'b1 && vout_ready !== 1'b1;
+    held_valid = vout_valid;
+    held_data = vout_data;
+
+    // Cluster port
+    if (cin_valid[0] && cin_ready === 1'b1) begin
+      cin_fired = 1;
+      accept_cluster(cin_data[87:0], e, 0);
+      if (cin_valid[1])
+        accept_cluster(cin_data[175:88], e, 1);
+    end
+
+    // Fill port
+    if (fill_ready !== 1'b1) begin
+      if (fill_low_start == FAR)
+        fill_low_start = e;
+    end else if (fill_low_start != FAR) begin
+      stretch.from = fill_low_start;
+      stretch.to = e - 1;
+      last_stretch = stretch;
+      if (e - fill_low_start >= 60) begin
+        fill_low.push_back(stretch);
+        if (fill_low.size() > 8)
+          void'(fill_low.pop_front());
+      end
+      fill_low_start = FAR;
+    end
+    if (fill_valid && fill_ready === 1'b1) begin
+      fill_fired = 1;
+      if (sweep_pending())
+        hold_beat(fill_addr, fill_beat, fill_data, e);
+      else
+        cache.fill(fill_addr, int'(fill_beat), fill_data, e);
+      last_fill_edge = e;
+      fills_accepted++;
+    end
+
+    // Outstanding verdicts and back-pressure
+    if (pending.size() > peak_outstanding)
+      peak_outstanding = pending.size();
+    if (pending.size() > OUTSTANDING_LIMIT)
+      fail($sformatf("%0d clusters outstanding, more than the reorder buffer and front end can hold", pending.size()));
+    if (vout_ready !== 1'b1 && pending.size() >= REORDER_SLOTS) begin
+      if (cin_ready === 1'b1) begin
+        full_stall_run++;
+        if (full_stall_run == 25)
+          fail($sformatf("cin_ready still high 25 edges after %0d verdicts became outstanding with vout_ready low",
+                         REORDER_SLOTS));
+      end else begin
+        saw_full_stall = 1;
+      end
+    end else begin
+      full_stall_run = 0;
+    end
+
+    // Conflict counter bound
+    count_possible(e, e, possible, certain);
+    if (possible)
+      conflict_high++;
+  endfunction
+
+  function automatic void core_reset_actions(int e);
+    bit [5:0] replay;
+    bit       caught;
+    core_resets++;
+    pending.delete();
+    hold_armed = 0;
+    full_stall_run = 0;
+    fill_quiet.delete();
+    all_miss_from = FAR;
+    release_beats(FAR);
+    judge_deferred(1);
+    fill_low.delete();
+    fill_low_start = FAR;
+    cache.invalidate(e - 3, e, 0);
+    void'(setting_push(6'b0, e - 3, e));
+
+    // A write in flight is carried out again after the reset, or may be
+    // cleared when its acknowledge went out after rst_n fell, so the
+    // value stays open until the bench reads it back.
+    caught = host_state == HOST_REQUEST ||
+             (host_state == HOST_RELEASE && (host_release_first || !ticket_delivered[host_now.ticket] ||
+                                             ticket_delivered_time[host_now.ticket] >= core_fall_time));
+    if (caught && host_now.we && (host_now.addr == REG_CONTROL || host_now.addr == REG_BASE)) begin
+      replay = 6'b0;
+      if (host_now.addr == REG_CONTROL)
+        replay[5:4] = {host_now.wdata[1], host_now.wdata[0]};
+      else
+        replay[3:0] = host_now.wdata[3:0];
+      void'(setting_push(replay, e - 3, FAR));
+    end
+    host_setting = -1;
+    counters_clear();
+    if (!scan_en)
+      scan_window = 0;
+  endfunction
+
+  function automatic void accept_cluster(logic [87:0] bits, int e, int lane);
+    pending_t entry;
+    entry.cluster = bits;
+    entry.number = clusters_accepted;
+    entry.accepted = e;
+    entry.options = cluster_options(e);
+    entry.exact_on = cin_current.exact_on[lane];
+    entry.exact = cin_current.exact[lane];
+    entry.expect_mask = cin_current.expect_mask[lane];
+    pending.push_back(entry);
+    clusters_accepted++;
+    if (window_on)
+      window_accepted++;
+    if (record_on)
+      result_accepted[entry.number] = e;
+    latest_cluster = entry.cluster;
+    latest_valid = 1;
+    if (box_valid(entry.cluster)) begin
+      recent[recent_count % 16] = entry.cluster;
+      recent_count++;
+    end
+  endfunction
+
+  function automatic string describe(pending_t p);
+    return $sformatf("cluster %0d (id %h, box x %0d..%0d y %0d..%0d, depth %h, accepted at edge %0d, settings %h)",
+                     p.number, p.cluster.id, p.cluster.xmin, p.cluster.xmax, p.cluster.ymin, p.cluster.ymax,
+                     p.cluster.depth, p.accepted, p.options);
+  endfunction
+
+  // Outcomes are worked out when a verdict first appears, so that the tile
+  // history need not reach back over a long back-pressure stall.
+  function automatic void present_verdicts(bit two);
+    presented_allowed[0] = -1;
+    presented_allowed[1] = -1;
+    for (int lane = 0; lane < 2; lane++)
+      if ((lane == 0 || two) && pending.size() > lane && !sweep_pending())
+        presented_allowed[lane] = cache.outcomes(pending[lane].cluster, pending[lane].options, texels,
+                                                 pending[lane].accepted, shown_since);
+  endfunction
+
+  typedef struct {
+    pending_t    entry;
+    logic [17:0] verdict;
+    int          shown;
+    int          allowed;
+  } judged_t;
+
+  judged_t deferred[$];
+
+  function automatic void check_verdict(logic [17:0] verdict, int lane);
+    judged_t item;
+    if (pending.size() == 0) begin
+      fail($sformatf("verdict %h with no cluster outstanding", verdict));
+      return;
+    end
+    item.entry = pending.pop_front();
+    item.verdict = verdict;
+    item.shown = shown_since;
+    item.allowed = presented_allowed[lane];
+    verdicts_checked++;
+    if (verdict[17])
+      hits_seen++;
+    if (verdict[16])
+      culls_seen++;
+    if (verdict[15:0] !== item.entry.cluster.id)
+      fail($sformatf("verdict out of order: id %h where %s was next", verdict[15:0], describe(item.entry)));
+    if (record_on) begin
+      result_shown[item.entry.number] = shown_since;
+      result_beat[item.entry.number] = vout_beats;
+      result_verdict[item.entry.number] = verdict;
+    end
+
+    // While an invalidate write is open the sweep and the beats around it
+    // are not placed yet, so the verdict waits for its acknowledge.
+    if (sweep_pending() || deferred.size() > 0)
+      deferred.push_back(item);
+    else
+      judge(item, 0);
+  endfunction
+
+  function automatic void judge_deferred(bit allow_miss);
+    while (deferred.size() > 0)
+      judge(deferred.pop_front(), allow_miss);
+  endfunction
+
+  function automatic void judge(judged_t item, bit allow_miss);
+    pending_t p;
+    int       allowed;
+    int       code;
+    bit       possible;
+    bit       certain;
+    p = item.entry;
+    code = int'(item.verdict[17:16]);
+    allowed = item.allowed;
+    if (allowed < 0)
+      allowed = cache.outcomes(p.cluster, p.options, texels, p.accepted, item.shown);
+    if (allow_miss)
+      allowed |= OUTCOME_MISS;
+    if (allowed == OUTCOME_MISS || allowed == OUTCOME_VISIBLE || allowed == OUTCOME_CULLED)
+      verdicts_exact++;
+    if (!allowed[code]) begin
+      for (int setting = 0; setting < 32; setting++)
+        if (p.options[setting] && errors < 12)
+          $display("  history: %s", cache.history(p.cluster, setting % 16, texels, p.accepted, item.shown));
+      if (code == 3)
+        fail($sformatf("cull not supported by any complete tile version: %s, shown at edge %0d, allowed outcomes %b",
+                       describe(p), item.shown, allowed[3:0]));
+      else
+        fail($sformatf("verdict hit %b culled %b for %s, shown at edge %0d, allowed outcomes %b (bit {hit,culled})",
+                       item.verdict[17], item.verdict[16], describe(p), item.shown, allowed[3:0]));
+    end
+    if (p.exact_on && item.verdict !== p.exact)
+      fail($sformatf("vector verdict %h, expected %h, for %s", item.verdict, p.exact, describe(p)));
+    if (p.expect_mask != 0 && !p.expect_mask[code])
+      fail($sformatf("directed case: hit %b culled %b for %s, expected outcomes %b",
+                     item.verdict[17], item.verdict[16], describe(p), p.expect_mask[3:0]));
+    if (p.accepted > all_miss_from && item.verdict[17])
+      fail($sformatf("hit after invalidation before any refill: %s", describe(p)));
+
+    count_possible(p.accepted, item.shown, possible, certain);
+    if (box_valid(p.cluster) && !item.verdict[17]) begin
+      miss_high += possible;
+      miss_low += certain;
+    end
+    if (item.verdict[16]) begin
+      cull_high += possible;
+      cull_low += certain;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core-side drivers, applied just after each rising clk edge
+  // ==========================================================================
+
+  localparam int CIN_QUEUE    = 0;
+  localparam int CIN_RANDOM   = 1;
+  localparam int CIN_FULL     = 2;
+  localparam int CIN_WORKLOAD = 3;
+  localparam int CIN_TEMPLATE = 4;
+
+  localparam int FILL_QUEUE      = 0;
+  localparam int FILL_RANDOM     = 1;
+  localparam int FILL_CONTINUOUS = 2;
+  localparam int FILL_WORKLOAD   = 3;
+  localparam int FILL_BLOCKING   = 4;
+
+  localparam int VOUT_HIGH   = 0;
+  localparam int VOUT_LOW    = 1;
+  localparam int VOUT_RANDOM = 2;
+  localparam int VOUT_PHASES = 3;
+
+  cin_beat_t   cin_queue[$];
+  cin_beat_t   cin_current;
+  bit          cin_shown;
+  int          cin_mode;
+  bit          traffic_on;
+  int          idle_percent;
+  int          pair_percent;
+  int          withdraw_percent;
+
+  fill_entry_t fill_queue[$];
+  fill_entry_t fill_current;
+  bit          fill_shown;
+  int          fill_mode;
+  bit          fill_on;
+  int          fill_gap_max;
+  int          fill_idle_max;
+  int          workload_start;
+  bit [25:0]   blocking_tile;
+  bit [25:0]   blocking_refill;
+
+  int          vout_mode;
+  int          vout_percent;
+  int          vout_phase_left;
+  int          vout_phase_kind;
+
+  int          next_id;
+  bit [25:0]   pool[$];
+
+  typedef struct {
+    cluster_t cluster;
+    int       expect_mask;
+  } template_t;
+
+  template_t   templates[$];
+  int          template_next;
+  int          template_pair_percent;
+
+  function automatic void core_drive();
+    // Cluster source
+    if (cin_shown && (cin_fired || !cin_current.hold))
+      cin_shown = 0;
+    if (!cin_shown) begin
+      if (cin_queue.size() == 0)
+        generate_clusters();
+      if (cin_queue.size() > 0) begin
+        cin_current = cin_queue.pop_front();
+        cin_shown = 1;
+      end
+    end
+    if (cin_shown) begin
+      cin_valid = cin_current.valid;
+      cin_data = cin_current.data;
+    end else begin
+      cin_valid = 2'b00;
+      cin_data = {random_bits256()[175:0]};
+    end
+
+    // Fill source
+    if (fill_shown && (fill_fired || !fill_current.valid))
+      fill_shown = 0;
+    generate_fills();
+    if (!fill_shown && fill_queue.size() > 0) begin
+      fill_current = fill_queue.pop_front();
+      fill_shown = 1;
+    end
+    if (fill_shown && fill_current.valid) begin
+      fill_valid = 1;
+      fill_addr = fill_current.addr;
+      fill_beat = fill_current.beat;
+      fill_data = fill_current.data;
+    end else begin
+      fill_valid = 0;
+      fill_addr = 26'(random32());
+      fill_beat = 2'(random32());
+      fill_data = random_bits256();
+    end
+
+    // Verdict back-pressure
+    case (vout_mode)
+      VOUT_HIGH:   vout_ready = 1;
+      VOUT_LOW:    vout_ready = 0;
+      VOUT_RANDOM: vout_ready = chance(vout_percent);
+      default: begin
+        if (vout_phase_left <= 0) begin
+          vout_phase_kind = random_range(0, 9);
+          vout_percent = random_range(10, 90);
+          if (vout_phase_kind < 4)
+            vout_phase_left = random_range(50, 400);
+          else if (vout_phase_kind < 7)
+            vout_phase_left = random_range(50, 400);
+          else if (vout_phase_kind < 9)
+            vout_phase_left = random_range(10, 80);
+          else
+            vout_phase_left = random_range(150, 400);
+        end
+        vout_phase_left--;
+        if (vout_phase_kind < 4)
+          vout_ready = 1;
+        else if (vout_phase_kind < 7)
+          vout_ready = chance(vout_percent);
+        else
+          vout_ready = 0;
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cluster generators
+  // --------------------------------------------------------------------------
+
+  function automatic cluster_t make_cluster(int xmin, int ymin, int xmax, int ymax, int depth);
+    cluster_t c;
+    c.xmin = 14'(xmin);
+    c.ymin = 14'(ymin);
+    c.xmax = 14'(xmax);
+    c.ymax = 14'(ymax);
+    c.depth = 16'(depth);
+    c.id = 16'(next_id);
+    next_id++;
+    return c;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return minimum(maximum(value, low), high);
+  endfunction
+
+  function automatic int cluster_depth(cluster_t c);
+    int kind;
+    kind = random_range(0, 9);
+    if (kind < 3)
+      return random_range(0, 65535);
+    if (kind < 8)
+      return clamp(cache.current_maximum(c, int'(setting_now()[3:0]), texels) + random_range(-2, 2), 0, 65535);
+    return random_range(16'h1000, 16'hF000);
+  endfunction
+
+  function automatic cluster_t random_cluster();
+    cluster_t c;
+    int kind;
+    int level;
+    int tx;
+    int ty;
+    int x0;
+    int y0;
+    int wx;
+    int wy;
+    int span;
+    int limit;
+    int a;
+    int b;
+    bit [25:0] tile;
+    kind = random_range(0, 99);
+    if (kind < 4) begin
+      x0 = random_range(0, 16000);
+      y0 = random_range(0, 16000);
+      if (chance(50))
+        c = make_cluster(x0 + random_range(1, 300), y0, x0, y0 + random_range(0, 50), 0);
+      else
+        c = make_cluster(x0, y0 + random_range(1, 300), x0 + random_range(0, 50), y0, 0);
+    end else if (kind < 7) begin
+      x0 = random_range(0, 12000);
+      y0 = random_range(0, 12000);
+      c = make_cluster(x0, y0, x0 + random_range(100, 4000), y0 + random_range(100, 4000), 0);
+    end else if (kind < 9) begin
+      x0 = random_range(16300, 16383);
+      y0 = random_range(16300, 16383);
+      c = make_cluster(x0, y0, random_range(x0, 16383), random_range(y0, 16383), 0);
+    end else begin
+      tile = pool[random_range(0, pool.size() - 1)];
+      level = int'(tile[25:22]);
+      ty = int'(tile[21:11]);
+      tx = int'(tile[10:0]);
+      span = 1 << level;
+      limit = 16383 >> level;
+      wx = random_range(0, texels - 1);
+      wy = random_range(0, texels - 1);
+      x0 = clamp(8 * tx + random_range(-2, 9 - wx), 0, limit - wx);
+      y0 = clamp(8 * ty + random_range(-2, 9 - wy), 0, limit - wy);
+      a = (x0 << level) + random_range(0, span - 1);
+      b = ((x0 + wx) << level) + random_range(0, span - 1);
+      c.xmin = 14'(minimum(a, b));
+      c.xmax = 14'(maximum(a, b));
+      a = (y0 << level) + random_range(0, span - 1);
+      b = ((y0 + wy) << level) + random_range(0, span - 1);
+      c.ymin = 14'(minimum(a, b));
+      c.ymax = 14'(maximum(a, b));
+      c.id = 16'(next_id);
+      next_id++;
+    end
+    c.depth = 16'(cluster_depth(c));
+    return c;
+  endfunction
+
+  // Mesh-ordered workload of the specification
+  int mesh_left;
+  int mesh_x;
+  int mesh_y;
+
+  function automatic cluster_t workload_cluster();
+    int half_width;
+    int half_height;
+    if (mesh_left == 0) begin
+      mesh_x = random_range(0, 2047);
+      mesh_y = random_range(0, 1023);
+      mesh_left = 32;
+    end else begin
+      mesh_x = clamp(mesh_x + random_range(-8, 8), 0, 2047);
+      mesh_y = clamp(mesh_y + random_range(-8, 8), 0, 1023);
+    end
+    mesh_left--;
+    half_width = random_range(2, 16);
+    half_height = random_range(2, 16);
+    return make_cluster(maximum(mesh_x - half_width, 0), maximum(mesh_y - half_height, 0),
+                        minimum(mesh_x + half_width - 1, 2047), minimum(mesh_y + half_height - 1, 1023),
+                        random_range(0, 65535));
+  endfunction
+
+  function automatic cin_beat_t empty_beat();
+    cin_beat_t beat;
+    beat.valid = 2'b00;
+    beat.data = '0;
+    beat.hold = 0;
+    for (int s = 0; s < 2; s++) begin
+      beat.exact_on[s] = 0;
+      beat.exact[s] = '0;
+      beat.expect_mask[s] = 0;
+    end
+    return beat;
+  endfunction
+
+  function automatic void generate_clusters();
+    cin_beat_t beat;
+    cluster_t  c;
+    template_t t;
+    if (!traffic_on)
+      return;
+    beat = empty_beat();
+    case (cin_mode)
+      CIN_RANDOM: begin
+        if (chance(idle_percent)) begin
+          beat.data = {random_bits256()[175:0]};
+        end else if (chance(3)) begin
+          beat.valid = 2'b10;
+          beat.data = {random_bits256()[175:0]};
+        end else begin
+          beat.valid = chance(pair_percent) ? 2'b11 : 2'b01;
+          beat.data = {random_bits256()[175:0]};
+          beat.data[87:0] = random_cluster();
+          if (beat.valid[1])
+            beat.data[175:88] = random_cluster();
+          beat.hold = !chance(withdraw_percent);
+        end
+      end
+      CIN_FULL: begin
+        beat.valid = 2'b11;
+        beat.hold = 1;
+        beat.data[87:0] = random_cluster();
+        beat.data[175:88] = random_cluster();
+      end
+      CIN_WORKLOAD: begin
+        beat.valid = 2'b11;
+        beat.hold = 1;
+        beat.data[87:0] = workload_cluster();
+        beat.data[175:88] = workload_cluster();
+      end
+      CIN_TEMPLATE: begin
+        if (templates.size() == 0)
+          return;
+        beat.valid = chance(template_pair_percent) ? 2'b11 : 2'b01;
+        beat.hold = 1;
+        for (int s = 0; s < 2; s++) begin
+          if (beat.valid[s]) begin
+            t = templates[template_next % templates.size()];
+            template_next++;
+            c = t.cluster;
+            c.id = 16'(next_id);
+            next_id++;
+            beat.data[88*s +: 88] = c;
+            beat.expect_mask[s] = t.expect_mask;
+          end
+        end
+      end
+      default: return;
+    endcase
+    cin_queue.push_back(beat);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Fill generators
+  // --------------------------------------------------------------------------
+
+  function automatic fill_entry_t fill_entry(bit [25:0] address, int beat, logic [255:0] data);
+    fill_entry_t entry;
+    entry.valid = 1;
+    entry.addr = address;
+    entry.beat = 2'(beat);
+    entry.data = data;
+    return entry;
+  endfunction
+
+  function automatic fill_entry_t fill_gap();
+    fill_entry_t entry;
+    entry.valid = 0;
+    entry.addr = '0;
+    entry.beat = '0;
+    entry.data = '0;
+    return entry;
+  endfunction
+
+  function automatic logic [255:0] uniform_row(int depth);
+    logic [255:0] row;
+    for (int t = 0; t < 16; t++)
+      row[16*t +: 16] = 16'(depth);
+    return row;
+  endfunction
+
+  function automatic logic [255:0] random_row(int low, int spread);
+    logic [255:0] row;
+    for (int t = 0; t < 16; t++)
+      row[16*t +: 16] = 16'(low + random_range(0, spread));
+    return row;
+  endfunction
+
+  function automatic bit [25:0] choose_fill_tile();
+    cluster_t   c;
+    footprint_t f;
+    if (recent_count > 0 && chance(60)) begin
+      c = recent[random_range(0, minimum(recent_count, 16) - 1)];
+      f = footprint_of(c, int'(setting_now()[3:0]), texels);
+      return tile_address(f.level, random_range(f.x0 >> 3, f.x1 >> 3), random_range(f.y0 >> 3, f.y1 >> 3));
+    end
+    return pool[random_range(0, pool.size() - 1)];
+  endfunction
+
+  function automatic void push_fill_sequence(bit [25:0] address, int gap_max);
+    logic [255:0] rows [4];
+    int           order[$];
+    int           kind;
+    int           low;
+    int           a;
+    int           b;
+    int           swap;
+    low = random_range(16'h0800, 16'hE800);
+    for (int r = 0; r < 4; r++)
+      rows[r] = chance(10) ? random_bits256() : random_row(low, 16'h0FFF);
+    order = '{0, 1, 2, 3};
+    kind = random_range(0, 99);
+    if (kind < 80) begin
+    end else if (kind < 85) begin
+      a = random_range(0, 3);
+      b = random_range(0, 3);
+      swap = order[a];
+      order[a] = order[b];
+      order[b] = swap;
+    end else if (kind < 90) begin
+      a = random_range(0, 3);
+      order.insert(a, order[a]);
+    end else if (kind < 95) begin
+      a = random_range(1, 3);
+      while (order.size() > a)
+        void'(order.pop_back());
+    end else begin
+      order = '{random_range(0, 3)};
+    end
+    foreach (order[i]) begin
+      repeat (random_range(0, gap_max))
+        fill_queue.push_back(fill_gap());
+      fill_queue.push_back(fill_entry(address, order[i], rows[order[i]]));
+    end
+  endfunction
+
+  function automatic void generate_fills();
+    footprint_t f;
+    bit [25:0]  address;
+    if (!fill_on)
+      return;
+    case (fill_mode)
+      FILL_RANDOM: begin
+        if (fill_queue.size() == 0) begin
+          repeat (random_range(0, fill_idle_max))
+            fill_queue.push_back(fill_gap());
+          push_fill_sequence(choose_fill_tile(), fill_gap_max);
+        end
+      end
+      FILL_CONTINUOUS: begin
+        if (fill_queue.size() == 0)
+          push_fill_sequence(choose_fill_tile(), 0);
+      end
+      FILL_WORKLOAD: begin
+        if ((core_edge - workload_start) % 32 == 0 && latest_valid) begin
+          f = footprint_of(latest_cluster, 0, texels);
+          address = tile_address(f.level, ((int'(latest_cluster.xmin) + int'(latest_cluster.xmax)) >> 1 >> f.level) >> 3,
+                                 ((int'(latest_cluster.ymin) + int'(latest_cluster.ymax)) >> 1 >> f.level) >> 3);
+          for (int beat = 0; beat < 4; beat++)
+            fill_queue.push_back(fill_entry(address, beat, random_bits256()));
+        end
+      end
+      FILL_BLOCKING: begin
+        if (fill_queue.size() == 0) begin
+          if (chance(3)) begin
+            for (int beat = 0; beat < 4; beat++)
+              fill_queue.push_back(fill_entry(blocking_refill, beat, random_row(16'h4000, 16'h0FFF)));
+          end else begin
+            fill_queue.push_back(fill_entry(blocking_tile, 0, random_bits256()));
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Register host, sampled just before and driven just after reg_clk edges
+  // ==========================================================================
+
+  int        reg_low_run;
+  int        core_seen_low_run;
+  bit        reg_held;
+  bit        reg_judging;
+  logic      ack_before;
+  logic      req_before;
+  logic [31:0] rdata_before;
+
+  function automatic void reg_sample();
+    if (!reg_rst_n)
+      reg_low_run++;
+    else
+      reg_low_run = 0;
+    if (!rst_n)
+      core_seen_low_run++;
+    else
+      core_seen_low_run = 0;
+    reg_held = reg_low_run >= 4 || core_seen_low_run >= 4;
+    if (reg_low_run >= 4 && core_seen_low_run >= 4)
+      reg_judging = 1;
+    if (reg_low_run >= 4 && core_judging)
+      reg_judging = 1;
+
+    if (reg_judging && !scan_window) begin
+      if (reg_held && reg_ack !== 1'b0)
+        fail("reg_ack high while a reset is in effect");
+      if (reg_ack === 1'b1 && ack_before !== 1'b1 && req_before !== 1'b1)
+        fail("reg_ack rose without a request");
+      if (reg_ack !== 1'b1 && ack_before === 1'b1 && req_before === 1'b1 && reg_req === 1'b1 &&
+          reg_low_run == 0 && core_seen_low_run == 0)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack === 1'b1 && ack_before === 1'b1 && host_state != HOST_IDLE && !host_now.we &&
+          reg_rdata !== rdata_before)
+        fail("reg_rdata changed while reg_ack was high");
+    end
+    ack_before = reg_ack;
+    req_before = reg_req;
+    rdata_before = reg_rdata;
+
+    case (host_state)
+      HOST_REQUEST: begin
+        if (reg_ack === 1'b1 && !reg_held) begin
+          host_acknowledged();
+        end else begin
+          host_wait++;
+          if (host_wait == 400) begin
+            fail($sformatf("reg_ack never rose for the access to %h", host_now.addr));
+            host_complete(1);
+          end
+        end
+      end
+      HOST_RELEASE: begin
+        if (host_release_first) begin
+          host_release_first = 0;
+          if (reg_ack === 1'b1) begin
+            ticket_delivered[host_now.ticket] = 1;
+            ticket_delivered_time[host_now.ticket] = $realtime + 0.5;
+          end
+        end
+        if (reg_ack !== 1'b1) begin
+          host_complete(0);
+        end else begin
+          host_wait++;
+          if (host_wait == 400) begin
+            fail($sformatf("reg_ack never fell after the access to %h", host_now.addr));
+            host_complete(0);
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void host_acknowledged();
+    int ack_edge;
+    ack_edge = core_edge;
+    ticket_acked[host_now.ticket] = 1;
+    ticket_rdata[host_now.ticket] = reg_rdata;
+    ticket_core_ack[host_now.ticket] = ack_edge;
+    if (host_setting >= 0)
+      settings[host_setting].latest = ack_edge + 1;
+    host_setting = -1;
+    if (host_now.we) begin
+      case (host_now.addr)
+        REG_CONTROL: begin
+          if (host_now.wdata[2])
+            sweep_command(host_core_request, ack_edge);
+        end
+        REG_MISS: begin
+          miss_base = host_now.wdata;
+          miss_low = 0;
+          miss_high = 0;
+        end
+        REG_CULL: begin
+          cull_base = host_now.wdata;
+          cull_low = 0;
+          cull_high = 0;
+        end
+        REG_CONFLICT: begin
+          conflict_base = host_now.wdata;
+          conflict_high = 0;
+        end
+        default: ;
+      endcase
+    end else begin
+      check_read(host_now.addr, reg_rdata, host_core_request, ack_edge);
+    end
+    host_state = HOST_RELEASE;
+    host_release_first = 1;
+    host_wait = 0;
+  endfunction
+
+  // A sweep keeps fill_ready low for 64 edges. Beats accepted while an
+  // invalidate write is open are held back and placed before or after the
+  // sweep by the stretch of low fill_ready that it caused.
+  function automatic bit sweep_pending();
+    return host_state == HOST_REQUEST && host_now.we && host_now.addr == REG_CONTROL && host_now.wdata[2];
+  endfunction
+
+  function automatic void hold_beat(logic [25:0] address, logic [1:0] beat, logic [255:0] data, int e);
+    held_beats.push_back(fill_entry(address, int'(beat), data));
+    held_edges.push_back(e);
+  endfunction
+
+  function automatic void release_beats(int limit);
+    while (held_beats.size() > 0 && held_edges[0] < limit) begin
+      cache.fill(held_beats[0].addr, int'(held_beats[0].beat), held_beats[0].data, held_edges[0]);
+      void'(held_beats.pop_front());
+      void'(held_edges.pop_front());
+    end
+  endfunction
+
+  function automatic void sweep_command(int request_edge, int ack_edge);
+    window_t quiet;
+    int      start;
+    bit      boundary;
+    start = FAR;
+    foreach (fill_low[i])
+      if (start == FAR && fill_low[i].to > request_edge) begin
+        start = maximum(fill_low[i].from, request_edge + 1);
+        if (fill_low[i].to - start < 62)
+          fail($sformatf("fill_ready low for only %0d edges after an invalidate command", fill_low[i].to - start + 1));
+      end
+    if (start == FAR && fill_low_start != FAR) begin
+      start = maximum(fill_low_start, request_edge + 1);
+      quiet.from = ack_edge + 1;
+      quiet.to = start + 62;
+      fill_quiet.push_back(quiet);
+    end
+    if (start == FAR) begin
+      fail("no stretch of low fill_ready after an invalidate command");
+      start = ack_edge;
+    end
+    boundary = 0;
+    foreach (held_beats[i])
+      if (held_edges[i] == start - 1 && held_beats[i].beat == 2'd0)
+        boundary = 1;
+    release_beats(start);
+    cache.invalidate(request_edge, minimum(ack_edge, start + 2), boundary);
+    release_beats(FAR);
+    fill_low.delete();
+    judge_deferred(0);
+  endfunction
+
+  function automatic void host_complete(bit caught);
+    ticket_done[host_now.ticket] = 1;
+    ticket_caught[host_now.ticket] = caught;
+    host_state = HOST_IDLE;
+    host_wait = 0;
+    accesses_done++;
+  endfunction
+
+  function automatic void check_read(bit [7:0] address, logic [31:0] data, int first, int last);
+    bit [63:0] values;
+    bit        found;
+    values = settings_possible(first, last + 1);
+    case (address)
+      REG_CONTROL: begin
+        found = 0;
+        for (int v = 0; v < 64; v++)
+          if (values[v] && data[1:0] == 2'(v >> 4))
+            found = 1;
+        if (data[31:2] !== '0 || !found)
+          fail($sformatf("CONTROL read %h, possible settings %h", data, values));
+      end
+      REG_STATUS: begin
+        if (data[31:12] !== '0 || data[7:2] !== '0 || data[0] === 1'bx || data[1] === 1'bx)
+          fail($sformatf("STATUS read %h has reserved bits set", data));
+        if (texels != 0 && int'(data[11:8]) != texels)
+          fail($sformatf("STATUS read %h, FOOTPRINT_TEXELS %0d expected", data, texels));
+      end
+      REG_BASE: begin
+        found = 0;
+        for (int v = 0; v < 64; v++)
+          if (values[v] && data[3:0] == 4'(v))
+            found = 1;
+        if (data[31:4] !== '0 || !found)
+          fail($sformatf("BASE_LEVEL read %h, possible settings %h", data, values));
+      end
+      REG_MISS, REG_CULL, REG_CONFLICT: ;
+      REG_ID: begin
+        if (data !== ID_VALUE)
+          fail($sformatf("ID read %h", data));
+      end
+      default: begin
+        if (data !== '0)
+          fail($sformatf("read of unmapped address %h gave %h", address, data));
+      end
+    endcase
+  endfunction
+
+  function automatic void reg_drive();
+    bit [5:0] value;
+    case (host_state)
+      HOST_IDLE: begin
+        if (host_queue.size() > 0 && reg_rst_n && host_enabled) begin
+          host_now = host_queue.pop_front();
+          host_state = HOST_REQUEST;
+          host_wait = 0;
+          host_core_request = core_edge;
+          ticket_core_request[host_now.ticket] = core_edge;
+          ticket_request_time[host_now.ticket] = $realtime;
+          ticket_delivered[host_now.ticket] = 0;
+          ticket_acked[host_now.ticket] = 0;
+          host_setting = -1;
+          if (host_now.we && (host_now.addr == REG_CONTROL || host_now.addr == REG_BASE)) begin
+            value = setting_now();
+            if (host_now.addr == REG_CONTROL)
+              value[5:4] = {host_now.wdata[1], host_now.wdata[0]};
+            else
+              value[3:0] = host_now.wdata[3:0];
+            host_setting = setting_push(value, core_edge + 1, FAR);
+          end
+          reg_req = 1;
+          reg_we = host_now.we;
+          reg_addr = host_now.addr;
+          reg_wdata = host_now.wdata;
+        end else begin
+          reg_req = 0;
+          reg_we = 1'(random32());
+          reg_addr = 8'(random32());
+          reg_wdata = random32();
+        end
+      end
+      HOST_RELEASE: reg_req = 0;
+      default: ;
+    endcase
+  endfunction
+
+  // Register-port reset: the host is reset with the port and drops its access.
+  function automatic void host_abort();
+    if (sweep_pending()) begin
+      release_beats(FAR);
+      judge_deferred(1);
+    end
+    if (host_state != HOST_IDLE) begin
+      host_complete(1);
+    end
+    reg_req = 0;
+  endfunction
+
+  task automatic reg_access(bit we, bit [7:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit caught);
+    request_t request;
+    request.we = we;
+    request.addr = address;
+    request.wdata = wdata;
+    request.ticket = tickets_issued;
+    tickets_issued++;
+    ticket_done[request.ticket] = 0;
+    host_queue.push_back(request);
+    while (!ticket_done[request.ticket])
+      @(posedge reg_clk);
+    rdata = ticket_rdata.exists(request.ticket) ? ticket_rdata[request.ticket] : '0;
+    caught = ticket_caught[request.ticket];
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit        caught;
+    reg_access(1, address, data, unused, caught);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    bit caught;
+    reg_access(0, address, '0, data, caught);
+  endtask
+
+  // ==========================================================================
+  // Scenario helpers
+  // ==========================================================================
+
+  task automatic wait_edges(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_reg_edges(int count);
+    repeat (count)
+      @(posedge reg_clk);
+  endtask
+
+  task automatic wait_host_idle();
+    while (host_state != HOST_IDLE || host_queue.size() > 0)
+      @(posedge reg_clk);
+  endtask
+
+  function automatic bit traffic_quiet();
+    return !cin_shown && cin_queue.size() == 0 && !fill_shown && fill_queue.size() == 0 &&
+           pending.size() == 0 && core_edge > last_fill_edge + 10;
+  endfunction
+
+  // Stop the generators and wait until every verdict is out
+  task automatic quiesce();
+    int start;
+    traffic_on = 0;
+    fill_on = 0;
+    vout_mode = VOUT_HIGH;
+    start = core_edge;
+    while (!traffic_quiet() && core_edge - start < 6000)
+      @(posedge clk);
+    if (!traffic_quiet())
+      fail($sformatf("traffic did not drain: %0d verdicts outstanding", pending.size()));
+    wait_host_idle();
+  endtask
+
+  task automatic wait_fills();
+    int start;
+    start = core_edge;
+    while ((fill_shown || fill_queue.size() > 0) && core_edge - start < 4000)
+      @(posedge clk);
+    if (fill_shown || fill_queue.size() > 0)
+      fail("fill beats not accepted");
+    wait_edges(10);
+  endtask
+
+  task automatic wait_ready();
+    int start;
+    start = core_edge;
+    while (cin_ready !== 1'b1 && core_edge - start < 2000)
+      @(posedge clk);
+    if (cin_ready !== 1'b1)
+      fail("cin_ready did not rise");
+  endtask
+
+  task automatic fill_tile(bit [25:0] address, logic [255:0] rows [4], int gap);
+    for (int beat = 0; beat < 4; beat++) begin
+      if (beat > 0)
+        repeat (gap)
+          fill_queue.push_back(fill_gap());
+      fill_queue.push_back(fill_entry(address, beat, rows[beat]));
+    end
+  endtask
+
+  task automatic fill_order(bit [25:0] address, logic [255:0] rows [4], int order[$], int gap);
+    foreach (order[i]) begin
+      if (i > 0)
+        repeat (gap)
+          fill_queue.push_back(fill_gap());
+      fill_queue.push_back(fill_entry(address, order[i], rows[order[i]]));
+    end
+  endtask
+
+  function automatic void make_pool(int count, int level_max, int coordinate_max);
+    int level;
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      level = random_range(0, level_max);
+      if (chance(50))
+        level = random_range(0, minimum(level_max, 1));
+      pool.push_back(tile_address(level, random_range(0, coordinate_max), random_range(0, coordinate_max)));
+    end
+  endfunction
+
+  function automatic void random_knobs();
+    idle_percent = random_range(0, 60);
+    pair_percent = random_range(30, 100);
+    withdraw_percent = random_range(0, 20);
+    fill_gap_max = random_range(0, 6);
+    fill_idle_max = random_range(0, 60);
+  endfunction
+
+  task automatic check_counters();
+    bit [31:0] value;
+    bit [31:0] delta;
+    reg_read(REG_MISS, value);
+    delta = value - miss_base;
+    if (longint'(delta) < miss_low || longint'(delta) > miss_high)
+      fail($sformatf("MISS_COUNT %0d, expected %0d plus %0d to %0d", value, miss_base, miss_low, miss_high));
+    reg_read(REG_CULL, value);
+    delta = value - cull_base;
+    if (longint'(delta) < cull_low || longint'(delta) > cull_high)
+      fail($sformatf("CULL_COUNT %0d, expected %0d plus %0d to %0d", value, cull_base, cull_low, cull_high));
+    reg_read(REG_CONFLICT, value);
+    delta = value - conflict_base;
+    if (longint'(delta) > conflict_high)
+      fail($sformatf("CONFLICT_COUNT %0d, more than %0d plus the %0d counting cycles", value, conflict_base, conflict_high));
+    note($sformatf("counters: miss %0d to %0d, cull %0d to %0d, conflict %0d",
+                   miss_low, miss_high, cull_low, cull_high, value - conflict_base));
+  endtask
+
+  // Read CONTROL and BASE_LEVEL back after an access of unknown outcome
+  task automatic resolve_settings();
+    bit [31:0] control;
+    bit [31:0] base;
+    wait_host_idle();
+    reg_read(REG_CONTROL, control);
+    reg_read(REG_BASE, base);
+    settings_close_open(core_edge);
+    void'(setting_push({control[1:0], base[3:0]}, core_edge, core_edge));
+  endtask
+
+  task automatic read_expect(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: read %h at %h, expected %h", what, value, address, expected));
+  endtask
+
+  task automatic core_reset_pulse(real length);
+    rst_n = 0;
+    #(length);
+    rst_n = 1;
+  endtask
+
+  task automatic register_reset_pulse(real length);
+    reg_rst_n = 0;
+    host_abort();
+    #(length);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic start_run();
+    bit [31:0] status;
+    #52.3;
+    reg_rst_n = 1;
+    #3.1;
+    rst_n = 1;
+    wait_ready();
+    reg_read(REG_STATUS, status);
+    texels = int'(status[11:8]);
+    if (texels != 3 && texels != 4) begin
+      fail($sformatf("STATUS reports FOOTPRINT_TEXELS %0d", texels));
+      texels = 4;
+    end
+    note($sformatf("FOOTPRINT_TEXELS %0d", texels));
+  endtask
+
+  // ==========================================================================
+  // Register traffic of the random runs
+  // ==========================================================================
+
+  bit register_on;
+  bit register_busy;
+
+  function automatic int random_base();
+    int kind;
+    kind = random_range(0, 99);
+    if (kind < 60)
+      return 0;
+    if (kind < 92)
+      return random_range(1, 3);
+    return random_range(4, 15);
+  endfunction
+
+  task automatic register_traffic(int gap_low, int gap_high, int invalidate_percent);
+    bit [31:0] value;
+    int        kind;
+    register_busy = 1;
+    while (register_on) begin
+      wait_edges(random_range(gap_low, gap_high));
+      if (!register_on)
+        break;
+      kind = random_range(0, 99);
+      if (kind < 45)
+        reg_write(REG_CONTROL, {29'(random32()), chance(invalidate_percent), chance(70), chance(80)});
+      else if (kind < 80)
+        reg_write(REG_BASE, {28'(random32()), 4'(random_base())});
+      else if (kind < 90)
+        reg_read(REG_STATUS, value);
+      else
+        reg_read(REG_ID, value);
+    end
+    register_busy = 0;
+  endtask
+
+  task automatic register_stop();
+    register_on = 0;
+    while (register_busy)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_random();
+    bit [31:0] value;
+    watchdog_edges = 60000;
+    make_pool(24, 4, 24);
+    reg_write(REG_CONTROL, 32'h3);
+    cin_mode = CIN_RANDOM;
+    fill_mode = FILL_RANDOM;
+    for (int phase = 0; phase < 6; phase++) begin
+      random_knobs();
+      vout_mode = VOUT_PHASES;
+      traffic_on = 1;
+      fill_on = 1;
+      register_on = 1;
+      fork
+        register_traffic(150, 900, 8);
+      join_none
+      for (int step = 0; step < 8; step++) begin
+        wait_edges(random_range(300, 700));
+        random_knobs();
+        if (chance(20))
+          fill_mode = FILL_CONTINUOUS;
+        else
+          fill_mode = FILL_RANDOM;
+      end
+      register_stop();
+      quiesce();
+      check_counters();
+      if (chance(50)) begin
+        value = random32();
+        reg_write(REG_MISS, value);
+        read_expect(REG_MISS, value, "MISS_COUNT load");
+        reg_write(REG_CULL, ~value);
+        read_expect(REG_CULL, ~value, "CULL_COUNT load");
+        reg_write(REG_CONFLICT, value ^ 32'h5A5A_5A5A);
+        read_expect(REG_CONFLICT, value ^ 32'h5A5A_5A5A, "CONFLICT_COUNT load");
+      end
+      if (chance(30))
+        pool[random_range(0, pool.size() - 1)] = tile_address(random_range(0, 4), random_range(0, 24), random_range(0, 24));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic test_vectors();
+    string     path;
+    string     line;
+    int        file;
+    int        count;
+    int        line_number;
+    int        kind;
+    bit [25:0] address;
+    int        beat;
+    logic [255:0] data;
+    bit [31:0] register_address;
+    bit [31:0] register_data;
+    logic [87:0] cluster_bits;
+    logic [17:0] verdict;
+    cin_beat_t   cluster_beat;
+    int          clusters;
+    bit          in_clusters;
+    bit [31:0]   miss_value;
+    bit [31:0]   cull_value;
+    longint      miss_expected;
+    longint      cull_expected;
+    watchdog_edges = 200000;
+    path = (texels == 3) ? "tests/cases/verdicts_f3.txt" : "tests/cases/verdicts.txt";
+    void'($value$plusargs("vectors=%s", path));
+    miss_expected = -1;
+    cull_expected = -1;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    vout_mode = VOUT_HIGH;
+    cin_mode = CIN_QUEUE;
+    fill_mode = FILL_QUEUE;
+    traffic_on = 1;
+    fill_on = 1;
+    clusters = 0;
+    line_number = 0;
+    in_clusters = 0;
+    cluster_beat = empty_beat();
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      line_number++;
+      if (line.len() > 0 && line.substr(0, 0) == "#") begin
+        if ($sscanf(line, "# MISS_COUNT %h and CULL_COUNT %h", miss_value, cull_value) == 2) begin
+          miss_expected = longint'(miss_value);
+          cull_expected = longint'(cull_value);
+        end
+        continue;
+      end
+      if (line.len() == 0 || line.substr(0, 0) == "\n")
+        continue;
+      kind = line.getc(0);
+      if (kind == "C") begin
+        count = $sscanf(line, "C %h %h", cluster_bits, verdict);
+        if (count != 2) begin
+          fail($sformatf("%s line %0d unreadable: %s", path, line_number, line));
+          continue;
+        end
+        if (!in_clusters) begin
+          wait_fills();
+          wait_host_idle();
+          in_clusters = 1;
+        end
+        if (cluster_beat.valid == 2'b00) begin
+          cluster_beat.valid = 2'b01;
+          cluster_beat.hold = 1;
+          cluster_beat.data[87:0] = cluster_bits;
+          cluster_beat.exact_on[0] = 1;
+          cluster_beat.exact[0] = verdict;
+        end else begin
+          cluster_beat.valid = 2'b11;
+          cluster_beat.data[175:88] = cluster_bits;
+          cluster_beat.exact_on[1] = 1;
+          cluster_beat.exact[1] = verdict;
+          cin_queue.push_back(cluster_beat);
+          cluster_beat = empty_beat();
+        end
+        clusters++;
+        continue;
+      end
+
+      // Anything else waits for the clusters before it
+      if (cluster_beat.valid != 2'b00) begin
+        cin_queue.push_back(cluster_beat);
+        cluster_beat = empty_beat();
+      end
+      if (in_clusters) begin
+        quiesce();
+        traffic_on = 1;
+        fill_on = 1;
+        in_clusters = 0;
+      end
+      if (kind == "F") begin
+        count = $sscanf(line, "F %h %h %h", address, beat, data);
+        if (count != 3) begin
+          fail($sformatf("%s line %0d unreadable: %s", path, line_number, line));
+          continue;
+        end
+        fill_queue.push_back(fill_entry(address, beat, data));
+      end else if (kind == "R") begin
+        count = $sscanf(line, "R %h %h", register_address, register_data);
+        if (count != 2) begin
+          fail($sformatf("%s line %0d unreadable: %s", path, line_number, line));
+          continue;
+        end
+        wait_fills();
+        reg_write(8'(register_address), register_data);
+        if (register_address == 0 && register_data[2])
+          wait_edges(80);
+      end else begin
+        fail($sformatf("%s line %0d unknown: %s", path, line_number, line));
+      end
+    end
+    $fclose(file);
+    if (cluster_beat.valid != 2'b00)
+      cin_queue.push_back(cluster_beat);
+    quiesce();
+    note($sformatf("%0d vector clusters from %s", clusters, path));
+    if (clusters == 0)
+      fail($sformatf("%s holds no clusters", path));
+    if (miss_expected < 0)
+      fail($sformatf("%s gives no final counts", path));
+    else begin
+      read_expect(REG_MISS, 32'(miss_expected), "MISS_COUNT after the vectors");
+      read_expect(REG_CULL, 32'(cull_expected), "CULL_COUNT after the vectors");
+    end
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  // Quad rows of a level-0 tile, one depth per quad: bank*step + low
+  function automatic void bank_rows(output logic [255:0] rows [4], input int low, input int step);
+    for (int r = 0; r < 4; r++)
+      for (int j = 0; j < 4; j++)
+        for (int t = 0; t < 4; t++)
+          rows[r][64*j + 16*t +: 16] = 16'(low + step * (4 * r + j));
+  endfunction
+
+  // One cluster alone into an idle pipeline; returns its acceptance number
+  task automatic send_alone(cluster_t c, int expect_mask, output int number);
+    cin_beat_t beat;
+    int        start;
+    beat = empty_beat();
+    beat.valid = 2'b01;
+    beat.hold = 1;
+    beat.data[87:0] = c;
+    beat.expect_mask[0] = expect_mask;
+    number = clusters_accepted;
+    cin_queue.push_back(beat);
+    start = core_edge;
+    while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0) && core_edge - start < 500)
+      @(posedge clk);
+    if (!result_shown.exists(number))
+      fail("lone cluster got no verdict");
+  endtask
+
+  task automatic send_pair(cluster_t first, cluster_t second, output int number);
+    cin_beat_t beat;
+    int        start;
+    beat = empty_beat();
+    beat.valid = 2'b11;
+    beat.hold = 1;
+    beat.data[87:0] = first;
+    beat.data[175:88] = second;
+    number = clusters_accepted;
+    cin_queue.push_back(beat);
+    start = core_edge;
+    while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0) && core_edge - start < 500)
+      @(posedge clk);
+    if (!result_shown.exists(number + 1))
+      fail("pair got no verdicts");
+  endtask
+
+  task automatic test_latency();
+    logic [255:0] rows [4];
+    bit [31:0]    conflicts_before;
+    bit [31:0]    conflicts_after;
+    int           number;
+    int           latency;
+    int           worst;
+    int           x;
+    int           y;
+    int           depth;
+    cluster_t     c;
+    watchdog_edges = 20000;
+    reg_write(REG_CONTROL, 32'h3);
+    bank_rows(rows, 16'h4000, 16'h0100);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    fill_tile(tile_address(0, 5, 3), rows, 0);
+    wait_fills();
+    cin_mode = CIN_QUEUE;
+    traffic_on = 1;
+    vout_mode = VOUT_HIGH;
+    record_on = 1;
+    reg_read(REG_CONFLICT, conflicts_before);
+    worst = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      wait_edges(6);
+      x = 8 * 5 + 2 * (bank % 4) + (bank & 1);
+      y = 8 * 3 + 2 * (bank / 4) + ((bank >> 1) & 1);
+      depth = 16'h4000 + 16'h0100 * bank + (bank % 2);
+      c = make_cluster(x, y, x, y, depth);
+      send_alone(c, (bank % 2) ? OUTCOME_CULLED : OUTCOME_VISIBLE, number);
+      if (result_shown.exists(number)) begin
+        latency = result_shown[number] - result_accepted[number];
+        $display("bank %2d: latency %0d cycles", bank, latency);
+        worst = maximum(worst, latency);
+      end else begin
+        worst = maximum(worst, 999);
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, more than %0d", worst, LATENCY_LIMIT));
+    reg_read(REG_CONFLICT, conflicts_after);
+    if (conflicts_after != conflicts_before)
+      fail($sformatf("CONFLICT_COUNT moved from %0d to %0d with lone clusters", conflicts_before, conflicts_after));
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    realtime window_start;
+    realtime window_end;
+    real     rate;
+    watchdog_edges = 20000;
+    reg_write(REG_BASE, 32'h0);
+    reg_write(REG_CONTROL, 32'h3);
+    wait_edges(4);
+    mesh_left = 0;
+    cin_mode = CIN_WORKLOAD;
+    fill_mode = FILL_WORKLOAD;
+    vout_mode = VOUT_HIGH;
+    workload_start = core_edge + 1;
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(1000);
+    window_accepted = 0;
+    window_on = 1;
+    window_start = $realtime;
+    wait_edges(4000);
+    window_on = 0;
+    window_end = $realtime;
+    rate = real'(window_accepted) / 4000.0;
+    $display("FIGURE clusters_per_cycle %0.3f", rate);
+    $display("FIGURE window_start_ns %0.3f", window_start);
+    $display("FIGURE window_end_ns %0.3f", window_end);
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    logic [255:0] rows [4];
+    template_t    t;
+    int           accepted_before;
+    int           checked_before;
+    watchdog_edges = 20000;
+    reg_write(REG_CONTROL, 32'h3);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    for (int r = 0; r < 4; r++)
+      rows[r] = random_row(16'h4000, 16'h0FFF);
+    fill_tile(tile_address(0, 2, 2), rows, 0);
+    for (int r = 0; r < 4; r++)
+      rows[r] = random_row(16'h4000, 16'h0FFF);
+    fill_tile(tile_address(0, 3, 2), rows, 0);
+    wait_fills();
+
+    // Row-0 clusters lose to beat-0 fills while row-2 and row-3 clusters issue
+    templates.delete();
+    t.expect_mask = 0;
+    t.cluster = make_cluster(17, 16, 19, 17, 16'h4800);
+    templates.push_back(t);
+    t.cluster = make_cluster(24, 20, 26, 23, 16'h5000);
+    templates.push_back(t);
+    t.cluster = make_cluster(16, 16, 18, 17, 16'h3000);
+    templates.push_back(t);
+    t.cluster = make_cluster(29, 21, 31, 22, 16'h4FFF);
+    templates.push_back(t);
+    template_next = 0;
+    template_pair_percent = 80;
+    blocking_tile = tile_address(0, 9, 9);
+    blocking_refill = tile_address(0, 2, 2);
+    cin_mode = CIN_TEMPLATE;
+    fill_mode = FILL_BLOCKING;
+    accepted_before = clusters_accepted;
+    checked_before = verdicts_checked;
+    traffic_on = 1;
+    fill_on = 1;
+    for (int round = 0; round < 6; round++) begin
+      vout_mode = VOUT_LOW;
+      saw_full_stall = 0;
+      wait_edges(random_range(300, 500));
+      if (!saw_full_stall)
+        fail($sformatf("cin_ready never fell with vout_ready low (%0d verdicts outstanding)", pending.size()));
+      vout_mode = (round % 2) ? VOUT_HIGH : VOUT_RANDOM;
+      vout_percent = 30;
+      wait_edges(random_range(20, 200));
+    end
+    vout_mode = VOUT_PHASES;
+    wait_edges(2000);
+    quiesce();
+    if (clusters_accepted - accepted_before != verdicts_checked - checked_before)
+      fail($sformatf("%0d clusters accepted but %0d verdicts delivered",
+                     clusters_accepted - accepted_before, verdicts_checked - checked_before));
+    note($sformatf("peak outstanding %0d", peak_outstanding));
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic pair_case(string name, cluster_t first, cluster_t second, bit paired, int conflicts);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int        number;
+    int        accepted;
+    reg_read(REG_CONFLICT, count_before);
+    wait_edges(12);
+    send_pair(first, second, number);
+    if (result_shown.exists(number) && result_shown.exists(number + 1)) begin
+      accepted = result_accepted[number];
+      if (paired) begin
+        if (result_shown[number] - accepted != PIPELINE_EDGES || result_shown[number + 1] - accepted != PIPELINE_EDGES ||
+            result_beat[number] != result_beat[number + 1])
+          fail($sformatf("pair %s: verdicts %0d and %0d edges after acceptance, beats %0d and %0d, expected both at %0d in one beat",
+                         name, result_shown[number] - accepted, result_shown[number + 1] - accepted,
+                         result_beat[number], result_beat[number + 1], PIPELINE_EDGES));
+      end else begin
+        if (result_shown[number + 1] - accepted <= PIPELINE_EDGES)
+          fail($sformatf("pair %s: second verdict %0d edges after acceptance, expected later than %0d",
+                         name, result_shown[number + 1] - accepted, PIPELINE_EDGES));
+      end
+      $display("pair %s: verdicts %0d and %0d edges after acceptance", name,
+               result_shown[number] - accepted, result_shown[number + 1] - accepted);
+    end
+    reg_read(REG_CONFLICT, count_after);
+    if (count_after - count_before != 32'(conflicts))
+      fail($sformatf("pair %s: CONFLICT_COUNT rose by %0d, expected %0d", name, count_after - count_before, conflicts));
+  endtask
+
+  task automatic test_pair();
+    logic [255:0] rows [4];
+    int           wide;
+    watchdog_edges = 20000;
+    reg_write(REG_CONTROL, 32'h3);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    bank_rows(rows, 16'h2000, 16'h0100);
+    fill_tile(tile_address(0, 4, 4), rows, 0);
+    bank_rows(rows, 16'h3000, 16'h0100);
+    fill_tile(tile_address(0, 5, 4), rows, 0);
+    wait_fills();
+    cin_mode = CIN_QUEUE;
+    traffic_on = 1;
+    vout_mode = VOUT_HIGH;
+    record_on = 1;
+    wide = texels - 1;
+
+    // Tile (4,4) starts at texel (32,32), tile (5,4) at (40,32)
+    pair_case("different banks", make_cluster(32, 32, 32, 32, 16'h2001), make_cluster(34, 33, 34, 33, 16'h2000), 1, 0);
+    pair_case("same bank and slot", make_cluster(32, 32, 32, 32, 16'h1000), make_cluster(33, 33, 33, 33, 16'h2001), 1, 0);
+    pair_case("shared footprint", make_cluster(33, 35, 33 + wide, 35 + wide, 16'h3000),
+              make_cluster(33, 35, 33 + wide, 35 + wide, 16'h1000), 1, 0);
+    pair_case("separate banks in two tiles", make_cluster(32, 32, 35, 35, 16'h2600), make_cluster(44, 36, 47, 39, 16'h3F00), 1, 0);
+    pair_case("same bank, different slots", make_cluster(32, 32, 32, 32, 16'h2001), make_cluster(40, 32, 40, 32, 16'h3001), 0, 1);
+    pair_case("overlapping banks, different slots", make_cluster(33, 33, 33 + wide, 33 + wide, 16'h2001),
+              make_cluster(42, 34, 42, 34, 16'h3001), 0, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic settle_expect(int expect_a, int expect_b, int expect_c);
+    traffic_on = 0;
+    quiesce();
+    templates[0].expect_mask = expect_a;
+    templates[1].expect_mask = expect_b;
+    templates[2].expect_mask = expect_c;
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(60);
+    traffic_on = 0;
+    quiesce();
+    templates[0].expect_mask = 0;
+    templates[1].expect_mask = 0;
+    templates[2].expect_mask = 0;
+    traffic_on = 1;
+    fill_on = 1;
+  endtask
+
+  task automatic read_status_bit(int bit_index, bit expected, string what);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[bit_index] !== expected)
+      fail($sformatf("%s: STATUS %h, bit %0d should be %0d", what, status, bit_index, expected));
+  endtask
+
+  task automatic test_refill();
+    logic [255:0] old_rows  [4];
+    logic [255:0] new_rows  [4];
+    logic [255:0] last_rows [4];
+    logic [255:0] rows      [4];
+    bit [25:0]    tile_a;
+    bit [25:0]    tile_b;
+    bit [25:0]    tile_alias;
+    template_t    t;
+    watchdog_edges = 30000;
+    reg_write(REG_CONTROL, 32'h3);
+
+    // Tile A is level 0 (6,2) at texel (48,16), B is level 0 (7,2), the alias is level 1 (6,2)
+    tile_a = tile_address(0, 6, 2);
+    tile_b = tile_address(0, 7, 2);
+    tile_alias = tile_address(1, 6, 2);
+    for (int r = 0; r < 4; r++) begin
+      old_rows[r] = uniform_row((r == 0) ? 16'hF000 : 16'h1000);
+      new_rows[r] = uniform_row((r == 0) ? 16'h1000 : 16'hF000);
+      last_rows[r] = uniform_row(16'h1000);
+    end
+
+    templates.delete();
+    t.expect_mask = 0;
+    t.cluster = make_cluster(48, 17, 49, 18, 16'h8000);
+    templates.push_back(t);
+    t.cluster = make_cluster(48, 21, 49, 22, 16'h8000);
+    templates.push_back(t);
+    t.cluster = make_cluster(57, 17, 58, 18, 16'h8000);
+    templates.push_back(t);
+    template_next = 0;
+    template_pair_percent = 50;
+    cin_mode = CIN_TEMPLATE;
+    fill_mode = FILL_QUEUE;
+    vout_mode = VOUT_HIGH;
+    traffic_on = 1;
+    fill_on = 1;
+
+    // Resident old tile
+    fill_tile(tile_a, old_rows, 0);
+    wait_fills();
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_CULLED, OUTCOME_MISS);
+
+    // Refill with swapped depths and gaps while clusters read it
+    fill_tile(tile_a, new_rows, 12);
+    wait_fills();
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_VISIBLE, OUTCOME_MISS);
+    vout_mode = VOUT_PHASES;
+    fill_tile(tile_a, old_rows, 7);
+    fill_tile(tile_a, new_rows, 3);
+    wait_fills();
+    vout_mode = VOUT_HIGH;
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_VISIBLE, OUTCOME_MISS);
+
+    // Out of order
+    fill_order(tile_a, old_rows, '{0, 2, 1, 3}, 2);
+    wait_fills();
+    settle_expect(OUTCOME_MISS, OUTCOME_MISS, OUTCOME_MISS);
+
+    // Repeated beats
+    fill_order(tile_a, new_rows, '{0, 1, 1, 2, 3}, 1);
+    wait_fills();
+    settle_expect(OUTCOME_MISS, OUTCOME_MISS, OUTCOME_MISS);
+    fill_order(tile_a, old_rows, '{0, 0, 1, 2, 3}, 1);
+    wait_fills();
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_CULLED, OUTCOME_MISS);
+
+    // Abandoned tile, then its late beats
+    fill_order(tile_a, new_rows, '{0, 1}, 4);
+    fill_tile(tile_b, last_rows, 0);
+    fill_order(tile_a, new_rows, '{2, 3}, 4);
+    wait_fills();
+    settle_expect(OUTCOME_MISS, OUTCOME_MISS, OUTCOME_CULLED);
+
+    // Abandoned by a tile of the same slot at another level
+    fill_tile(tile_a, old_rows, 0);
+    wait_fills();
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_CULLED, OUTCOME_CULLED);
+    fill_order(tile_a, new_rows, '{0, 1}, 0);
+    fill_tile(tile_alias, last_rows, 0);
+    wait_fills();
+    templates[2].cluster = make_cluster(96, 34, 101, 39, 16'h8000);
+    settle_expect(OUTCOME_MISS, OUTCOME_MISS, OUTCOME_CULLED);
+    templates[2].cluster = make_cluster(57, 17, 58, 18, 16'h8000);
+
+    // Interrupted by a sweep, continued, then refilled
+    fill_tile(tile_a, old_rows, 0);
+    fill_tile(tile_b, last_rows, 0);
+    wait_fills();
+    settle_expect(OUTCOME_VISIBLE, OUTCOME_CULLED, OUTCOME_CULLED);
+    fill_order(tile_a, new_rows, '{0, 1}, 3);
+    wait_fills();
+    read_status_bit(1, 1, "after beats 0 and 1");
+    reg_write(REG_CONTROL, 32'h7);
+    wait_edges(80);
+    read_status_bit(1, 0, "after the sweep");
+    fill_order(tile_a, new_rows, '{2, 3}, 3);
+    wait_fills();
+    read_status_bit(1, 0, "after beats 2 and 3 following the sweep");
+    settle_expect(OUTCOME_MISS, OUTCOME_MISS, OUTCOME_MISS);
+    vout_mode = VOUT_PHASES;
+    fill_tile(tile_a, last_rows, 9);
+    wait_fills();
+    vout_mode = VOUT_HIGH;
+    settle_expect(OUTCOME_CULLED, OUTCOME_CULLED, OUTCOME_MISS);
+    read_status_bit(0, 0, "idle");
+    read_status_bit(1, 0, "idle");
+
+    // Random refills of A and B under clusters
+    vout_mode = VOUT_PHASES;
+    for (int i = 0; i < 12; i++) begin
+      for (int r = 0; r < 4; r++)
+        rows[r] = chance(50) ? uniform_row(16'hF000) : uniform_row(16'h1000);
+      if (chance(70))
+        fill_tile(chance(70) ? tile_a : tile_b, rows, random_range(0, 10));
+      else
+        fill_order(tile_a, rows, '{random_range(0, 3), random_range(0, 3), random_range(0, 3)}, random_range(0, 5));
+      wait_fills();
+    end
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic test_sweep();
+    int        first_request;
+    int        ticket;
+    bit [7:0]  unmapped [14];
+    watchdog_edges = 40000;
+    make_pool(8, 1, 6);
+    reg_write(REG_CONTROL, 32'h3);
+
+    // Register map, idle
+    read_expect(REG_ID, ID_VALUE, "ID");
+    read_status_bit(0, 0, "idle");
+    read_status_bit(1, 0, "idle");
+    unmapped = '{8'h01, 8'h02, 8'h03, 8'h1C, 8'h20, 8'h40, 8'h44, 8'h80, 8'h84, 8'h88, 8'h8C, 8'h98, 8'hFC, 8'hFF};
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'h0, "unmapped address");
+      reg_write(unmapped[i], 32'hFFFF_FFFB);
+    end
+    read_expect(REG_CONTROL, 32'h3, "CONTROL after writes to unmapped addresses");
+    read_expect(REG_BASE, 32'h0, "BASE_LEVEL after writes to unmapped addresses");
+    reg_write(REG_CONTROL, 32'hFFFF_FFF8);
+    read_expect(REG_CONTROL, 32'h0, "CONTROL reserved bits");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFB);
+    read_expect(REG_CONTROL, 32'h3, "CONTROL reserved bits");
+    reg_write(REG_BASE, 32'hFFFF_FFF7);
+    read_expect(REG_BASE, 32'h7, "BASE_LEVEL reserved bits");
+    reg_write(REG_BASE, 32'h0);
+    read_expect(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_ID, 32'h0);
+    read_expect(REG_ID, ID_VALUE, "ID after a write");
+
+    // Mid-traffic invalidation with fill_valid held high
+    cin_mode = CIN_RANDOM;
+    fill_mode = FILL_CONTINUOUS;
+    idle_percent = 10;
+    pair_percent = 70;
+    withdraw_percent = 0;
+    vout_mode = VOUT_RANDOM;
+    vout_percent = 80;
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(1500);
+    for (int round = 0; round < 3; round++) begin
+      ticket = tickets_issued;
+      reg_write(REG_CONTROL, 32'h7);
+      // No fills for a while, so every lookup after the sweep must miss
+      fill_on = 0;
+      fill_queue.delete();
+      fill_shown = 0;
+      all_miss_from = core_edge + 1;
+      wait_edges(300);
+      all_miss_from = FAR;
+      fill_on = 1;
+      wait_edges(800);
+    end
+    if (hits_seen == 0)
+      fail("no hits in the sweep run");
+
+    // Two invalidate commands back to back
+    for (int round = 0; round < 3; round++) begin
+      ticket = tickets_issued;
+      fork
+        reg_write(REG_CONTROL, 32'h7);
+        reg_write(REG_CONTROL, 32'h7);
+      join
+      first_request = ticket_core_request[ticket];
+      if (ticket_core_ack[ticket + 1] < first_request + 64)
+        note($sformatf("second invalidate acknowledged %0d edges after the first request, inside the first sweep",
+                       ticket_core_ack[ticket + 1] - first_request));
+      else
+        note($sformatf("second invalidate acknowledged %0d edges after the first request, after the first sweep",
+                       ticket_core_ack[ticket + 1] - first_request));
+      wait_edges(600);
+    end
+
+    // A command during the sweep after a core reset restarts it
+    for (int round = 0; round < 2; round++) begin
+      ticket = tickets_issued;
+      core_reset_pulse(RESET_NS);
+      first_request = core_edge;
+      access_now(1, REG_CONTROL, 32'h7);
+      wait_ready();
+      wait_host_idle();
+      note($sformatf("invalidate %0d edges after reset release, acknowledged at %0d, fill_ready low from edge %0d to %0d",
+                     ticket_core_request[ticket] - first_request, ticket_core_ack[ticket] - first_request,
+                     last_stretch.from - first_request, last_stretch.to - first_request));
+      wait_edges(600);
+    end
+
+    // Enables and base level changed under traffic
+    make_pool(16, 3, 12);
+    fill_mode = FILL_RANDOM;
+    fill_gap_max = 2;
+    fill_idle_max = 10;
+    vout_mode = VOUT_PHASES;
+    register_on = 1;
+    fork
+      register_traffic(30, 200, 0);
+    join_none
+    wait_edges(6000);
+    register_stop();
+    quiesce();
+    check_counters();
+
+    // Counters hold while counting is off
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_MISS, 32'hFFFF_FFFE);
+    reg_write(REG_CULL, 32'h8000_0000);
+    reg_write(REG_CONFLICT, 32'h0000_1234);
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(800);
+    quiesce();
+    read_expect(REG_MISS, 32'hFFFF_FFFE, "MISS_COUNT with counting off");
+    read_expect(REG_CULL, 32'h8000_0000, "CULL_COUNT with counting off");
+    read_expect(REG_CONFLICT, 32'h0000_1234, "CONFLICT_COUNT with counting off");
+
+    // Counters wrap
+    reg_write(REG_CONTROL, 32'h3);
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(800);
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic restart_traffic();
+    cin_mode = CIN_FULL;
+    fill_mode = FILL_CONTINUOUS;
+    vout_mode = VOUT_PHASES;
+    traffic_on = 1;
+    fill_on = 1;
+  endtask
+
+  // Start an access at the next reg_clk drive point
+  task automatic access_now(bit we, bit [7:0] address, bit [31:0] data);
+    fork
+      begin
+        bit [31:0] unused;
+        bit        caught;
+        reg_access(we, address, data, unused, caught);
+      end
+    join_none
+  endtask
+
+  task automatic reset_core_alone();
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    core_reset_pulse(RESET_NS);
+    access_now(1, REG_CONTROL, 32'h3);
+    wait_ready();
+    wait_host_idle();
+    resolve_settings();
+  endtask
+
+  task automatic reset_register_alone(bit caught_write);
+    if (caught_write)
+      access_now(1, REG_BASE, 32'(random_base()));
+    else
+      access_now(0, REG_ID, 32'h0);
+    #(random_range(1000, 25000) / 1000.0);
+    register_reset_pulse(RESET_NS);
+    access_now(0, REG_CONTROL, 32'h0);
+    wait_host_idle();
+    resolve_settings();
+  endtask
+
+  task automatic reset_both(bit register_first);
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    rst_n = 0;
+    reg_rst_n = 0;
+    host_abort();
+    #(RESET_NS);
+    if (register_first) begin
+      reg_rst_n = 1;
+      access_now(1, REG_CONTROL, 32'h3);
+      #(random_range(1000, 30000) / 1000.0);
+      rst_n = 1;
+    end else begin
+      rst_n = 1;
+      #(random_range(1000, 30000) / 1000.0);
+      reg_rst_n = 1;
+      access_now(1, REG_CONTROL, 32'h3);
+    end
+    wait_ready();
+    wait_host_idle();
+    resolve_settings();
+  endtask
+
+  // Core reset starting in reg_clk cycle 'cycle' of a register write
+  task automatic reset_in_transfer(int cycle, bit we, bit core, int value);
+    int        ticket;
+    realtime   fall_time;
+    bit [31:0] base;
+    bit        cleared;
+    bit        kept;
+    wait_host_idle();
+    @(posedge reg_clk);
+    ticket = tickets_issued;
+    access_now(we, we ? REG_BASE : REG_ID, 32'(value));
+    #(1.0 + REG_PERIOD_NS * cycle + 2.3 + 0.61 * (cycle % 8));
+    fall_time = $realtime;
+    if (!ticket_request_time.exists(ticket) || ticket_request_time[ticket] > fall_time - 1.0)
+      fail("register request of the reset sweep did not start on time");
+    if (core)
+      core_reset_pulse(RESET_NS);
+    else
+      register_reset_pulse(RESET_NS);
+    wait_host_idle();
+    if (core && !ticket_caught[ticket] && !ticket_acked[ticket])
+      fail($sformatf("write caught by a core reset in cycle %0d was never acknowledged", cycle));
+    wait_ready();
+    // Leave time for the replay of a held access before the next request
+    wait_reg_edges(10);
+    if (!we) begin
+      if (!ticket_caught[ticket] && ticket_rdata[ticket] !== ID_VALUE)
+        fail($sformatf("read of ID caught by a reset in cycle %0d returned %h", cycle, ticket_rdata[ticket]));
+      return;
+    end
+    reg_read(REG_BASE, base);
+    if (core) begin
+      // Cleared when delivered before rst_n fell, either within three reg_clk
+      // periods after it, carried out after the reset otherwise
+      cleared = ticket_delivered[ticket] && ticket_delivered_time[ticket] < fall_time;
+      kept = !ticket_delivered[ticket] || ticket_delivered_time[ticket] >= fall_time + 3 * REG_PERIOD_NS;
+      if (cleared && base[3:0] != 4'h0)
+        fail($sformatf("core reset in cycle %0d of a write: BASE_LEVEL %h, expected 0 (write delivered before the reset)", cycle, base));
+      if (kept && base[3:0] != 4'(value))
+        fail($sformatf("core reset in cycle %0d of a write: BASE_LEVEL %h, expected %h (write carried out after the reset)",
+                       cycle, base, value));
+      if (!cleared && !kept && base[3:0] != 4'h0 && base[3:0] != 4'(value))
+        fail($sformatf("core reset in cycle %0d of a write: BASE_LEVEL %h, expected 0 or %h", cycle, base, value));
+      $display("core reset in cycle %2d of a write: %s, BASE_LEVEL %0d", cycle,
+               cleared ? "delivered before" : (kept ? "carried out after" : "delivered during"), base[3:0]);
+    end
+    settings_close_open(core_edge);
+    void'(setting_push({2'b00, base[3:0]}, core_edge, core_edge));
+  endtask
+
+  task automatic test_reset();
+    int handshake;
+    int start;
+    watchdog_edges = 60000;
+    make_pool(16, 2, 12);
+    reg_write(REG_CONTROL, 32'h3);
+    restart_traffic();
+    wait_edges(800);
+
+    // Each reset alone in mid-traffic, valid held high
+    reset_core_alone();
+    wait_edges(600);
+    reset_register_alone(0);
+    wait_edges(300);
+    reset_register_alone(1);
+    wait_edges(300);
+
+    // Both together, released in either order
+    reset_both(1);
+    wait_edges(400);
+    reset_both(0);
+    wait_edges(400);
+
+    // From random start states
+    for (int round = 0; round < 6; round++) begin
+      random_knobs();
+      cin_mode = chance(50) ? CIN_RANDOM : CIN_FULL;
+      fill_mode = chance(50) ? FILL_RANDOM : FILL_CONTINUOUS;
+      wait_edges(random_range(100, 1200));
+      case (random_range(0, 3))
+        0: reset_core_alone();
+        1: reset_register_alone(chance(50));
+        2: reset_both(1);
+        default: reset_both(0);
+      endcase
+      wait_edges(random_range(100, 400));
+    end
+    quiesce();
+    check_counters();
+
+    // Length of one write handshake in reg_clk cycles
+    start = reg_edge;
+    reg_write(REG_BASE, 32'h1);
+    handshake = reg_edge - start;
+    note($sformatf("a register write takes %0d reg_clk cycles", handshake));
+
+    // Reset in each reg_clk cycle of a transfer
+    for (int cycle = 0; cycle <= handshake + 1; cycle++)
+      reset_in_transfer(cycle, 1, 1, 1 + cycle % 15);
+    for (int cycle = 0; cycle <= handshake + 1; cycle++)
+      reset_in_transfer(cycle, 0, 1, 0);
+    for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
+      reset_in_transfer(cycle, 1, 0, 1 + cycle % 15);
+      resolve_settings();
+    end
+
+    // Traffic after all of it
+    reg_write(REG_CONTROL, 32'h3);
+    reg_write(REG_BASE, 32'h0);
+    restart_traffic();
+    wait_edges(1000);
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  task automatic test_scan();
+    template_t t;
+    bit [25:0] tiles [4];
+    logic [255:0] rows [4];
+    watchdog_edges = 30000;
+    reg_write(REG_CONTROL, 32'h3);
+    tiles[0] = tile_address(0, 1, 1);
+    tiles[1] = tile_address(0, 2, 1);
+    tiles[2] = tile_address(0, 1, 2);
+    tiles[3] = tile_address(1, 3, 3);
+    pool.delete();
+    foreach (tiles[i])
+      pool.push_back(tiles[i]);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    foreach (tiles[i]) begin
+      for (int r = 0; r < 4; r++)
+        rows[r] = random_row(16'h2000, 16'h1000);
+      fill_tile(tiles[i], rows, 0);
+    end
+    wait_fills();
+    cin_mode = CIN_RANDOM;
+    fill_mode = FILL_RANDOM;
+    random_knobs();
+    vout_mode = VOUT_PHASES;
+    traffic_on = 1;
+    wait_edges(1500);
+
+    // Shift for a while with traffic still running, then reset both domains
+    wait_host_idle();
+    #3.3;
+    scan_window = 1;
+    host_enabled = 0;
+    scan_en = 1;
+    wait_edges(400);
+    scan_en = 0;
+    wait_edges(20);
+    traffic_on = 0;
+    fill_on = 0;
+    #1.7;
+    rst_n = 0;
+    #5.0;
+    reg_rst_n = 0;
+    host_abort();
+    #(RESET_NS - 5.0);
+    rst_n = 1;
+    #5.0;
+    reg_rst_n = 1;
+    host_enabled = 1;
+    fill_queue.delete();
+    fill_shown = 0;
+    cin_queue.delete();
+    cin_shown = 0;
+    wait_ready();
+    wait_reg_edges(4);
+    if (scan_window)
+      fail("scan window not closed by the core reset");
+    resolve_settings();
+    reg_write(REG_CONTROL, 32'h3);
+
+    // Every lookup misses until the tiles are filled again
+    templates.delete();
+    t.expect_mask = OUTCOME_MISS;
+    t.cluster = make_cluster(8, 8, 9, 9, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(15, 8, 16, 9, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(8, 16, 10, 18, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(48, 48, 52, 52, 16'hFFFF);
+    templates.push_back(t);
+    template_next = 0;
+    template_pair_percent = 60;
+    cin_mode = CIN_TEMPLATE;
+    vout_mode = VOUT_HIGH;
+    traffic_on = 1;
+    wait_edges(300);
+    traffic_on = 0;
+    quiesce();
+    foreach (tiles[i]) begin
+      for (int r = 0; r < 4; r++)
+        rows[r] = random_row(16'h2000, 16'h1000);
+      fill_mode = FILL_QUEUE;
+      fill_on = 1;
+      fill_tile(tiles[i], rows, 0);
+    end
+    wait_fills();
+    foreach (templates[i])
+      templates[i].expect_mask = OUTCOME_CULLED;
+    traffic_on = 1;
+    wait_edges(300);
+    traffic_on = 0;
+    quiesce();
+    foreach (templates[i])
+      templates[i].expect_mask = 0;
+    cin_mode = CIN_RANDOM;
+    fill_mode = FILL_RANDOM;
+    vout_mode = VOUT_PHASES;
+    traffic_on = 1;
+    fill_on = 1;
+    wait_edges(1500);
+    quiesce();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : variables
+    errors = 0;
+    texels = 4;
+    watchdog_edges = 100000;
+    cache = new();
+    settings.delete();
+    void'(setting_push(6'b0, -FAR, -FAR));
+    counters_clear();
+    clusters_accepted = 0;
+    verdicts_checked = 0;
+    fills_accepted = 0;
+    accesses_done = 0;
+    hits_seen = 0;
+    verdicts_exact = 0;
+    culls_seen = 0;
+    core_low_run = 0;
+    core_held = 0;
+    core_judging = 0;
+    scan_window = 0;
+    quiet_until = -FAR;
+    ready_due = 0;
+    hold_armed = 0;
+    held_valid = '0;
+    held_data = '0;
+    shown_since = 0;
+    full_stall_run = 0;
+    saw_full_stall = 0;
+    peak_outstanding = 0;
+    last_fill_edge = -FAR;
+    fill_low_start = FAR;
+    last_stretch.from = 0;
+    last_stretch.to = 0;
+    presented_allowed[0] = -1;
+    presented_allowed[1] = -1;
+    vout_beats = 0;
+    all_miss_from = FAR;
+    cin_fired = 0;
+    fill_fired = 0;
+    core_resets = 0;
+    record_on = 0;
+    window_on = 0;
+    window_accepted = 0;
+    latest_valid = 0;
+    latest_cluster = '0;
+    recent_count = 0;
+    cin_shown = 0;
+    cin_mode = CIN_QUEUE;
+    traffic_on = 0;
+    idle_percent = 20;
+    pair_percent = 70;
+    withdraw_percent = 5;
+    fill_shown = 0;
+    fill_mode = FILL_QUEUE;
+    fill_on = 0;
+    fill_gap_max = 2;
+    fill_idle_max = 20;
+    workload_start = 0;
+    blocking_tile = '0;
+    blocking_refill = '0;
+    vout_mode = VOUT_HIGH;
+    vout_percent = 50;
+    vout_phase_left = 0;
+    vout_phase_kind = 0;
+    next_id = 0;
+    template_next = 0;
+    template_pair_percent = 50;
+    mesh_left = 0;
+    mesh_x = 0;
+    mesh_y = 0;
+    host_state = HOST_IDLE;
+    host_wait = 0;
+    host_setting = -1;
+    host_core_request = 0;
+    host_release_first = 0;
+    host_enabled = 1;
+    tickets_issued = 0;
+    core_fall_time = 0.0;
+    reg_low_run = 0;
+    core_seen_low_run = 0;
+    reg_held = 0;
+    reg_judging = 0;
+    ack_before = 0;
+    req_before = 0;
+    rdata_before = '0;
+    register_on = 0;
+    register_busy = 0;
+
+    rst_n = 0;
+    reg_rst_n = 0;
+    cin_valid = '0;
+    cin_data = '0;
+    vout_ready = 0;
+    fill_valid = 0;
+    fill_data = '0;
+    fill_addr = '0;
+    fill_beat = '0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  initial begin : main
+    #0;
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    $display("occ_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    start_run();
+    case (test_name)
+      "random":       test_random();
+      "vectors":      test_vectors();
+      "latency":      test_latency();
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "pair":         test_pair();
+      "refill":       test_refill();
+      "sweep":        test_sweep();
+      "reset":        test_reset();
+      "scan":         test_scan();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
