@@ -123,7 +123,9 @@ Register port
     block raises ``reg_ack`` when the access is done, and for a read
     ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops
     ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req``
-    again only after it has seen ``reg_ack`` low.
+    again only after it has seen ``reg_ack`` low. While ``reg_ack`` is high
+    for a write, ``reg_rdata`` shows the data of the last read, which it holds
+    until the next read completes.
 
 4 Registers
 ===========
@@ -237,7 +239,9 @@ rise of ``reg_ack``, and ends the tile in progress. Clusters issued before it
 starts read the old cache. Clusters not yet issued when it starts wait and
 read the cache after it, so they miss unless their tiles have been filled
 again since. ``fill_ready`` is low during the sweep, and ``cin_ready`` can stay
-high. A second command during a sweep restarts it, and the sweep then ends 64
+high. A fill beat accepted at the edge at which the sweep starts, or still
+waiting in the fill buffer then, is written after the sweep, so a beat 0 among
+them starts a new tile. A second command during a sweep restarts it, and the sweep then ends 64
 cycles after the restart. ``sweep_active`` in STATUS shows whether a sweep is
 running.
 

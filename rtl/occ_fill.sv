@@ -107,8 +107,7 @@ module occ_fill (
   assign tile_y = head.address[21:11];
   assign level  = head.address[25:22];
 
-  assign in_sequence = tile_active & (head.address == tile_address) & (head.beat == expected_beat);
-  assign completes   = in_sequence & (head.beat == 2'd3);
+  assign completes = in_sequence & (head.beat == 2'd3);
 
   assign fill_request    = count != 2'd0;
   assign fill_row        = head.beat;
@@ -120,19 +119,54 @@ module occ_fill (
   assign fill_tag_word   = {completes, level, tile_y[10:4], tile_x[10:4], 9'd0};
 
   // Only beat 0 starts a tile; any other beat out of order ends it
+  logic        active_after_go;
+  logic [25:0] address_after_go;
+  logic [1:0]  expected_after_go;
+
+  always_comb begin
+    active_after_go = 1'b0;
+    address_after_go = tile_address;
+    expected_after_go = expected_beat + 2'd1;
+    if (head.beat == 2'd0) begin
+      active_after_go = 1'b1;
+      address_after_go = head.address;
+      expected_after_go = 2'd1;
+    end else if (in_sequence & ~completes) begin
+      active_after_go = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset | sweep_command) begin
       tile_active <= 1'b0;
     end else if (fill_go) begin
-      if (head.beat == 2'd0) begin
-        tile_active <= 1'b1;
-        tile_address <= head.address;
-        expected_beat <= 2'd1;
-      end else if (completes | ~in_sequence) begin
-        tile_active <= 1'b0;
-      end else begin
-        expected_beat <= expected_beat + 2'd1;
-      end
+      tile_active <= active_after_go;
+      tile_address <= address_after_go;
+      expected_beat <= expected_after_go;
+    end
+  end
+
+  // The sequence test of the next head beat is registered, so the address
+  // compare stays off the arbitration path. It is formed for both outcomes
+  // of this cycle's arbitration and picked by fill_go.
+  fill_beat_t  head_if_stay;
+  fill_beat_t  head_if_go;
+  logic        sequence_if_stay;
+  logic        sequence_if_go;
+
+  assign head_if_stay = (count == 2'd0) ? incoming : entry[0];
+  assign head_if_go   = (count == 2'd2) ? entry[1] : incoming;
+
+  assign sequence_if_stay = tile_active & (head_if_stay.address == tile_address) & (head_if_stay.beat == expected_beat);
+  assign sequence_if_go   = active_after_go & (head_if_go.address == address_after_go) & (head_if_go.beat == expected_after_go);
+
+  always_ff @(posedge clk) begin
+    if (reset | sweep_command) begin
+      in_sequence <= 1'b0;
+    end else if (fill_go) begin
+      in_sequence <= sequence_if_go;
+    end else begin
+      in_sequence <= sequence_if_stay;
     end
   end
 

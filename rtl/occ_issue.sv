@@ -158,50 +158,51 @@ module occ_issue
   // ---------------------------------------------------------------------------
   // Queue compaction and append
   // ---------------------------------------------------------------------------
-  logic [QUEUE_DEPTH-1:0]  removed;
+  logic [QUEUE_DEPTH-1:0]  shift_one;
+  logic [QUEUE_DEPTH-1:0]  shift_two;
   logic [3:0]              issued_count;
-  logic [3:0]              kept_count;
   logic [EXTENDED-1:0]     source [QUEUE_DEPTH];
   logic [EXTENDED-1:0]     extended [EXTENDED];
   logic [QUEUE_DEPTH-1:0]  new_conflict [2];
   logic                    new_pair_conflict;
-  logic [1:0]              removed_before [QUEUE_DEPTH];
 
-  assign removed      = QUEUE_DEPTH'(first_pick | second_pick);
   assign issued_count = {3'd0, issue[0]} + {3'd0, issue[1]};
-  assign kept_count   = count - issued_count;
 
-  // Removed entries at or below each position, at most two
-  always_comb begin
-    removed_before[0] = {1'b0, removed[0]};
-    for (int position = 1; position < QUEUE_DEPTH; position++) begin
-      removed_before[position] = removed_before[position - 1] + {1'b0, removed[position]};
-    end
-  end
-
+  // The picks lie in the window, so a destination moves up by one once it is
+  // at or past the first pick, and by two once it is past the second pick
+  // less one. The candidates depend only on the count, so the late picks
+  // drive a single select.
   for (genvar destination = 0; destination < QUEUE_DEPTH; destination++) begin : gen_source
+    localparam int FIRST_LIMIT  = (destination < WINDOW - 1) ? destination : WINDOW - 1;
+    localparam int SECOND_LIMIT = (destination + 1 < WINDOW - 1) ? destination + 1 : WINDOW - 1;
+
+    logic [EXTENDED-1:0] candidate [3];
+
+    assign shift_two[destination] = |second_pick[SECOND_LIMIT:0];
+    assign shift_one[destination] = (|first_pick[FIRST_LIMIT:0]) & ~shift_two[destination];
+
     always_comb begin
-      source[destination] = '0;
-      if (4'(destination) < kept_count) begin
-        if ((removed_before[destination] == 2'd0)) begin
-          source[destination][destination] = 1'b1;
+      for (int step = 0; step < 3; step++) begin
+        candidate[step] = '0;
+        if (destination + step < QUEUE_DEPTH && 4'(destination + step) < count) begin
+          candidate[step][destination + step] = 1'b1;
         end
-        if (destination + 1 < QUEUE_DEPTH) begin
-          if ((removed_before[destination] == 2'd1) & ~removed[destination + 1]) begin
-            source[destination][destination + 1] = 1'b1;
-          end
+        if (4'(destination + step) == count) begin
+          candidate[step][QUEUE_DEPTH] = new_valid[0];
         end
-        if (destination + 2 < QUEUE_DEPTH) begin
-          if ((removed_before[destination + 1] == 2'd2) & ~removed[destination + 2]) begin
-            source[destination][destination + 2] = 1'b1;
-          end
+        if (4'(destination + step) == count + 4'd1) begin
+          candidate[step][QUEUE_DEPTH + 1] = new_valid[1];
         end
       end
-      if ((4'(destination) == kept_count) & new_valid[0]) begin
-        source[destination][QUEUE_DEPTH] = 1'b1;
-      end
-      if ((4'(destination) == kept_count + 4'd1) & new_valid[1]) begin
-        source[destination][QUEUE_DEPTH + 1] = 1'b1;
+    end
+
+    always_comb begin
+      if (shift_two[destination]) begin
+        source[destination] = candidate[2];
+      end else if (shift_one[destination]) begin
+        source[destination] = candidate[1];
+      end else begin
+        source[destination] = candidate[0];
       end
     end
   end
@@ -270,7 +271,7 @@ module occ_issue
     if (reset) begin
       count <= 4'd0;
     end else begin
-      count <= kept_count + {3'd0, new_valid[0]} + {3'd0, new_valid[1]};
+      count <= count - issued_count + {3'd0, new_valid[0]} + {3'd0, new_valid[1]};
     end
   end
 
