@@ -353,7 +353,7 @@ module occ
     .reset          (core_reset),
     .output_enable  (~core_reset_request),
     .allocate       (new_valid),
-    .allocate_id    ({leveled[1].cluster.id, leveled[0].cluster.id}),
+    .allocate_id    ({leveled[1].id, leveled[0].id}),
     .tail           (rob_tail),
     .occupancy      (rob_occupancy),
     .verdict_valid  (verdict_valid),

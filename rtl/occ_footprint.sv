@@ -12,7 +12,6 @@ module occ_footprint
 );
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_cluster
-    cluster_t    cluster;
     logic [3:0]  level;
     logic [13:0] x0;
     logic [13:0] x1;
@@ -31,16 +30,15 @@ module occ_footprint
     logic [1:0]  tile_column_used;
     logic [1:0]  tile_row_used;
 
-    assign cluster = leveled[lane].cluster;
-    assign level   = leveled[lane].level;
+    assign level = leveled[lane].level;
 
     // -------------------------------------------------------------------------
-    // Texel and tile ranges at the chosen level
+    // Tile ranges
     // -------------------------------------------------------------------------
-    assign x0 = cluster.xmin >> level;
-    assign x1 = cluster.xmax >> level;
-    assign y0 = cluster.ymin >> level;
-    assign y1 = cluster.ymax >> level;
+    assign x0 = leveled[lane].texel_x0;
+    assign x1 = leveled[lane].texel_x1;
+    assign y0 = leveled[lane].texel_y0;
+    assign y1 = leveled[lane].texel_y1;
 
     assign tile_x0 = x0[13:3];
     assign tile_x1 = x1[13:3];
@@ -109,7 +107,7 @@ module occ_footprint
     assign entry[lane].lookup.rob_index    = rob_tail + 5'(lane);
     assign entry[lane].lookup.box_valid    = leveled[lane].box_valid;
     assign entry[lane].lookup.cull_enable  = leveled[lane].cull_enable;
-    assign entry[lane].lookup.depth        = cluster.depth;
+    assign entry[lane].lookup.depth        = leveled[lane].depth;
     assign entry[lane].lookup.level        = level;
     assign entry[lane].lookup.quad_x       = x0[2:1];
     assign entry[lane].lookup.quad_y       = y0[2:1];

@@ -22,6 +22,7 @@ module occ_level_select
     cluster_t    cluster;
     logic [15:0] fits;
     logic [3:0]  fit_level;
+    logic [3:0]  chosen_level;
 
     assign cluster = head.cluster[lane];
 
@@ -43,11 +44,19 @@ module occ_level_select
       end
     end
 
+    assign chosen_level = (fit_level > head.base_level) ? fit_level : head.base_level;
+
+    // Texel range at the chosen level, so the footprint stage starts from it
     assign result[lane].valid       = advance & head.valid[lane];
     assign result[lane].box_valid   = (cluster.xmin <= cluster.xmax) & (cluster.ymin <= cluster.ymax);
     assign result[lane].cull_enable = head.cull_enable;
-    assign result[lane].level       = (fit_level > head.base_level) ? fit_level : head.base_level;
-    assign result[lane].cluster     = cluster;
+    assign result[lane].level       = chosen_level;
+    assign result[lane].id          = cluster.id;
+    assign result[lane].depth       = cluster.depth;
+    assign result[lane].texel_x0    = cluster.xmin >> chosen_level;
+    assign result[lane].texel_x1    = cluster.xmax >> chosen_level;
+    assign result[lane].texel_y0    = cluster.ymin >> chosen_level;
+    assign result[lane].texel_y1    = cluster.ymax >> chosen_level;
   end
 
   // ---------------------------------------------------------------------------

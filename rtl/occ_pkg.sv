@@ -38,7 +38,12 @@ package occ_pkg;
     logic                box_valid;
     logic                cull_enable;
     logic [3:0]          level;
-    cluster_t            cluster;
+    logic [15:0]         id;
+    logic [15:0]         depth;
+    logic [13:0]         texel_x0;
+    logic [13:0]         texel_x1;
+    logic [13:0]         texel_y0;
+    logic [13:0]         texel_y1;
   } leveled_t;
 
   typedef struct packed {
