@@ -45,11 +45,15 @@ module occ_reduce
   // ---------------------------------------------------------------------------
   // Edge 6: masked maximum of each quad
   // ---------------------------------------------------------------------------
+  // The six comparisons of a quad run side by side and the winner is
+  // selected once, which saves a compare level against a tree of two.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     localparam int COLUMN = slot % QUADS;
     localparam int ROW    = slot / QUADS;
 
     logic [3:0][15:0] texel;
+    logic [3:0]       wins;
+    logic [15:0]      winner;
 
     for (genvar index = 0; index < 4; index++) begin : gen_texel
       logic covered;
@@ -58,9 +62,32 @@ module occ_reduce
       assign texel[index] = covered ? quad[slot][16 * index +: 16] : 16'd0;
     end
 
+    for (genvar index = 0; index < 4; index++) begin : gen_wins
+      logic [3:0] beats;
+
+      for (genvar other = 0; other < 4; other++) begin : gen_other
+        if (other < index) begin : gen_older
+          assign beats[other] = texel[index] > texel[other];
+        end else if (other > index) begin : gen_younger
+          assign beats[other] = texel[index] >= texel[other];
+        end else begin : gen_self
+          assign beats[other] = 1'b1;
+        end
+      end
+
+      assign wins[index] = &beats;
+    end
+
+    always_comb begin
+      winner = '0;
+      for (int index = 0; index < 4; index++) begin
+        winner = winner | (texel[index] & {16{wins[index]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (selected_valid) begin
-        slot_maximum[slot] <= maximum(maximum(texel[0], texel[1]), maximum(texel[2], texel[3]));
+        slot_maximum[slot] <= winner;
       end
     end
   end

@@ -46,6 +46,9 @@ module occ_regs
   logic [31:0] cull_count;
   logic [31:0] conflict_count;
   logic [31:0] read_value;
+  logic [1:0]  miss_pending;
+  logic [1:0]  cull_pending;
+  logic        conflict_pending;
 
   // ---------------------------------------------------------------------------
   // Four-phase handshake, core side
@@ -93,6 +96,20 @@ module occ_regs
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+  // Events are counted one cycle after they occur, to keep the verdict
+  // compare off the counter adders.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_pending <= 2'b00;
+      cull_pending <= 2'b00;
+      conflict_pending <= 1'b0;
+    end else begin
+      miss_pending <= miss_event;
+      cull_pending <= cull_event;
+      conflict_pending <= conflict_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       miss_count <= 32'd0;
@@ -102,17 +119,17 @@ module occ_regs
       if (write_access & (address == MISS_ADDRESS)) begin
         miss_count <= write_data;
       end else if (count_enable) begin
-        miss_count <= miss_count + {30'd0, miss_event[0]} + {30'd0, miss_event[1]};
+        miss_count <= miss_count + {30'd0, miss_pending[0]} + {30'd0, miss_pending[1]};
       end
       if (write_access & (address == CULL_ADDRESS)) begin
         cull_count <= write_data;
       end else if (count_enable) begin
-        cull_count <= cull_count + {30'd0, cull_event[0]} + {30'd0, cull_event[1]};
+        cull_count <= cull_count + {30'd0, cull_pending[0]} + {30'd0, cull_pending[1]};
       end
       if (write_access & (address == CONFLICT_ADDRESS)) begin
         conflict_count <= write_data;
       end else if (count_enable) begin
-        conflict_count <= conflict_count + {31'd0, conflict_event};
+        conflict_count <= conflict_count + {31'd0, conflict_pending};
       end
     end
   end
