@@ -1,0 +1,116 @@
+#==============================================================================
+# backend.mk    Clock tree, routing and sign-off of occ
+#==============================================================================
+# The flow reads this file through flow/config.mk, with DESIGN_CONFIG set,
+# and takes the settings. The Makefile reads it for the targets.
+
+ifdef DESIGN_CONFIG
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+# Buffers up to BUFx12 keep the load on each ICGx1 output small. Leaf
+# clusters of 16 flops within 25 um keep the clock-pin slew below 60 ps at
+# the slow corner.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 25
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+# Times in ps. The hold margin covers the difference between the flow's
+# parasitics and sign-off's extraction at the fast corner. Setup repair
+# works on the worst 5% of the failing endpoints, which bounds its run time
+# while the design misses setup by 100 ps or more (2,700 endpoints took over
+# an hour after the tree and left the worst slack where it was).
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 5
+
+#------------------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/post_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+#------------------------------------------------------------------------------
+# Detailed route
+#------------------------------------------------------------------------------
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+#------------------------------------------------------------------------------
+# Fill and final report
+#------------------------------------------------------------------------------
+# Filler only. Decap cells carry M1 shapes, and placed after routing they can
+# break spacing to the pin-access wires. The platform adds decaps of every
+# threshold voltage to its list, so the list is fixed here.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl
+
+else
+
+#------------------------------------------------------------------------------
+# Back-end stages
+#------------------------------------------------------------------------------
+LOGS        = $(WORK_HOME)/logs/asap7/occ/base
+FLOW_VARS   = $(WORK_HOME)/objects/asap7/occ/base/vars.tcl
+CHECKS      = $(WORK_HOME)/checks
+SIGNOFF_OUT = build/signoff-run
+OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: cts route final gds signoff
+
+cts:
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) $(LOGS)/6_report.log
+
+gds: final
+	$(ORFS) gds
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+# Every check runs, and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clean
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gds
+	$(ORFS) vars > /dev/null
+	mkdir -p $(CHECKS)
+	status=0; \
+	signoff run signoff/occ.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	  || status=1; \
+	tclsh scripts/scan_shift.tcl $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/scan/sim \
+	  2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    STAGE_DB=$(RESULTS)/6_final.odb FLOW_VARS=$(FLOW_VARS) CORNER=$$corner MODE=$$mode \
+	      $(OPENROAD) scripts/clock_report.tcl 2>&1 | grep -v 'STA-11[14]' \
+	      | tee $(CHECKS)/clock_$${mode}_$${corner}.txt || status=1; \
+	  done; \
+	done; \
+	STAGE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/m7_reservation_wires.tcl \
+	  2>&1 | tee $(CHECKS)/m7_reservation_wires.txt || status=1; \
+	STAGE_DB=$(RESULTS)/6_final.odb FLOW_VARS=$(FLOW_VARS) $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(CHECKS)/check_floorplan.txt || status=1; \
+	STAGE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl \
+	  2>&1 | tee $(CHECKS)/slvt_share.txt || status=1; \
+	STAGE_DB=$(RESULTS)/6_final.odb ROUTE_TABLE=$(CHECKS)/bank_routes.txt $(OPENROAD) scripts/bank_routes.tcl \
+	  2>&1 | tee $(CHECKS)/bank_routes_run.txt || status=1; \
+	tclsh scripts/reset_xsim.tcl $(RESULTS)/6_final.v $(CHECKS)/reset_xsim \
+	  2>&1 | tee $(CHECKS)/reset_xsim.txt || status=1; \
+	exit $$status
+
+endif

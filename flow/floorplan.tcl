@@ -1,0 +1,204 @@
+#==============================================================================
+# floorplan.tcl    Macro, keep-out and pin placement of occ
+#==============================================================================
+
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set core     [$block getCoreArea]
+set core_x0  [microns [$core xMin]]
+set core_y0  [microns [$core yMin]]
+set core_x1  [microns [$core xMax]]
+set core_y1  [microns [$core yMax]]
+set core_w   [expr {$core_x1 - $core_x0}]
+set core_h   [expr {$core_y1 - $core_y0}]
+
+set site_width 0.054
+set macro_grid 2.16
+
+#------------------------------------------------------------------------------
+# Data banks
+#------------------------------------------------------------------------------
+# Two rows of eight, flush with the north and south core edges. Pair j holds
+# quad column j. The bank with pins on the west edge is mirrored so that the
+# pins of both banks of a pair face the shared channel.
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set inst
+}]]
+set bank_master  [[lindex $banks 0] getMaster]
+set bank_width   [microns [$bank_master getWidth]]
+set bank_height  [microns [$bank_master getHeight]]
+set bank_channel [expr {ceil(($bank_width + 12.0) / $site_width) * $site_width - $bank_width}]
+set pair_width   [expr {2 * $bank_width + $bank_channel}]
+set pair_pitch   [expr {floor(($core_w - $pair_width) / 3 / $site_width + 1e-6) * $site_width}]
+set north_y      [expr {$core_y0 + floor(($core_h - $bank_height) / $macro_grid + 1e-6) * $macro_grid}]
+
+foreach inst $banks {
+  regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+  set qx [expr {$index % 4}]
+  set qy [expr {$index / 4}]
+  set x [expr {$core_x0 + $qx * $pair_pitch}]
+  if {$qy % 2} {
+    set x [expr {$x + $bank_width + $bank_channel}]
+    set orient R0
+  } else {
+    set orient MY
+  }
+  set y [expr {$qy < 2 ? $north_y : $core_y0}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+#------------------------------------------------------------------------------
+# Tag memories
+#------------------------------------------------------------------------------
+# One column of four per lane, west of centre in the middle band, with the
+# pins of both columns facing a shared channel. Parity p is the p-th from
+# the bottom.
+set tags [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+  set inst
+}]]
+set tag_master  [[lindex $tags 0] getMaster]
+set tag_width   [microns [$tag_master getWidth]]
+set tag_height  [microns [$tag_master getHeight]]
+set tag_channel [expr {ceil(($tag_width + 12.0) / $site_width) * $site_width - $tag_width}]
+set tag_pitch   [expr {ceil($tag_height / $macro_grid) * $macro_grid}]
+set tag_stack   [expr {3 * $tag_pitch + $tag_height}]
+set tag_x       [expr {$core_x0 + [snap [expr {0.3 * $core_w - $tag_width - $tag_channel / 2}] $site_width]}]
+set tag_y       [expr {$core_y0 + [snap [expr {($core_h - $tag_stack) / 2}] $macro_grid]}]
+
+foreach inst $tags {
+  regexp {gen_tag\\?\[(\d+)\\?\]} [$inst getName] -> index
+  set lane   [expr {$index / 4}]
+  set parity [expr {$index % 4}]
+  set x [expr {$tag_x + $lane * ($tag_width + $tag_channel)}]
+  set y [expr {$tag_y + $parity * $tag_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$lane ? "R0" : "MY"}] -exact
+  $inst setPlacementStatus FIRM
+}
+
+#------------------------------------------------------------------------------
+# Narrow gaps
+#------------------------------------------------------------------------------
+# A gap beside a macro that leaves no row segment wide enough for an end
+# cap at each end and some logic, after the row halo on both sides, is
+# blocked for placement, so that no cell lands out of reach of a tap.
+set row_halo  $::env(MACRO_ROWS_HALO_X)
+set min_gap   [expr {2 * $row_halo + 4.0}]
+set macros    [concat $banks $tags]
+set blockages 0
+
+proc macro_box {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc block_gap {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  return 1
+}
+
+foreach inst $macros {
+  lassign [macro_box $inst] ax0 ay0 ax1 ay1
+  if {$ax0 - $core_x0 > 0 && $ax0 - $core_x0 < $min_gap} { incr blockages [block_gap $core_x0 $ay0 $ax0 $ay1] }
+  if {$core_x1 - $ax1 > 0 && $core_x1 - $ax1 < $min_gap} { incr blockages [block_gap $ax1 $ay0 $core_x1 $ay1] }
+  if {$ay0 - $core_y0 > 0 && $ay0 - $core_y0 < $min_gap} { incr blockages [block_gap $ax0 $core_y0 $ax1 $ay0] }
+  if {$core_y1 - $ay1 > 0 && $core_y1 - $ay1 < $min_gap} { incr blockages [block_gap $ax0 $ay1 $ax1 $core_y1] }
+  foreach other $macros {
+    lassign [macro_box $other] bx0 by0 bx1 by1
+    set gap_x [expr {$bx0 - $ax1}]
+    set gap_y [expr {$by0 - $ay1}]
+    if {$gap_x > 0 && $gap_x < $min_gap && $by0 < $ay1 && $by1 > $ay0} {
+      incr blockages [block_gap $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    }
+    if {$gap_y > 0 && $gap_y < $min_gap && $bx0 < $ax1 && $bx1 > $ax0} {
+      incr blockages [block_gap [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    }
+  }
+}
+puts "Floorplan: [llength $banks] banks, [llength $tags] tag memories, $blockages gap blockages"
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+# Pins of one group are spread evenly over a span of their edge. West and
+# east pins are on M4 between the bank rows, north and south pins on M5.
+# They are fixed, so the flow's own pin placer leaves them alone.
+proc port_bits {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+}
+
+proc place_edge_pins {names edge start end} {
+  set die    [[ord::get_db_block] getDieArea]
+  set die_x1 [microns [$die xMax]]
+  set die_y1 [microns [$die yMax]]
+  set layer  [expr {$edge in {west east} ? "M4" : "M5"}]
+  set size   [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
+  set count  [llength $names]
+  set step   [expr {($end - $start) / $count}]
+  set index  0
+  foreach name $names {
+    set along [expr {$start + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_x1 $along] }
+      south { set location [list $along 0] }
+      north { set location [list $along $die_y1] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+set band_y0 [expr {$core_y0 + $bank_height + $row_halo}]
+set band_y1 [expr {$core_y1 - $bank_height - $row_halo}]
+
+# cluster in, slot 0 below the handshake and slot 1 above
+set cin_data [port_bits cin_data*]
+place_edge_pins [concat [lrange $cin_data 0 87] [port_bits cin_valid*] cin_ready [lrange $cin_data 88 end]] \
+  west $band_y0 $band_y1
+
+# verdict out
+set vout_data [port_bits vout_data*]
+place_edge_pins [concat [lrange $vout_data 0 17] [port_bits vout_valid*] vout_ready [lrange $vout_data 18 end]] \
+  east $band_y0 $band_y1
+
+# fill slice j above the channel of bank pair j, fill control above the gap
+# between pairs 0 and 1 near the tag memories
+set fill_data [port_bits fill_data*]
+for {set j 0} {$j < 4} {incr j} {
+  set channel_x0 [expr {$core_x0 + $j * $pair_pitch + $bank_width + $row_halo}]
+  set channel_x1 [expr {$channel_x0 + $bank_channel - 2 * $row_halo}]
+  place_edge_pins [lrange $fill_data [expr {64 * $j}] [expr {64 * $j + 63}]] north $channel_x0 $channel_x1
+}
+set gap_x0 [expr {$core_x0 + $pair_width + $row_halo}]
+set gap_x1 [expr {$core_x0 + $pair_pitch - $row_halo}]
+place_edge_pins [concat fill_valid fill_ready [port_bits fill_beat*] [port_bits fill_addr*]] north $gap_x0 $gap_x1
+
+# register port, clocks, resets and scan in the gap between pairs 1 and 2
+set gap_x0 [expr {$core_x0 + $pair_pitch + $pair_width + $row_halo}]
+set gap_x1 [expr {$core_x0 + 2 * $pair_pitch - $row_halo}]
+place_edge_pins [concat [port_bits scan_in*] scan_en [port_bits reg_addr*] [port_bits reg_wdata*] \
+  reg_req reg_we rst_n clk reg_clk reg_rst_n reg_ack [port_bits reg_rdata*] [port_bits scan_out*]] \
+  south $gap_x0 $gap_x1
+
+set unplaced [lmap term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] in {PLACED FIXED FIRM LOCKED COVER}} continue
+  $term getName
+}]
+if {[llength $unplaced]} {
+  utl::error FLW 901 "Pins without a place: $unplaced"
+}

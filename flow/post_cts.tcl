@@ -1,0 +1,115 @@
+#==============================================================================
+# post_cts.tcl    Clock slew, timing repair and legalization after the tree
+#==============================================================================
+
+set block [ord::get_db_block]
+
+#------------------------------------------------------------------------------
+# Constraints with the built tree
+#------------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+
+# scan_en is left free while repairing, so that the shift paths (QN to SI
+# and the gate test enables) get hold repair too. Sign-off holds it in each
+# mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# The free enable reaches every clock gate and scan flop, so its net is
+# buffered before timing repair.
+estimate_parasitics -placement
+repair_design_helper
+
+#------------------------------------------------------------------------------
+# Clock slew
+#------------------------------------------------------------------------------
+# The clock-pin limit (60 ps at the typical corner) is met at the slow
+# corner. A tree buffer whose loads see more than the target is upsized, a
+# step at a time.
+set slew_target 50.0
+set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc tree_buffers {block} {
+  set buffers {}
+  set nets {}
+  foreach port {clk reg_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^BUF} $cell]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized 0
+  foreach inst [tree_buffers $block] {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$worst > $slew_target && $step >= 0 && $step < [llength $ladder] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr upsized
+    }
+  }
+  puts "Clock slew: round $round, $upsized tree buffers upsized"
+  if {!$upsized} break
+  estimate_parasitics -placement
+}
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+# Setup and hold at the slow and fast corners, with the flow's margins.
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+#------------------------------------------------------------------------------
+# Legalization
+#------------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "Post-CTS %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+
+# Cells added by the tree and the repair take their supplies.
+global_connect
+
+#------------------------------------------------------------------------------
+# Stage database and constraints
+#------------------------------------------------------------------------------
+# write_sdc drops set_timing_derate, so the stage takes the project's own
+# constraints with the tree flag ahead of them, and the flow writes neither
+# file again.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+set source [open $::env(PROJECT_SDC)]
+set stage  [open $::env(RESULTS_DIR)/4_cts.sdc w]
+puts $stage "set ::clock_tree_built 1"
+puts -nonewline $stage [read $source]
+close $source
+close $stage
+set ::env(WRITE_ODB_AND_SDC_EACH_STAGE) 0

@@ -1,0 +1,313 @@
+#==============================================================================
+# scan_stitch.tcl    Eight scan chains stitched by placement
+#==============================================================================
+
+set block [ord::get_db_block]
+set chain_count 8
+set reg_chain   7
+
+#------------------------------------------------------------------------------
+# Netlist tracing
+#------------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Clock port and edge behind a clock pin
+proc clock_source {net} {
+  set inverted 0
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list unconnected $inverted]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return [list "undriven [$net getName]" $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -regexp -- $master {
+      {^ICG}            { set net [[$inst findITerm CLK] getNet] }
+      {^(BUF|HB|CKBUF)} { set net [[$inst findITerm A] getNet] }
+      {^(INV|CKINV)} {
+        set net [[$inst findITerm A] getNet]
+        set inverted [expr {!$inverted}]
+      }
+      default { return [list "$master [$inst getName]" $inverted] }
+    }
+  }
+}
+
+# Flops fed through buffers and inverters
+proc flops_behind {iterm} {
+  set flops {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$load getMTerm] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}
+
+#------------------------------------------------------------------------------
+# Scan flops by clock domain
+#------------------------------------------------------------------------------
+set domain_flops [dict create clk {} reg_clk {}]
+set foreign {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  lassign [clock_source [[$inst findITerm CLK] getNet]] source inverted
+  if {$inverted || ![dict exists $domain_flops $source]} {
+    lappend foreign "[$inst getName] ($source[expr {$inverted ? ", falling edge" : ""}])"
+    continue
+  }
+  dict lappend domain_flops $source $inst
+}
+if {[llength $foreign]} {
+  utl::error FLW 911 "[llength $foreign] scan flops on no chain clock, first [lindex $foreign 0]."
+}
+
+# The register port is traced by its clock, and its names are only compared.
+set reg_named 0
+foreach inst [dict get $domain_flops reg_clk] {
+  if {[string match u_reg_port* [$inst getName]]} {
+    incr reg_named
+  }
+}
+puts [format "scan_stitch: %d flops on clk, %d on reg_clk (%d of them under u_reg_port)" \
+  [llength [dict get $domain_flops clk]] [llength [dict get $domain_flops reg_clk]] $reg_named]
+
+#------------------------------------------------------------------------------
+# Synchronizer stages
+#------------------------------------------------------------------------------
+# A first stage is followed on its chain by its own second stage, so that no
+# chain ends on it and its output reaches no other flop.
+set second_of [dict create]
+foreach domain {clk reg_clk} {
+  foreach inst [dict get $domain_flops $domain] {
+    if {![string match *first_stage* [$inst getName]]} continue
+    set next [flops_behind [$inst findITerm QN]]
+    if {[llength $next] != 1 || [lsearch -exact [dict get $domain_flops $domain] $next] < 0} {
+      utl::error FLW 912 "Synchronizer stage [$inst getName] feeds [llength $next] flops of its clock."
+    }
+    dict set second_of $inst $next
+  }
+}
+
+#------------------------------------------------------------------------------
+# Chain order
+#------------------------------------------------------------------------------
+# Ordering units, each a flop or a synchronizer pair
+proc placement_units {flops second_of} {
+  set seconds [dict values $second_of]
+  set units {}
+  foreach inst $flops {
+    if {[lsearch -exact $seconds $inst] >= 0} continue
+    set box [$inst getBBox]
+    set members [list $inst]
+    if {[dict exists $second_of $inst]} {
+      lappend members [dict get $second_of $inst]
+    }
+    lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+  }
+  return $units
+}
+
+# Serpentine over horizontal bands, upward or downward. The band height
+# balances the zigzag across a band against the steps between bands.
+proc serpentine {units upward} {
+  if {[llength $units] == 0} {
+    return {}
+  }
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set width  [expr {max($x1 - $x0, 1)}]
+  set height [expr {max($y1 - $y0, 1)}]
+  set bands  [expr {max(1, round($height / sqrt(3.0 * $height * $width / [llength $units])))}]
+  set band_height [expr {double($height) / $bands}]
+
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set band [expr {min($bands - 1, int(($y - $y0) / $band_height))}]
+    if {!$upward} {
+      set band [expr {$bands - 1 - $band}]
+    }
+    set along [expr {$band % 2 ? $x1 - $x : $x - $x0}]
+    lappend keyed [list $band $along $unit]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lindex $item 2
+  }]
+}
+
+# Up one half of a strip and down the other, so that a chain starts and ends
+# on the side of its scan pins.
+proc loop_order {units upward} {
+  set sorted [lsort -integer -index 0 $units]
+  set half [expr {[llength $sorted] / 2}]
+  set order {}
+  foreach unit [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] $upward] \
+      [serpentine [lrange $sorted $half end] [expr {!$upward}]]] {
+    lappend order {*}[lindex $unit 2]
+  }
+  return $order
+}
+
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc pins_below {block port middle} {
+  set pins [[$block findBTerm $port] getBPins]
+  if {[llength $pins] == 0} {
+    return 1
+  }
+  set box [[lindex $pins 0] getBBox]
+  return [expr {[$box yMin] < $middle}]
+}
+
+# clk flops in vertical strips of equal count, west to east
+set clk_units  [lsort -integer -index 0 [placement_units [dict get $domain_flops clk] $second_of]]
+set clk_total  [llength [dict get $domain_flops clk]]
+set clk_chains [expr {$chain_count - 1}]
+set chains [dict create]
+set strip  {}
+set placed 0
+set chain  0
+foreach unit $clk_units {
+  lappend strip $unit
+  incr placed [llength [lindex $unit 2]]
+  if {$chain < $clk_chains - 1 && $placed >= round(double($clk_total) * ($chain + 1) / $clk_chains)} {
+    dict set chains $chain [loop_order $strip [pins_below $block "scan_in\[$chain\]" $core_middle]]
+    set strip {}
+    incr chain
+  }
+}
+dict set chains $chain [loop_order $strip [pins_below $block "scan_in\[$chain\]" $core_middle]]
+
+dict set chains $reg_chain [loop_order [placement_units [dict get $domain_flops reg_clk] $second_of] \
+  [pins_below $block "scan_in\[$reg_chain\]" $core_middle]]
+
+#------------------------------------------------------------------------------
+# Stitching
+#------------------------------------------------------------------------------
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The chain output takes the place of the tie cell that held scan_out low.
+# The port driver is kept, and buffers between it and the tie go with the
+# tie.
+proc drive_scan_out {block port source} {
+  set bterm [$block findBTerm $port]
+  set path {}
+  set net [$bterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      utl::error FLW 913 "$port has no driver."
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      lappend path $inst
+      break
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      utl::error FLW 914 "$port is driven through $master [$inst getName], not from a tie."
+    }
+    lappend path $inst
+    set net [[$inst findITerm A] getNet]
+  }
+
+  if {[llength $path] > 1} {
+    set sink [[lindex $path 0] findITerm A]
+    set net [$sink getNet]
+    $sink disconnect
+    $sink connect $source
+    set path [lrange $path 1 end]
+  } else {
+    set net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $source
+  }
+
+  foreach inst $path {
+    if {[has_loads $net]} break
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? {} : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set report_file $::env(REPORTS_DIR)/scan_chains.txt
+set report [open $report_file w]
+puts $report "# chain index clock length, then the flops from scan_in to scan_out"
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [dict get $chains $chain]
+  set clock [expr {$chain == $reg_chain ? "reg_clk" : "clk"}]
+  if {[string match *first_stage* [[lindex $order end] getName]]} {
+    utl::error FLW 915 "Chain $chain ends on [[lindex $order end] getName]."
+  }
+  puts $report "chain $chain $clock [llength $order]"
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set wire 0
+  set last_box {}
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $report [string map {\\ {}} [$inst getName]]
+
+    set box [$inst getBBox]
+    if {$last_box ne {}} {
+      incr wire [expr {abs([$box xMin] - [$last_box xMin]) + abs([$box yMin] - [$last_box yMin])}]
+    }
+    set last_box $box
+  }
+  drive_scan_out $block "scan_out\[$chain\]" $previous
+
+  puts [format "scan_stitch: chain %d  %-7s %5d flops  %7.0f um between flops" \
+    $chain $clock [llength $order] [expr {double($wire) / $dbu}]]
+}
+close $report
+puts "scan_stitch: chain order written to $report_file"

@@ -1,0 +1,85 @@
+# Yoakum-OCC
+
+Yoakum-OCC (`occ`) is the cluster occlusion culler of a GPU geometry engine.
+Each core cycle it accepts up to two clusters (a screen box and a nearest
+depth), looks each one up in a 256-tile cache of a hierarchical depth pyramid,
+and returns in order a verdict that says whether the cluster is hidden. The
+block is implemented flat in ASAP7 at 1.125 GHz (0.889 ns at SS, 0.63 V,
+100 C), with 16 data-bank SRAMs (`fakeram_256x64`), 8 tag SRAMs
+(`fakeram7_64x28`) and about 56,000 standard cells, from SystemVerilog to
+GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
+
+![Placed occ](runs/occ_place.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the port and register
+datasheet [doc/interface.rst](doc/interface.rst), and the design review table
+[doc/design_review.rst](doc/design_review.rst). Run records are in
+[runs/](runs/).
+
+## Status
+
+Figures below come from commit 48d6aa1 (RTL) with the flow of the commit
+that adds this README, unless a row names another run.
+
+Closed: the full-size RTL and testbench, which pass against the reference
+model (11 runs); the first synthesis count and the choice of
+FOOTPRINT_TEXELS = 4; the trial netlist placed on the designed floorplan with
+scan flip-flops and clock gates, at a worst setup slack of -40.8 ps at SS
+(within 5% of the period); the floorplan targets at placement.
+
+Open: clock tree, routing, GDS and the first full sign-off run; the mutant
+bar (25 of 30 caught, 85% needed, with better tests in progress); static IR
+drop (the own estimate reads 34.5 mV on VSS, over the 21 mV bound, at the tag
+memories); the bank route lengths (9 of 16 banks over 135 um before
+routing). The design is not signed off.
+
+## Targets and results
+
+The next table gives each target of the specification against the measured
+figure and the run behind it.
+
+| Target | Bound | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 889 ps | WNS -40.8 ps after placement, before the clock tree | runs/trial_netlist.rst, round 4 |
+| Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency` |
+| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
+| Cell count | about 50,000 | 55,960 at first synthesis (F = 4) | runs/first_synthesis.rst |
+| Outline | 1.4:1, 46% starting utilization | 1.400, 46.00% at the floorplan | `scripts/check_floorplan.tcl` |
+| M7 reservation | a third of the tracks | 32.9% (1,216 of 3,700 tracks) | `scripts/stage_report.tcl` |
+| SLVT share | at most 32% of cells | 5.0% after placement | `scripts/slvt_share.tcl` |
+| Static IR drop | 3% per rail (21 mV) | 29.3 mV VDD, 34.5 mV VSS (own estimate, every macro clocked every cycle) | `scripts/ir_estimate.tcl` |
+| Hold at FF, setup after routing, DRC, LVS, power | sign-off | not run yet | |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `rtl/macros/` holds behavioural models of the two SRAMs |
+| tb/ | self-checking top-level testbench with its own model of the culler |
+| model/ | Python reference model, throughput model and vector generator |
+| tests/ | model tests (pytest), generated vectors in `tests/cases/`, the four-state reset bench |
+| constraints/ | `func.sdc` and `shift.sdc` |
+| flow/ | ORFS configuration and hooks: synthesis, outline, macros and pins, taps, power grid, scan, clock tree, routing |
+| scripts/ | the project's own checks (stage reports, floorplan targets, SLVT share, scan shift, reset X simulation, IR estimate, bank routes, clock report, M7 reservation) |
+| signoff/ | sign-off configuration, the locked limits, and the pending list |
+| runs/ | run table, run records and pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off of every
+check it runs), OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`) with
+the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest (installed by `.ci/run`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its stage checks, `signoff run --early` on the placed database, and the floorplan target check |
+| `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow/` |
+| `make cells` | cell count by unit of the synthesized RTL |
+| `make cts`, `make route`, `make final`, `make gds` | back-end stages |
+| `make signoff` | clean rebuild to GDS, then `signoff run signoff/occ.toml` and the project's own scripts |
+
+`build/` is not part of the repository; every result is rebuilt from the
+committed files.
