@@ -154,8 +154,8 @@ Address  Register        Bits   Field             Access  Reset            Descr
 The reset value of ``sweep_active`` holds for the sweep after a core reset,
 which ends 64 cycles after the reset. The counters count only while
 ``count_enable`` is 1, wrap at 2^32, and load the written value on a write.
-They count verdicts as they are formed, ahead of the reorder buffer, so their
-values are exact once traffic has drained. A conflict cycle is a core cycle,
+They count verdicts one core cycle after they are formed, ahead of the
+reorder buffer, so their values are exact once traffic has drained. A conflict cycle is a core cycle,
 outside a sweep, in which fewer clusters issue than the smaller of 2 and the
 number of footprinted clusters waiting in the issue queue. A write of
 ``cull_enable`` or ``base_level`` applies to clusters accepted after it takes
