@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=pair",
+      "+test=backlog",
       "+test=refill",
       "+test=sweep",
       "+test=reset",

@@ -148,6 +148,8 @@ and its data goes to both. Each lane reads its own tag copy, so the lanes never
 conflict on a tag memory. The conflict bits between queue entries are computed
 when an entry is written, so the issue decision is a priority select. A
 cluster issues whole, and all its bank and tag reads happen at one clock edge.
+A cluster with an invalid box reads no memory and conflicts with nothing, but
+it still takes a lane when it issues.
 
 4.2 Fill
 --------
@@ -158,7 +160,8 @@ and 3, and every out-of-sequence beat, also write the tag memory of the tile
 parity in both lanes. A fill beat blocks every cluster that needs one of its
 four banks or a tag memory that it writes. The fill beat wins, except that
 the oldest cluster wins after it has lost to fill beats in four consecutive
-cycles. The fill write path captures a beat into the memories within a bounded
+cycles. In that cycle the beat is not written, so it blocks neither lane, and
+it is written in a later cycle. The fill write path captures a beat into the memories within a bounded
 number of edges after it is accepted (Yoakum-OCC Interface, section 5.8).
 
 The beats of a tile come in order 0, 1, 2, 3, and the tile in progress follows

@@ -3,6 +3,7 @@
 #==============================================================================
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set chain_count 8
 set reg_chain   7
 
@@ -304,7 +305,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set last_box $box
   }
-  drive_scan_out $block "scan_out\[$chain\]" $previous
+  # The chain output is gated by scan_en, so scan_out is low in functional
+  # operation instead of following an unreset datapath flop.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  drive_scan_out $block "scan_out\[$chain\]" $gated
 
   puts [format "scan_stitch: chain %d  %-7s %5d flops  %7.0f um between flops" \
     $chain $clock [llength $order] [expr {double($wire) / $dbu}]]

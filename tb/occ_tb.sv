@@ -103,10 +103,14 @@ module occ_tb;
   int hits_seen;
   int verdicts_exact;
   int culls_seen;
+  int hits_close;
+  int queue_full_edges;
 
   function automatic void finish_run();
     $display("summary: %0d clusters accepted, %0d verdicts checked (%0d with one outcome allowed, %0d hits, %0d culled), %0d fill beats, %0d register accesses",
              clusters_accepted, verdicts_checked, verdicts_exact, hits_seen, culls_seen, fills_accepted, accesses_done);
+    $display("summary: %0d hits with cull enabled and the depth within 256 of the covered maximum, %0d edges with the issue queue full, %0d exact conflict checks",
+             hits_close, queue_full_edges, issue_checks);
     if (cache.overflows != 0)
       fail($sformatf("tile history of the bench too short in %0d lookups", cache.overflows));
     $display("FIGURE cycles %0d", core_edge);
@@ -207,6 +211,186 @@ module occ_tb;
     cull_low = 0;
     cull_high = 0;
     conflict_high = 0;
+  endfunction
+
+  // ==========================================================================
+  // Issue model
+  // ==========================================================================
+
+  // The front end, the issue queue and the bank arbiter are followed cycle
+  // by cycle, so that CONFLICT_COUNT is predicted exactly. A sweep, a reset,
+  // a write of CONFLICT_COUNT or an unsettled base level or count enable
+  // drops the prediction until the next idle counter check restarts it.
+  localparam int QUEUE_ENTRIES = 12;
+
+  typedef struct {
+    bit [15:0] uses;
+    bit [3:0]  parities;
+    int        slot [16];
+  } issue_entry_t;
+
+  typedef struct {
+    bit [15:0] banks;
+    bit [3:0]  parities;
+  } issue_fill_t;
+
+  issue_entry_t input_beats [$][$];
+  issue_entry_t level_stage [$];
+  issue_entry_t issue_queue [$];
+  issue_fill_t  issue_fills [$];
+  int           oldest_losses;
+  int           reorder_used;
+  bit           issue_model_on;
+  bit [31:0]    issue_base;
+  int           issue_conflicts;
+  int           issue_checks;
+
+  function automatic issue_entry_t issue_entry(cluster_t c, int accepted);
+    issue_entry_t entry;
+    footprint_t   f;
+    bit [31:0]    options;
+    int           base;
+    int           bank;
+    // The banks and tags that a cluster with an invalid box takes are not
+    // specified, so such a cluster ends the prediction.
+    if (!box_valid(c))
+      issue_model_on = 0;
+    options = cluster_options(accepted);
+    base = -1;
+    for (int setting = 0; setting < 32; setting++)
+      if (options[setting]) begin
+        if (base >= 0 && base != setting % 16)
+          issue_model_on = 0;
+        base = setting % 16;
+      end
+    f = footprint_of(c, base, texels);
+    entry.uses = '0;
+    entry.parities = '0;
+    for (int q = 0; q < 16; q++)
+      entry.slot[q] = -1;
+    for (int qy = f.y0 >> 1; qy <= f.y1 >> 1; qy++)
+      for (int qx = f.x0 >> 1; qx <= f.x1 >> 1; qx++) begin
+        bank = 4 * (qy % 4) + qx % 4;
+        entry.uses[bank] = 1;
+        entry.slot[bank] = int'({4'(qy >> 2), 4'(qx >> 2)});
+        entry.parities[2 * ((qy >> 2) & 1) + ((qx >> 2) & 1)] = 1;
+      end
+    return entry;
+  endfunction
+
+  function automatic bit entries_conflict(issue_entry_t a, issue_entry_t b);
+    for (int bank = 0; bank < 16; bank++)
+      if (a.uses[bank] && b.uses[bank] && a.slot[bank] != b.slot[bank])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit fill_blocks(issue_fill_t beat, issue_entry_t entry);
+    return (beat.banks & entry.uses) != 0 || (beat.parities & entry.parities) != 0;
+  endfunction
+
+  // Fill beat accepted at this edge. Beats 1 and 2 in sequence write no tag.
+  function automatic void issue_model_fill(bit [25:0] address, int beat);
+    issue_fill_t entry;
+    bit          next;
+    next = beat inside {1, 2} && cache.progress && address == cache.progress_tile && beat == cache.progress_beat;
+    if (next && cache.progress_uncertain)
+      issue_model_on = 0;
+    entry.banks = 16'hF << (4 * beat);
+    entry.parities = '0;
+    if (!next)
+      entry.parities[2 * address[11] + address[0]] = 1;
+    issue_fills.push_back(entry);
+  endfunction
+
+  function automatic void issue_model_start(bit [31:0] count);
+    issue_fills.delete();
+    oldest_losses = 0;
+    reorder_used = 0;
+    input_beats.delete();
+    level_stage.delete();
+    issue_queue.delete();
+    issue_base = count;
+    issue_conflicts = 0;
+    issue_model_on = 1;
+  endfunction
+
+  // One clk edge: issue from the queue as it stood in the cycle before, then
+  // move every stage on. A reorder entry is free again from the edge at which
+  // its verdict is loaded into the output register ('loaded').
+  function automatic void issue_model_step(int e, int loaded, bit fired, logic [1:0] valid, logic [175:0] data);
+    issue_entry_t beat [$];
+    issue_fill_t  writing;
+    bit           fill_here;
+    bit           oldest_wins;
+    bit           blocked [4];
+    bit           possible;
+    bit           certain;
+    int           waiting;
+    int           staged;
+    int           first;
+    int           partner;
+    int           window;
+    reorder_used -= loaded;
+    waiting = issue_queue.size();
+    staged = level_stage.size();
+    window = minimum(4, waiting);
+    fill_here = issue_fills.size() > 0;
+    if (fill_here)
+      writing = issue_fills[0];
+    for (int position = 0; position < window; position++)
+      blocked[position] = fill_here && fill_blocks(writing, issue_queue[position]);
+    oldest_wins = waiting > 0 && blocked[0] && oldest_losses >= 4;
+
+    // Lane 0, then lane 1. A fill beat that loses to the oldest cluster
+    // waits, and its banks are free for lane 1 in that cycle.
+    first = -1;
+    partner = -1;
+    for (int position = 0; position < window; position++)
+      if (first < 0 && (!blocked[position] || (position == 0 && oldest_wins)))
+        first = position;
+    for (int position = 0; position < window; position++)
+      if (first >= 0 && partner < 0 && position != first && (!blocked[position] || oldest_wins) &&
+          !entries_conflict(issue_queue[first], issue_queue[position]))
+        partner = position;
+    if ((first >= 0) + (partner >= 0) < minimum(2, waiting)) begin
+      count_possible(e, e, possible, certain);
+      if (certain)
+        issue_conflicts++;
+      else if (possible)
+        issue_model_on = 0;
+    end
+
+    // Losses of the oldest cluster to fill beats in a row
+    if (waiting > 0 && blocked[0] && !oldest_wins)
+      oldest_losses++;
+    else
+      oldest_losses = 0;
+    if (fill_here && !oldest_wins)
+      void'(issue_fills.pop_front());
+
+    if (partner > first) begin
+      issue_queue.delete(partner);
+      issue_queue.delete(first);
+    end else if (partner >= 0) begin
+      issue_queue.delete(first);
+      issue_queue.delete(partner);
+    end else if (first >= 0) begin
+      issue_queue.delete(first);
+    end
+    foreach (level_stage[i])
+      issue_queue.push_back(level_stage[i]);
+    level_stage.delete();
+    if (input_beats.size() > 0 && waiting + staged + input_beats[0].size() <= QUEUE_ENTRIES &&
+        reorder_used + staged + input_beats[0].size() <= REORDER_SLOTS)
+      level_stage = input_beats.pop_front();
+    reorder_used += staged;
+    if (fired) begin
+      beat.push_back(issue_entry(data[87:0], e));
+      if (valid[1])
+        beat.push_back(issue_entry(data[175:88], e));
+      input_beats.push_back(beat);
+    end
   endfunction
 
   // ==========================================================================
@@ -385,6 +569,7 @@ module occ_tb;
   // and the handshake outputs fall with the reset register.
   function automatic void core_sample();
     int      e;
+    int      loaded_now;
     window_t stretch;
     bit      was_held;
     bit  possible;
@@ -455,7 +640,9 @@ module occ_tb;
     if (hold_armed && (vout_valid !== held_valid || vout_data !== held_data))
       fail($sformatf("vout changed under back-pressure: valid %b data %h, was valid %b data %h",
                      vout_valid, vout_data, held_valid, held_data));
+    loaded_now = 0;
     if (vout_valid[0] === 1'b1 && !hold_armed) begin
+      loaded_now = (vout_valid[1] === 1'b1) ? 2 : 1;
       shown_since = e - 1;
       present_verdicts(vout_valid[1] === 1'b1);
     end
@@ -476,6 +663,8 @@ module occ_tb;
       if (cin_valid[1])
         accept_cluster(cin_data[175:88], e, 1);
     end
+    if (issue_model_on)
+      issue_model_step(e, loaded_now, cin_fired, cin_valid, cin_data);
 
     // Fill port
     if (fill_ready !== 1'b1) begin
@@ -494,6 +683,8 @@ module occ_tb;
     end
     if (fill_valid && fill_ready === 1'b1) begin
       fill_fired = 1;
+      if (issue_model_on)
+        issue_model_fill(fill_addr, int'(fill_beat));
       if (sweep_pending())
         hold_beat(fill_addr, fill_beat, fill_data, e);
       else
@@ -505,6 +696,11 @@ module occ_tb;
     // Outstanding verdicts and back-pressure
     if (pending.size() > peak_outstanding)
       peak_outstanding = pending.size();
+
+    // With the reorder buffer short of full, a stalled input means the
+    // issue queue is full (a sweep keeps fill_ready low, so it is left out).
+    if (cin_valid[0] && cin_ready === 1'b0 && fill_ready === 1'b1 && pending.size() < REORDER_SLOTS - 4)
+      queue_full_edges++;
     if (pending.size() > OUTSTANDING_LIMIT)
       fail($sformatf("%0d clusters outstanding, more than the reorder buffer and front end can hold", pending.size()));
     if (vout_ready !== 1'b1 && pending.size() >= REORDER_SLOTS) begin
@@ -530,6 +726,7 @@ module occ_tb;
     bit [5:0] replay;
     bit       caught;
     core_resets++;
+    issue_model_on = 0;
     pending.delete();
     hold_armed = 0;
     full_stall_run = 0;
@@ -647,6 +844,18 @@ module occ_tb;
       judge(deferred.pop_front(), allow_miss);
   endfunction
 
+  // Cull enabled and the depth near the covered maximum of the newest tiles
+  function automatic bit depth_close(pending_t p);
+    int top;
+    for (int setting = 16; setting < 32; setting++)
+      if (p.options[setting]) begin
+        top = cache.current_maximum(p.cluster, setting % 16, texels);
+        if (int'(p.cluster.depth) >= top - 256 && int'(p.cluster.depth) <= top + 256)
+          return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void judge(judged_t item, bit allow_miss);
     pending_t p;
     int       allowed;
@@ -662,6 +871,8 @@ module occ_tb;
       allowed |= OUTCOME_MISS;
     if (allowed == OUTCOME_MISS || allowed == OUTCOME_VISIBLE || allowed == OUTCOME_CULLED)
       verdicts_exact++;
+    if (item.verdict[17] && depth_close(p))
+      hits_close++;
     if (!allowed[code]) begin
       for (int setting = 0; setting < 32; setting++)
         if (p.options[setting] && errors < 12)
@@ -707,6 +918,7 @@ module occ_tb;
   localparam int FILL_CONTINUOUS = 2;
   localparam int FILL_WORKLOAD   = 3;
   localparam int FILL_BLOCKING   = 4;
+  localparam int FILL_BURST      = 5;
 
   localparam int VOUT_HIGH   = 0;
   localparam int VOUT_LOW    = 1;
@@ -721,6 +933,7 @@ module occ_tb;
   int          idle_percent;
   int          pair_percent;
   int          withdraw_percent;
+  bit          invalid_boxes;
 
   fill_entry_t fill_queue[$];
   fill_entry_t fill_current;
@@ -749,6 +962,7 @@ module occ_tb;
   template_t   templates[$];
   int          template_next;
   int          template_pair_percent;
+  int          template_idle_percent;
 
   function automatic void core_drive();
     // Cluster source
@@ -865,7 +1079,7 @@ module occ_tb;
     int b;
     bit [25:0] tile;
     kind = random_range(0, 99);
-    if (kind < 4) begin
+    if (kind < 4 && invalid_boxes) begin
       x0 = random_range(0, 16000);
       y0 = random_range(0, 16000);
       if (chance(50))
@@ -981,6 +1195,10 @@ module occ_tb;
       CIN_TEMPLATE: begin
         if (templates.size() == 0)
           return;
+        if (template_idle_percent > 0 && chance(template_idle_percent)) begin
+          cin_queue.push_back(beat);
+          return;
+        end
         beat.valid = chance(template_pair_percent) ? 2'b11 : 2'b01;
         beat.hold = 1;
         for (int s = 0; s < 2; s++) begin
@@ -1087,6 +1305,8 @@ module occ_tb;
   function automatic void generate_fills();
     footprint_t f;
     bit [25:0]  address;
+    int         level;
+    int         row;
     if (!fill_on)
       return;
     case (fill_mode)
@@ -1108,6 +1328,17 @@ module occ_tb;
                                  ((int'(latest_cluster.ymin) + int'(latest_cluster.ymax)) >> 1 >> f.level) >> 3);
           for (int beat = 0; beat < 4; beat++)
             fill_queue.push_back(fill_entry(address, beat, random_bits256()));
+        end
+      end
+      FILL_BURST: begin
+        if (fill_queue.size() == 0) begin
+          repeat (random_range(0, fill_idle_max))
+            fill_queue.push_back(fill_gap());
+          // Four slots in turn, so that the bench's tile history stays short
+          level = random_range(0, 4);
+          row = random_range(0, 3);
+          for (int i = random_range(16, 64); i > 0; i--)
+            fill_queue.push_back(fill_entry(tile_address(level, 14 + i % 2, 14 + (i / 2) % 2), row, random_bits256()));
         end
       end
       FILL_BLOCKING: begin
@@ -1135,6 +1366,8 @@ module occ_tb;
   logic      ack_before;
   logic      req_before;
   logic [31:0] rdata_before;
+  bit          last_read_known;
+  logic [31:0] last_read_data;
 
   function automatic void reg_sample();
     if (!reg_rst_n)
@@ -1159,9 +1392,8 @@ module occ_tb;
       if (reg_ack !== 1'b1 && ack_before === 1'b1 && req_before === 1'b1 && reg_req === 1'b1 &&
           reg_low_run == 0 && core_seen_low_run == 0)
         fail("reg_ack fell while reg_req was still high");
-      if (reg_ack === 1'b1 && ack_before === 1'b1 && host_state != HOST_IDLE && !host_now.we &&
-          reg_rdata !== rdata_before)
-        fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1 && ack_before === 1'b1 && host_state != HOST_IDLE && reg_rdata !== rdata_before)
+        fail($sformatf("reg_rdata changed while reg_ack was high for a %s", host_now.we ? "write" : "read"));
     end
     ack_before = reg_ack;
     req_before = reg_req;
@@ -1211,6 +1443,9 @@ module occ_tb;
       settings[host_setting].latest = ack_edge + 1;
     host_setting = -1;
     if (host_now.we) begin
+      if (last_read_known && reg_rdata !== last_read_data)
+        fail($sformatf("reg_rdata %h during the acknowledge of a write to %h, the last read returned %h",
+                       reg_rdata, host_now.addr, last_read_data));
       case (host_now.addr)
         REG_CONTROL: begin
           if (host_now.wdata[2])
@@ -1234,6 +1469,8 @@ module occ_tb;
       endcase
     end else begin
       check_read(host_now.addr, reg_rdata, host_core_request, ack_edge);
+      last_read_known = 1;
+      last_read_data = reg_rdata;
     end
     host_state = HOST_RELEASE;
     host_release_first = 1;
@@ -1353,6 +1590,8 @@ module occ_tb;
           ticket_delivered[host_now.ticket] = 0;
           ticket_acked[host_now.ticket] = 0;
           host_setting = -1;
+          if (host_now.we && (host_now.addr == REG_CONFLICT || (host_now.addr == REG_CONTROL && host_now.wdata[2])))
+            issue_model_on = 0;
           if (host_now.we && (host_now.addr == REG_CONTROL || host_now.addr == REG_BASE)) begin
             value = setting_now();
             if (host_now.addr == REG_CONTROL)
@@ -1379,6 +1618,7 @@ module occ_tb;
 
   // Register-port reset: the host is reset with the port and drops its access.
   function automatic void host_abort();
+    last_read_known = 0;
     if (sweep_pending()) begin
       release_beats(FAR);
       judge_deferred(1);
@@ -1524,8 +1764,16 @@ module occ_tb;
     delta = value - conflict_base;
     if (longint'(delta) > conflict_high)
       fail($sformatf("CONFLICT_COUNT %0d, more than %0d plus the %0d counting cycles", value, conflict_base, conflict_high));
-    note($sformatf("counters: miss %0d to %0d, cull %0d to %0d, conflict %0d",
-                   miss_low, miss_high, cull_low, cull_high, value - conflict_base));
+    if (issue_model_on) begin
+      issue_checks++;
+      if (value != issue_base + 32'(issue_conflicts))
+        fail($sformatf("CONFLICT_COUNT %0d, expected exactly %0d plus %0d conflict cycles", value, issue_base, issue_conflicts));
+    end
+    note($sformatf("counters: miss %0d to %0d, cull %0d to %0d, conflict %0d (%s)",
+                   miss_low, miss_high, cull_low, cull_high, value - conflict_base,
+                   issue_model_on ? $sformatf("%0d predicted", issue_conflicts) : "not predicted"));
+    if (traffic_quiet())
+      issue_model_start(value);
   endtask
 
   // Read CONTROL and BASE_LEVEL back after an access of unknown outcome
@@ -1573,6 +1821,7 @@ module occ_tb;
       texels = 4;
     end
     note($sformatf("FOOTPRINT_TEXELS %0d", texels));
+    issue_model_start('0);
   endtask
 
   // ==========================================================================
@@ -1592,8 +1841,11 @@ module occ_tb;
     return random_range(4, 15);
   endfunction
 
-  task automatic register_traffic(int gap_low, int gap_high, int invalidate_percent);
+  // With 'steady' set, writes repeat the settings in force, so that the
+  // conflict prediction holds through them.
+  task automatic register_traffic(int gap_low, int gap_high, int invalidate_percent, bit steady);
     bit [31:0] value;
+    bit [5:0]  current;
     int        kind;
     register_busy = 1;
     while (register_on) begin
@@ -1601,8 +1853,13 @@ module occ_tb;
       if (!register_on)
         break;
       kind = random_range(0, 99);
-      if (kind < 45)
+      current = setting_now();
+      if (kind < 45 && steady)
+        reg_write(REG_CONTROL, {29'(random32()) & ~29'h1, current[5], current[4]});
+      else if (kind < 45)
         reg_write(REG_CONTROL, {29'(random32()), chance(invalidate_percent), chance(70), chance(80)});
+      else if (kind < 80 && steady)
+        reg_write(REG_BASE, {28'(random32()), current[3:0]});
       else if (kind < 80)
         reg_write(REG_BASE, {28'(random32()), 4'(random_base())});
       else if (kind < 90)
@@ -1624,28 +1881,51 @@ module occ_tb;
   // ==========================================================================
 
   task automatic test_random();
-    bit [31:0] value;
+    logic [255:0] rows [4];
+    bit [31:0]    value;
+    int           kind;
+    int           low;
     watchdog_edges = 60000;
     make_pool(24, 4, 24);
     reg_write(REG_CONTROL, 32'h3);
     cin_mode = CIN_RANDOM;
     fill_mode = FILL_RANDOM;
     for (int phase = 0; phase < 6; phase++) begin
+      if (phase % 2 == 1)
+        reg_write(REG_CONTROL, 32'h3);
+
+      // Resident pool tiles, so that many verdicts depend on the data
+      foreach (pool[i]) begin
+        low = random_range(16'h0800, 16'hE800);
+        for (int r = 0; r < 4; r++)
+          rows[r] = random_row(low, 16'h0FFF);
+        fill_tile(pool[i], rows, 0);
+      end
       random_knobs();
       vout_mode = VOUT_PHASES;
       traffic_on = 1;
       fill_on = 1;
+      // Odd phases keep the settings and valid boxes, so that CONFLICT_COUNT
+      // is predicted exactly over them
+      invalid_boxes = phase % 2 == 0;
       register_on = 1;
       fork
-        register_traffic(150, 900, 8);
+        register_traffic(150, 900, 8, phase % 2);
       join_none
       for (int step = 0; step < 8; step++) begin
         wait_edges(random_range(300, 700));
         random_knobs();
-        if (chance(20))
+        kind = random_range(0, 99);
+        if (kind < 20) begin
           fill_mode = FILL_CONTINUOUS;
-        else
+        end else if (kind < 45) begin
+          // Bursts of one quad row at full input rate back up the issue queue
+          fill_mode = FILL_BURST;
+          idle_percent = random_range(0, 10);
+          pair_percent = random_range(70, 100);
+        end else begin
           fill_mode = FILL_RANDOM;
+        end
       end
       register_stop();
       quiesce();
@@ -1658,10 +1938,13 @@ module occ_tb;
         read_expect(REG_CULL, ~value, "CULL_COUNT load");
         reg_write(REG_CONFLICT, value ^ 32'h5A5A_5A5A);
         read_expect(REG_CONFLICT, value ^ 32'h5A5A_5A5A, "CONFLICT_COUNT load");
+        issue_model_start(value ^ 32'h5A5A_5A5A);
       end
       if (chance(30))
         pool[random_range(0, pool.size() - 1)] = tile_address(random_range(0, 4), random_range(0, 24), random_range(0, 24));
     end
+    if (queue_full_edges == 0)
+      fail("the issue queue never filled in the random run");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2014,6 +2297,9 @@ module occ_tb;
 
   task automatic test_pair();
     logic [255:0] rows [4];
+    cluster_t     near;
+    cluster_t     far;
+    int           number;
     int           wide;
     watchdog_edges = 20000;
     reg_write(REG_CONTROL, 32'h3);
@@ -2039,6 +2325,318 @@ module occ_tb;
     pair_case("same bank, different slots", make_cluster(32, 32, 32, 32, 16'h2001), make_cluster(40, 32, 40, 32, 16'h3001), 0, 1);
     pair_case("overlapping banks, different slots", make_cluster(33, 33, 33 + wide, 33 + wide, 16'h2001),
               make_cluster(42, 34, 42, 34, 16'h3001), 0, 1);
+
+    // Every bank, with the other tile one bit of tx or ty away in either
+    // order. Tile (4,4) is near (1000) and the others far (F000), so a
+    // cluster that read the other slot would flip its verdict.
+    for (int r = 0; r < 4; r++)
+      rows[r] = uniform_row(16'h1000);
+    fill_tile(tile_address(0, 4, 4), rows, 0);
+    for (int r = 0; r < 4; r++)
+      rows[r] = uniform_row(16'hF000);
+    for (int k = 0; k < 4; k++) begin
+      fill_tile(tile_address(0, 4 ^ (1 << k), 4), rows, 0);
+      fill_tile(tile_address(0, 4, 4 ^ (1 << k)), rows, 0);
+    end
+    wait_fills();
+    for (int bank = 0; bank < 16; bank++)
+      for (int other = 0; other < 8; other++) begin
+        near = make_cluster(32 + 2 * (bank % 4), 32 + 2 * (bank / 4), 33 + 2 * (bank % 4), 33 + 2 * (bank / 4), 16'h8000);
+        far = near;
+        if (other < 4) begin
+          far.xmin += 14'(8 * ((4 ^ (1 << other)) - 4));
+          far.xmax += 14'(8 * ((4 ^ (1 << other)) - 4));
+        end else begin
+          far.ymin += 14'(8 * ((4 ^ (1 << (other - 4))) - 4));
+          far.ymax += 14'(8 * ((4 ^ (1 << (other - 4))) - 4));
+        end
+        far.id = 16'(next_id);
+        next_id++;
+        for (int order = 0; order < 2; order++) begin
+          if (order == 0)
+            send_pair(near, far, number);
+          else
+            send_pair(far, near, number);
+          if (result_shown.exists(number + 1) && result_shown[number + 1] <= result_shown[number])
+            fail($sformatf("pair on bank %0d with slots %h and %h issued together", bank,
+                           slot_of(tile_address(0, near.xmin >> 3, near.ymin >> 3)),
+                           slot_of(tile_address(0, far.xmin >> 3, far.ymin >> 3))));
+          wait_edges(4);
+        end
+      end
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  // Level-0 box inside a window of texels
+  function automatic cluster_t window_cluster(int left, int right, int top, int bottom, int depth);
+    int x0;
+    int y0;
+    x0 = random_range(left, right);
+    y0 = random_range(top, bottom);
+    return make_cluster(x0, y0, minimum(x0 + random_range(0, texels - 1), right),
+                        minimum(y0 + random_range(0, texels - 1), bottom), depth);
+  endfunction
+
+  function automatic void fill_repeat(bit [25:0] address, int beat, int count);
+    repeat (count)
+      fill_queue.push_back(fill_entry(address, beat, random_bits256()));
+  endfunction
+
+  task automatic wait_fill_queue();
+    int start;
+    start = core_edge;
+    while ((fill_shown || fill_queue.size() > 0) && core_edge - start < 4000)
+      @(posedge clk);
+  endtask
+
+  // Verdicts shown from edge 'from' for 'length' edges
+  function automatic int verdicts_between(int from, int length);
+    int count;
+    count = 0;
+    foreach (result_shown[number])
+      if (result_shown[number] >= from && result_shown[number] < from + length)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_backlog();
+    logic [255:0] rows [4];
+    int           origin_x [$];
+    int           origin_y [$];
+    bit [25:0]    tile_c;
+    bit [25:0]    others [3];
+    bit [25:0]    block [6];
+    bit [31:0]    conflicts_before;
+    bit [31:0]    conflicts_after;
+    template_t    t;
+    int           pick;
+    int           first;
+    int           last;
+    int           drained;
+    int           late;
+    int           x0;
+    int           y0;
+    int           span;
+    watchdog_edges = 40000;
+    reg_write(REG_CONTROL, 32'h3);
+
+    // Blocks of 2x2 level-0 tiles whose origins differ from (4,4) in one bit
+    // of tx or ty, every tile uniformly near (1000) or far (F000)
+    origin_x = '{4, 6, 4, 6, 0, 12, 4, 4};
+    origin_y = '{4, 4, 6, 6, 4, 4, 0, 12};
+    tile_c = tile_address(0, 9, 9);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    foreach (origin_x[i])
+      for (int tile = 0; tile < 4; tile++) begin
+        rows[0] = uniform_row(chance(50) ? 16'h1000 : 16'hF000);
+        for (int r = 1; r < 4; r++)
+          rows[r] = rows[0];
+        fill_tile(tile_address(0, origin_x[i] + tile % 2, origin_y[i] + tile / 2), rows, 0);
+      end
+    wait_fills();
+
+    // Clusters at depth 8000 queue up behind streams of one fill row to C
+    // (slot 99). One that read another tile's slot would flip its verdict.
+    templates.delete();
+    for (int i = 0; i < 128; i++) begin
+      pick = random_range(0, origin_x.size() - 1);
+      x0 = 8 * origin_x[pick];
+      y0 = 8 * origin_y[pick];
+      if (chance(60))
+        t.cluster = window_cluster(x0 + 4, x0 + 11, y0 + 4, y0 + 11, 16'h8000);
+      else
+        t.cluster = window_cluster(x0, x0 + 15, y0, y0 + 15, 16'h8000);
+      t.expect_mask = 0;
+      templates.push_back(t);
+    end
+    template_next = 0;
+    template_pair_percent = 100;
+    cin_mode = CIN_TEMPLATE;
+    vout_mode = VOUT_HIGH;
+    traffic_on = 1;
+    for (int round = 0; round < 8; round++) begin
+      wait_edges(random_range(20, 60));
+      vout_mode = (round % 3 == 2) ? VOUT_RANDOM : VOUT_HIGH;
+      vout_percent = 70;
+      fill_repeat(tile_c, round % 4, random_range(16, 64));
+      wait_fills();
+      wait_edges(30);
+    end
+    traffic_on = 0;
+    quiesce();
+    check_counters();
+
+    // Clusters in texels 36 to 43 by 32 to 39 cross from tile (4,4) into
+    // (5,4) and use each bank at one slot. Behind fills of row 0 they queue
+    // up, and after the fills they must drain two per edge.
+    templates.delete();
+    for (int i = 0; i < 32; i++) begin
+      t.cluster = window_cluster(36, 43, 32, 39, random_range(0, 16'hFFFF));
+      t.expect_mask = 0;
+      templates.push_back(t);
+    end
+    template_next = 0;
+    record_on = 1;
+    traffic_on = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_edges(30);
+      fill_repeat(tile_c, 0, random_range(30, 50));
+      wait_fill_queue();
+      last = last_fill_edge;
+      wait_edges(70);
+      drained = verdicts_between(last + 14, 40);
+      note($sformatf("backlog of one slot per bank: %0d verdicts in the 40 edges from %0d", drained, last + 14));
+      if (drained != 80)
+        fail($sformatf("backlog of one slot per bank: %0d verdicts in the 40 edges from %0d, expected 80",
+                       drained, last + 14));
+    end
+    traffic_on = 0;
+    quiesce();
+    check_counters();
+
+    // A sweep holds the same kind of backlog, here across four tiles. No
+    // cluster conflicts and no fill beat blocks, so CONFLICT_COUNT must not move.
+    templates.delete();
+    for (int i = 0; i < 32; i++) begin
+      t.cluster = window_cluster(36, 43, 36, 43, random_range(0, 16'hFFFF));
+      t.expect_mask = 0;
+      templates.push_back(t);
+    end
+    template_next = 0;
+    for (int round = 0; round < 4; round++) begin
+      reg_read(REG_CONFLICT, conflicts_before);
+      template_idle_percent = (round < 2) ? 0 : 30;
+      template_pair_percent = (round < 2) ? 100 : 60;
+      vout_mode = (round < 2) ? VOUT_HIGH : VOUT_PHASES;
+      traffic_on = 1;
+      wait_edges(random_range(20, 40));
+      reg_write(REG_CONTROL, 32'h7);
+      wait_edges(150);
+      if (round >= 2) begin
+        reg_write(REG_CONTROL, 32'h7);
+        wait_edges(400);
+      end
+      traffic_on = 0;
+      quiesce();
+      reg_read(REG_CONFLICT, conflicts_after);
+      if (conflicts_after != conflicts_before)
+        fail($sformatf("CONFLICT_COUNT moved from %0d to %0d over a sweep backlog of one slot per bank",
+                       conflicts_before, conflicts_after));
+    end
+    template_idle_percent = 0;
+    template_pair_percent = 100;
+    vout_mode = VOUT_HIGH;
+    check_counters();
+
+    // Row-0 clusters keep latency 9 and pair while out-of-sequence beats of
+    // rows 1 to 3 stream to slots of other parities.
+    for (int r = 0; r < 4; r++)
+      rows[r] = random_bits256();
+    fill_tile(tile_address(0, 4, 4), rows, 0);
+    wait_fills();
+    templates.delete();
+    for (int i = 0; i < 48; i++) begin
+      t.cluster = window_cluster(32, 39, 32, 33, 0);
+      t.cluster.depth = 16'(clamp(cache.current_maximum(t.cluster, 0, texels) + random_range(-1, 1), 0, 65535));
+      t.expect_mask = 0;
+      templates.push_back(t);
+    end
+    template_next = 0;
+    others[0] = tile_address(0, 5, 4);
+    others[1] = tile_address(0, 4, 5);
+    others[2] = tile_address(0, 5, 5);
+    for (int i = 0; i < 150; i++)
+      for (int beat = 1; beat < 4; beat++)
+        fill_queue.push_back(fill_entry(others[(i + beat) % 3], beat, random_bits256()));
+    wait_edges(20);
+    first = clusters_accepted;
+    traffic_on = 1;
+    wait_edges(300);
+    traffic_on = 0;
+    last = clusters_accepted;
+    if (fill_queue.size() == 0)
+      fail("fill stream ended before the row-0 clusters");
+    quiesce();
+    late = 0;
+    for (int number = first; number < last; number++)
+      if (!result_shown.exists(number) || result_shown[number] - result_accepted[number] != PIPELINE_EDGES) begin
+        late++;
+        if (late <= 4)
+          fail($sformatf("row-0 cluster %0d beside fills of other rows: verdict %0d edges after acceptance, expected %0d",
+                         number, result_shown.exists(number) ? result_shown[number] - result_accepted[number] : -1,
+                         PIPELINE_EDGES));
+      end
+    note($sformatf("%0d row-0 clusters beside fill beats of rows 1 to 3, %0d late", last - first, late));
+    check_counters();
+
+    // Paired traffic over resident tiles of levels 0 to 2, with depths at
+    // the covered maximum, so a stale maximum in either lane flips verdicts.
+    block[0] = tile_address(0, 4, 4);
+    block[1] = tile_address(0, 5, 4);
+    block[2] = tile_address(0, 4, 5);
+    block[3] = tile_address(0, 5, 5);
+    block[4] = tile_address(1, 2, 2);
+    block[5] = tile_address(2, 1, 1);
+    foreach (block[i]) begin
+      for (int r = 0; r < 4; r++)
+        rows[r] = random_bits256();
+      fill_tile(block[i], rows, 0);
+    end
+    wait_fills();
+    templates.delete();
+    for (int i = 0; i < 256; i++) begin
+      span = chance(60) ? random_range(0, texels - 1) : random_range(texels, 15);
+      x0 = random_range(32, 47 - span);
+      y0 = random_range(32, 47 - minimum(span, 15));
+      t.cluster = make_cluster(x0, y0, x0 + span, minimum(y0 + random_range(0, span), 47), 0);
+      t.cluster.depth = 16'(clamp(cache.current_maximum(t.cluster, 0, texels) + random_range(-1, 1), 0, 65535));
+      t.expect_mask = 0;
+      templates.push_back(t);
+    end
+    template_next = 0;
+    record_on = 0;
+    vout_mode = VOUT_HIGH;
+    traffic_on = 1;
+    wait_edges(1500);
+    vout_mode = VOUT_PHASES;
+    wait_edges(1000);
+    traffic_on = 0;
+    quiesce();
+    check_counters();
+
+    // Random traffic behind every kind of fill stream, with CONFLICT_COUNT
+    // predicted exactly after each stretch
+    make_pool(24, 4, 24);
+    cin_mode = CIN_RANDOM;
+    invalid_boxes = 0;
+    for (int round = 0; round < 12; round++) begin
+      random_knobs();
+      withdraw_percent = 0;
+      if (round % 2 == 0) begin
+        idle_percent = random_range(0, 10);
+        pair_percent = random_range(70, 100);
+      end
+      case (round % 4)
+        0: fill_mode = FILL_BURST;
+        1: fill_mode = FILL_RANDOM;
+        2: fill_mode = FILL_CONTINUOUS;
+        default: begin
+          fill_mode = FILL_BLOCKING;
+          blocking_tile = tile_address(0, random_range(0, 15), random_range(0, 15));
+          blocking_refill = pool[random_range(0, pool.size() - 1)];
+        end
+      endcase
+      vout_mode = (round % 3 == 0) ? VOUT_PHASES : VOUT_HIGH;
+      traffic_on = 1;
+      fill_on = 1;
+      wait_edges(random_range(400, 800));
+      quiesce();
+      check_counters();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2289,7 +2887,7 @@ module occ_tb;
     vout_mode = VOUT_PHASES;
     register_on = 1;
     fork
-      register_traffic(30, 200, 0);
+      register_traffic(30, 200, 0, 0);
     join_none
     wait_edges(6000);
     register_stop();
@@ -2621,6 +3219,8 @@ module occ_tb;
     fills_accepted = 0;
     accesses_done = 0;
     hits_seen = 0;
+    hits_close = 0;
+    queue_full_edges = 0;
     verdicts_exact = 0;
     culls_seen = 0;
     core_low_run = 0;
@@ -2659,6 +3259,7 @@ module occ_tb;
     idle_percent = 20;
     pair_percent = 70;
     withdraw_percent = 5;
+    invalid_boxes = 1;
     fill_shown = 0;
     fill_mode = FILL_QUEUE;
     fill_on = 0;
@@ -2674,6 +3275,11 @@ module occ_tb;
     next_id = 0;
     template_next = 0;
     template_pair_percent = 50;
+    template_idle_percent = 0;
+    issue_model_on = 0;
+    issue_base = '0;
+    issue_conflicts = 0;
+    issue_checks = 0;
     mesh_left = 0;
     mesh_x = 0;
     mesh_y = 0;
@@ -2692,6 +3298,8 @@ module occ_tb;
     ack_before = 0;
     req_before = 0;
     rdata_before = '0;
+    last_read_known = 0;
+    last_read_data = '0;
     register_on = 0;
     register_busy = 0;
 
@@ -2728,6 +3336,7 @@ module occ_tb;
       "workload":     test_workload();
       "backpressure": test_backpressure();
       "pair":         test_pair();
+      "backlog":      test_backlog();
       "refill":       test_refill();
       "sweep":        test_sweep();
       "reset":        test_reset();

@@ -143,7 +143,7 @@ package occ_tb_pkg;
   // clocks. A cluster reads at one edge between its acceptance and its
   // verdict, so any version live in that interval may have been seen.
   class tile_cache;
-    localparam int DEPTH = 128;
+    localparam int DEPTH = 1024;
 
     bit        tag_valid [256][DEPTH];
     bit        maybe     [256][DEPTH];
