@@ -27,7 +27,9 @@ budgets, SRAM hold at FF, and the cell estimate.
 2 Findings
 ==========
 
-The findings are listed in the next table. Bench runs are runs of the
+The findings are listed in the next table. The status gives the result of
+the covering test or run at commit 58ae2fa (bench, placed timing) or the run
+record named in the covering column. Bench runs are runs of the
 top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
 
 .. list-table::
@@ -49,7 +51,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The reorder entry is reserved in arrival order when a cluster enters
        the issue queue, and a cluster enters only when an entry is free.
      - ``+test=backpressure``
-     - test written
+     - passes
    * - R2
      - high
      - Two clusters in one tile use the same tag parity, and a rule that such
@@ -59,7 +61,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Lanes conflict only on one bank at different slots. A tag memory is
        blocked only by the tag write of a fill beat.
      - ``+test=pair``, ``+test=workload``
-     - test written
+     - passes
    * - R3
      - high
      - A core reset between the acknowledge of the core and its arrival in
@@ -71,7 +73,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        lasts at least 4 ``reg_clk`` periods so that the register side sees
        it.
      - ``+test=reset``
-     - test written
+     - passes
    * - R4
      - high
      - The macro Liberty charges 1.345 pJ on each clock edge, 3.0 mW per macro
@@ -81,7 +83,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Each macro clock is gated on its accesses, the grid is sized for about
        130 mW, and each bump feeds several points on the straps beneath it.
      - Own IR estimate at the floorplan, ``signoff`` power and ir
-     - run pending
+     - open: own estimate 29.3 mV on VDD and 34.5 mV on VSS against 21 mV
    * - R5
      - medium
      - A completed tile stayed in progress. A refill of it with swapped depths
@@ -92,7 +94,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        start of a sweep, so every refill invalidates at beat 0. R12 tightens
        the beat rule.
      - ``+test=refill``, ``+test=random``
-     - test written
+     - passes
    * - R6
      - medium
      - With a purely synchronous reset, ``cin_ready`` and ``fill_ready``
@@ -104,7 +106,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        traffic that the reset clears. The first fix, gating by an
        asynchronously asserted reset, was replaced under R14.
      - ``+test=reset``
-     - test written
+     - passes
    * - R7
      - medium
      - The maximum of 36 texels needs six compare levels and the cull compare
@@ -113,7 +115,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The reduction takes three cycles of two levels, with the compare in
        the third. The latency is 9 cycles, with one in reserve.
      - Placed timing at SS, ``+test=latency``
-     - test written, run pending
+     - latency 9 passes; placed WNS -40.8 ps
    * - R8
      - medium
      - A fill beat takes a whole bank row, and the rate claim left fills out.
@@ -124,7 +126,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        more flip-flops) are not adopted, because the fills of the pyramid
        builder average about 1% of cycles over a frame.
      - ``+test=workload``, model table of rate against fill rate
-     - test written
+     - passes, 1.794 against 1.802 predicted
    * - R9
      - low
      - In shift mode the SRAM enables came from scan data, so the tags filled
@@ -134,7 +136,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        ``scan_en`` is high, and functional operation after scan starts with
        a reset (both resets under R15).
      - ``+test=scan``
-     - test written
+     - passes
    * - R10
      - low
      - A choice of FOOTPRINT_TEXELS by nearest size could pick 2, which builds
@@ -142,7 +144,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The choice is between 4 and 3, by the cell count at the first
        synthesis.
      - Cell-count record of the first synthesis
-     - run pending
+     - done, FOOTPRINT_TEXELS = 4
    * - R11
      - low
      - The stage budget used 55 ps clock to Q, where ``SDFHx1`` at SS gives 59
@@ -150,7 +152,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
        the macro Liberty and 240 ps after the 10% derate.
      - Placed timing at SS
-     - run pending
+     - placed WNS -40.8 ps
    * - R12
      - high
      - After a sweep or reset cut a tile short, its remaining beats 2 and 3
@@ -160,7 +162,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Beats come in order 0 to 3, and only beat 0 starts a tile. Any
        out-of-sequence beat writes the tag invalid and ends the tile.
      - ``+test=refill``, ``+test=sweep``
-     - test written
+     - passes
    * - R13
      - high
      - A core reset during the register acknowledge cleared the written
@@ -172,7 +174,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        section 6.1, gives the window of 3 ``reg_clk`` periods in which an
        acknowledged write can still be cleared.
      - ``+test=reset``
-     - test written
+     - passes
    * - R14
      - medium
      - The asynchronous assertion of a reset reached synchronous port outputs
@@ -182,7 +184,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        outputs come from flip-flops on the clock of their port. The core
        reset is synchronized into ``reg_clk`` for ``reg_ack``.
      - ``+test=reset`` (ordering at the ports)
-     - test written
+     - passes
    * - R15
      - medium
      - After scan, a core reset alone left the register side in its shifted
@@ -190,4 +192,4 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Both resets, overlapping and each for at least its minimum length, are
        required before functional operation after scan.
      - ``+test=scan``
-     - test written
+     - passes
