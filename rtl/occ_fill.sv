@@ -46,6 +46,8 @@ module occ_fill (
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
+  logic        read_pointer;
+  logic        write_pointer;
 
   // ---------------------------------------------------------------------------
   // Two-beat skid buffer
@@ -67,15 +69,11 @@ module occ_fill (
     end
   end
 
+  // Entries stay in place and two pointers move, so the wide entry registers
+  // are enabled by the early push alone and not by the arbitration result.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry[0] <= entry[1];
-    end
-    if (push & (count_next == 2'd1)) begin
-      entry[0] <= incoming;
-    end
-    if (push & (count_next == 2'd2)) begin
-      entry[1] <= incoming;
+    if (push) begin
+      entry[write_pointer] <= incoming;
     end
   end
 
@@ -83,13 +81,17 @@ module occ_fill (
     if (reset) begin
       count <= 2'd0;
       fill_ready <= 1'b0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       count <= count_next;
       fill_ready <= accept_enable & ~sweep_next & (count_next != 2'd2);
+      read_pointer <= read_pointer ^ pop;
+      write_pointer <= write_pointer ^ push;
     end
   end
 
-  assign head = entry[0];
+  assign head = entry[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Beat decode against the tile in progress
@@ -141,8 +143,16 @@ module occ_fill (
       tile_active <= 1'b0;
     end else if (fill_go) begin
       tile_active <= active_after_go;
-      tile_address <= address_after_go;
       expected_beat <= expected_after_go;
+    end
+  end
+
+  // The address is taken while a beat 0 waits at the head, before it wins,
+  // so its enable does not wait for arbitration. Until that beat is written
+  // no beat can be in sequence, so the early copy changes no decision.
+  always_ff @(posedge clk) begin
+    if (fill_request & (head.beat == 2'd0)) begin
+      tile_address <= head.address;
     end
   end
 
@@ -154,8 +164,8 @@ module occ_fill (
   logic        sequence_if_stay;
   logic        sequence_if_go;
 
-  assign head_if_stay = (count == 2'd0) ? incoming : entry[0];
-  assign head_if_go   = (count == 2'd2) ? entry[1] : incoming;
+  assign head_if_stay = (count == 2'd0) ? incoming : entry[read_pointer];
+  assign head_if_go   = (count == 2'd2) ? entry[~read_pointer] : incoming;
 
   assign sequence_if_stay = tile_active & (head_if_stay.address == tile_address) & (head_if_stay.beat == expected_beat);
   assign sequence_if_go   = active_after_go & (head_if_go.address == address_after_go) & (head_if_go.beat == expected_after_go);

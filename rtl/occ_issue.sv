@@ -238,7 +238,7 @@ module occ_issue
   for (genvar destination = 0; destination < QUEUE_DEPTH; destination++) begin : gen_next
     always_comb begin
       selected_row[destination] = '0;
-      queue_next[destination] = queue[destination];
+      queue_next[destination] = '0;
       for (int origin = 0; origin < QUEUE_DEPTH; origin++) begin
         if (source[destination][origin]) begin
           selected_row[destination] = extended[origin];
@@ -301,19 +301,23 @@ module occ_issue
       end
     end
 
+    // Loaded every cycle: an enable here would come from the lane picks and
+    // reach the clock gate too late.
     always_ff @(posedge clk) begin
       if (fill_bank) begin
         bank_address[bank] <= fill_slot;
       end else if (lane_use[0]) begin
         bank_address[bank] <= lane_slot[0];
-      end else if (lane_use[1]) begin
+      end else begin
         bank_address[bank] <= lane_slot[1];
       end
     end
   end
 
+  // The head beat's data is loaded whether or not it wins, so the enable is
+  // early. A beat that loses writes nothing, because its write enable is low.
   always_ff @(posedge clk) begin
-    if (fill_go) begin
+    if (fill_request) begin
       bank_write_data <= fill_data;
     end
   end
@@ -355,7 +359,7 @@ module occ_issue
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       tag_write_data <= 28'd0;
-    end else if (fill_go & fill_tag_write) begin
+    end else if (fill_request) begin
       tag_write_data <= fill_tag_word;
     end
   end
