@@ -1,7 +1,7 @@
 #==============================================================================
-# post_global_place.tcl    Supplies of new cells, then scan stitching
+# post_global_place.tcl    Scan stitching, then supplies of new cells
 #==============================================================================
 
 set flow_dir [file dirname [info script]]
-source $flow_dir/global_connect.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/global_connect.tcl
