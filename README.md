@@ -18,20 +18,36 @@ datasheet [doc/interface.rst](doc/interface.rst), and the design review table
 
 ## Status
 
-Figures below come from commit 48d6aa1 (RTL) with the flow of the commit
-that adds this README, unless a row names another run.
+The figures below come from the commits named in the run records; the RTL is
+at commit 6834102 and the flow at the commit that carries this README. The
+design is not signed off.
 
-Closed: the full-size RTL and testbench, which pass against the reference
-model (11 runs); the first synthesis count and the choice of
-FOOTPRINT_TEXELS = 4; the trial netlist placed on the designed floorplan with
-scan flip-flops and clock gates, at a worst setup slack of -40.8 ps at SS
-(within 5% of the period); the floorplan targets at placement.
+Closed:
 
-Open: clock tree, routing, GDS and the first full sign-off run; the mutant
-bar (25 of 30 caught, 85% needed, with better tests in progress); static IR
-drop (the own estimate reads 34.5 mV on VSS, over the 21 mV bound, at the tag
-memories); the bank route lengths (9 of 16 banks over 135 um before
-routing). The design is not signed off.
+* The full-size RTL and the testbench, which pass against the reference
+  model in 12 runs, with mutants (29 of 30 caught in the general draw, 19 of
+  20 in control logic) and coverage passing.
+* The first synthesis count, 55,960 cells, and the choice of
+  FOOTPRINT_TEXELS = 4 (runs/first_synthesis.rst).
+* The trial netlist placed on the designed floorplan with scan flip-flops,
+  stitched chains and clock gates, at a worst setup slack of -40.8 ps at SS,
+  within 5% of the period (runs/trial_netlist.rst).
+* The floorplan targets at placement (outline, utilization, keep-outs, pin
+  sides, macro orientation, routing layers, M7 reservation, scan chains) and
+  the scan shift simulation of all eight chains.
+
+Open:
+
+* Clock tree, routing, GDS and the first full `signoff run` in both modes.
+  The back-end scripts are in place; an earlier pass reached global route
+  (post-tree setup -88.9 ps at SS, hold +9.9 ps at FF), and the late
+  clock-gate enable that led its worst path has since been removed from the
+  RTL.
+* Static IR drop: the own estimate reads 29.3 mV on VDD and 34.5 mV on VSS
+  against 21 mV, at the tag memories, whose supply pins get too few straps.
+* Bank route lengths: 9 of 16 banks are over 135 um before routing; the
+  south bank row is to be mirrored so that its read pins face the band.
+* RTL freeze is not declared.
 
 ## Targets and results
 
@@ -43,9 +59,9 @@ figure and the run behind it.
 | Core clock at SS | 889 ps | WNS -40.8 ps after placement, before the clock tree | runs/trial_netlist.rst, round 4 |
 | Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
-| Cell count | about 50,000 | 55,960 at first synthesis (F = 4) | runs/first_synthesis.rst |
-| Outline | 1.4:1, 46% starting utilization | 1.400, 46.00% at the floorplan | `scripts/check_floorplan.tcl` |
-| M7 reservation | a third of the tracks | 32.9% (1,216 of 3,700 tracks) | `scripts/stage_report.tcl` |
+| Cell count | about 50,000 | 55,960 at first synthesis (F = 4); 62,591 placed with scan and repair | runs/first_synthesis.rst, CI placement |
+| Outline | 1.4:1, 46% starting utilization | die 1.4003, 46.17% after placement | `scripts/check_floorplan.tcl` |
+| M7 reservation | a third of the tracks | 33.3% (1,248 of 3,745 tracks in 39 stripes) | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | 5.0% after placement | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% per rail (21 mV) | 29.3 mV VDD, 34.5 mV VSS (own estimate, every macro clocked every cycle) | `scripts/ir_estimate.tcl` |
 | Hold at FF, setup after routing, DRC, LVS, power | sign-off | not run yet | |
