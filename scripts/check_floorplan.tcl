@@ -580,6 +580,26 @@ proc clock_port {net} {
 
 # Scan inputs and scan_out ports that a net reaches through buffers and
 # inverters
+# The chain output passes an AND with scan_en, through buffers of its net
+proc gated_by_scan_enable {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {1} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} { return 1 }
+      }
+      set driver {}
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
 proc scan_loads {net} {
   set inputs {}
   set ports {}
@@ -599,6 +619,8 @@ proc scan_loads {net} {
       if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend inputs $iterm
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^AND2} $master] && [gated_by_scan_enable $inst]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
