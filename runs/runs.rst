@@ -13,6 +13,7 @@ trial round 1        a3e3802   place     -119.6   -92.6   not run    not run    
 trial round 2        5d8be64   place     -85.2    -63.4   not run    not run    not run     no scan
 trial round 3        4869f3e   place     -85.0    -7.0    not run    not run    not run     no scan
 trial round 4        48d6aa1   place     -40.8    -5.7    not run    not run    not run     scan in, chains stitched
+trial round 5 (CI)   6834102   place     +4.3     0       -13.0      not run    not run     func view, scan_en at 0
 ===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

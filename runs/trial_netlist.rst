@@ -23,6 +23,7 @@ Round  RTL      WNS (ps)  TNS (ns)   Worst path
                                      conflict compare, conflict matrix
 3      4869f3e  -85.0     -7.0       row maxima, verdict compare, cull counter adder
 4      48d6aa1  -40.8     -5.7       lane picks, compaction selects, queue entry
+5      6834102  +4.3      0          lane picks, compaction selects, queue entry
 =====  =======  ========  =========  ==============================================
 
 2. Causes and fixes
@@ -66,6 +67,14 @@ the chains stitched after global placement, the worst endpoints are::
 
 which meets the -44 ps bound for this stage. The remaining paths are left to
 timing repair after the clock tree.
+
+Round 5 is the placement of the CI run at commit d9db5f2 (RTL 6834102, with
+the fill buffer on pointers and no late clock-gate enables), read with
+``SIGNOFF_MODE=func`` so that ``scan_en`` is held at 0 as sign-off holds it.
+The worst endpoint is ``u_issue.queue[0][544]`` at +4.29 ps. The flow's own
+stage report reads -161.7 ps on the same database, because the flow leaves
+``scan_en`` free and times it against the 889 ps clock (scan_en to scan_out
+and to the scan enable pins); those paths run only in shift mode at 10 ns.
 
 3. Notes
 --------

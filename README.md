@@ -30,8 +30,9 @@ Closed:
 * The first synthesis count, 55,960 cells, and the choice of
   FOOTPRINT_TEXELS = 4 (runs/first_synthesis.rst).
 * The trial netlist placed on the designed floorplan with scan flip-flops,
-  stitched chains and clock gates, at a worst setup slack of -40.8 ps at SS,
-  within 5% of the period (runs/trial_netlist.rst).
+  stitched chains and clock gates, at a worst setup slack of -40.8 ps at SS
+  in round 4 and +4.3 ps in round 5, both within 5% of the period
+  (runs/trial_netlist.rst).
 * The floorplan targets at placement (outline, utilization, keep-outs, pin
   sides, macro orientation, routing layers, M7 reservation, scan chains) and
   the scan shift simulation of all eight chains.
@@ -56,7 +57,7 @@ figure and the run behind it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps | WNS -40.8 ps after placement, before the clock tree | runs/trial_netlist.rst, round 4 |
+| Core clock at SS | 889 ps | WNS +4.3 ps after placement, before the clock tree (ideal clocks) | runs/trial_netlist.rst, round 5 |
 | Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
 | Cell count | about 50,000 | 55,960 at first synthesis (F = 4); 62,591 placed with scan and repair | runs/first_synthesis.rst, CI placement |
