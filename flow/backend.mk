@@ -9,9 +9,8 @@ ifdef DESIGN_CONFIG
 #------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
-# Buffers up to BUFx12 keep the load on each ICGx1 output small. Leaf
-# clusters of 16 flops within 25 um keep the clock-pin slew below 60 ps at
-# the slow corner.
+# Buffers up to BUFx12 keep the load on each ICGx1 output small, and leaf
+# clusters of 16 flops within 25 um keep the leaf nets short.
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -66,7 +65,7 @@ CHECKS      = $(WORK_HOME)/checks
 SIGNOFF_OUT = build/signoff-run
 OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: cts route final gds signoff
+.PHONY: cts route final gds signoff signoff-checks
 
 cts:
 	$(ORFS) cts
@@ -83,10 +82,15 @@ gds: final
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Every check runs, and the target fails at the end if any of them failed.
+# signoff rebuilds everything from the sources. signoff-checks judges the
+# layout in place, and every check runs before it fails on any of them.
+
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clean
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-checks
+
+signoff-checks:
 	$(ORFS) vars > /dev/null
 	mkdir -p $(CHECKS)
 	status=0; \

@@ -17,9 +17,10 @@ set_wire_rc -clock -layer M5
 #------------------------------------------------------------------------------
 # Each SRAM clock comes from its own ICGx1 in the wrapper. The gate alone
 # gives the 25 fF macro clock pin about 280 ps of slew at the slow corner, so
-# it drives the pin through one clock buffer placed on the pin. The tree
-# builder keeps the buffer and balances the gate's input with the other
-# gates.
+# it drives the pin through one clock buffer placed on the pin. The gate is
+# moved beside the buffer, so that the enable and not the gated clock
+# crosses the distance. The tree builder keeps both, legalizes them and
+# balances the gate's input with the other gates.
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set buffered 0
 
@@ -49,6 +50,8 @@ foreach inst [$block getInsts] {
   set box [$clock getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
   insert_buffer -buffer_cell $macro_clock_buffer \
     -net [get_nets [$net getName]] \
     -load_pins [get_pins $name/clk] \

@@ -11,22 +11,25 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 
-# scan_en is left free while repairing, so that the shift paths (QN to SI
-# and the gate test enables) get hold repair too. Sign-off holds it in each
-# mode by case analysis.
+# The scan enable reaches every clock gate and scan flop. Its net is
+# buffered with the enable free, because a net held constant is not
+# repaired.
 unset_case_analysis [get_ports scan_en]
-
-# The free enable reaches every clock gate and scan flop, so its net is
-# buffered before timing repair.
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Clock slew
 #------------------------------------------------------------------------------
 # The clock-pin limit (60 ps at the typical corner) is met at the slow
-# corner. A tree buffer whose loads see more than the target is upsized, a
-# step at a time.
+# corner. The input flops along the north and west edges sit sparse, so
+# some leaf nets of the tree span 60 to 130 um. Those get repeaters every
+# 60 um, and a tree buffer whose loads still see more than the target is
+# upsized, a step at a time.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
 set slew_target 50.0
 set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -79,9 +82,16 @@ for {set round 1} {$round <= 3} {incr round} {
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
-# Setup and hold at the slow and fast corners, with the flow's margins.
+# Setup and hold at the slow and fast corners, with the flow's margins. Hold
+# is repaired with scan_en free, so that the shift paths (QN to SI, and the
+# test enables) get their hold buffers too. Sign-off holds the enable in
+# each mode by case analysis. Setup is repaired in functional mode alone,
+# because shift runs at 10 ns.
 repair_timing_helper -setup
+
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Legalization

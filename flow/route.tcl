@@ -21,10 +21,3 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
-
-#------------------------------------------------------------------------------
-# Repair mode
-#------------------------------------------------------------------------------
-# scan_en is left free while repairing, so that the shift paths keep their
-# hold repair. Sign-off holds it in each mode by case analysis.
-unset_case_analysis [get_ports scan_en]

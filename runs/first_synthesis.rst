@@ -13,12 +13,12 @@ The next table gives the flat count of the synthesized netlist
 (``reports/.../synth_stat.txt``) and the area as Yosys reports it, macros
 included (the 24 macros take 11,940 um2).
 
-================  =======  =========  ==========  =======================
-FOOTPRINT_TEXELS  Cells    Flip-flops Area (um2)  Distance from 50,000
-================  =======  =========  ==========  =======================
-4                 55,960   6,317      18,173      5,960
-3                 42,650   5,413      16,765      7,350
-================  =======  =========  ==========  =======================
+================  =======  ==========  ==========  ====================
+FOOTPRINT_TEXELS  Cells    Flip-flops  Area (um2)  Distance from 50,000
+================  =======  ==========  ==========  ====================
+4                 55,960   6,317       18,173      5,960
+3                 42,650   5,413       16,765      7,350
+================  =======  ==========  ==========  ====================
 
 FOOTPRINT_TEXELS = 4 is nearer to the planned 50,000 cells and is kept. It
 is also the planned value, with 3 by 3 quads and 36 texels per lane. The

@@ -54,6 +54,52 @@ workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
+# Each rail comes in from bumps of 16 um on a 50 um pitch, VDD in five
+# columns and VSS in four between them, in three rows about the die centre.
+# Each bump feeds the M9 straps of its rail under it at three heights, 6 um
+# apart. The points follow the outline and the grid of pdn.tcl, and move
+# with them.
+sources.VDD = [
+  ["M9", 32.114, 33.100], ["M9", 32.114, 39.100], ["M9", 32.114, 45.100],
+  ["M9", 21.314, 33.100], ["M9", 21.314, 39.100], ["M9", 21.314, 45.100],
+  ["M9", 32.114, 83.100], ["M9", 32.114, 89.100], ["M9", 32.114, 95.100],
+  ["M9", 21.314, 83.100], ["M9", 21.314, 89.100], ["M9", 21.314, 95.100],
+  ["M9", 32.114, 133.100], ["M9", 32.114, 139.100], ["M9", 32.114, 145.100],
+  ["M9", 21.314, 133.100], ["M9", 21.314, 139.100], ["M9", 21.314, 145.100],
+  ["M9", 75.314, 33.100], ["M9", 75.314, 39.100], ["M9", 75.314, 45.100],
+  ["M9", 75.314, 83.100], ["M9", 75.314, 89.100], ["M9", 75.314, 95.100],
+  ["M9", 75.314, 133.100], ["M9", 75.314, 139.100], ["M9", 75.314, 145.100],
+  ["M9", 129.314, 33.100], ["M9", 129.314, 39.100], ["M9", 129.314, 45.100],
+  ["M9", 118.514, 33.100], ["M9", 118.514, 39.100], ["M9", 118.514, 45.100],
+  ["M9", 129.314, 83.100], ["M9", 129.314, 89.100], ["M9", 129.314, 95.100],
+  ["M9", 118.514, 83.100], ["M9", 118.514, 89.100], ["M9", 118.514, 95.100],
+  ["M9", 129.314, 133.100], ["M9", 129.314, 139.100], ["M9", 129.314, 145.100],
+  ["M9", 118.514, 133.100], ["M9", 118.514, 139.100], ["M9", 118.514, 145.100],
+  ["M9", 172.514, 33.100], ["M9", 172.514, 39.100], ["M9", 172.514, 45.100],
+  ["M9", 172.514, 83.100], ["M9", 172.514, 89.100], ["M9", 172.514, 95.100],
+  ["M9", 172.514, 133.100], ["M9", 172.514, 139.100], ["M9", 172.514, 145.100],
+  ["M9", 226.514, 33.100], ["M9", 226.514, 39.100], ["M9", 226.514, 45.100],
+  ["M9", 226.514, 83.100], ["M9", 226.514, 89.100], ["M9", 226.514, 95.100],
+  ["M9", 226.514, 133.100], ["M9", 226.514, 139.100], ["M9", 226.514, 145.100],
+]
+sources.VSS = [
+  ["M9", 50.114, 33.100], ["M9", 50.114, 39.100], ["M9", 50.114, 45.100],
+  ["M9", 50.114, 83.100], ["M9", 50.114, 89.100], ["M9", 50.114, 95.100],
+  ["M9", 50.114, 133.100], ["M9", 50.114, 139.100], ["M9", 50.114, 145.100],
+  ["M9", 104.114, 33.100], ["M9", 104.114, 39.100], ["M9", 104.114, 45.100],
+  ["M9", 93.314, 33.100], ["M9", 93.314, 39.100], ["M9", 93.314, 45.100],
+  ["M9", 104.114, 83.100], ["M9", 104.114, 89.100], ["M9", 104.114, 95.100],
+  ["M9", 93.314, 83.100], ["M9", 93.314, 89.100], ["M9", 93.314, 95.100],
+  ["M9", 104.114, 133.100], ["M9", 104.114, 139.100], ["M9", 104.114, 145.100],
+  ["M9", 93.314, 133.100], ["M9", 93.314, 139.100], ["M9", 93.314, 145.100],
+  ["M9", 147.314, 33.100], ["M9", 147.314, 39.100], ["M9", 147.314, 45.100],
+  ["M9", 147.314, 83.100], ["M9", 147.314, 89.100], ["M9", 147.314, 95.100],
+  ["M9", 147.314, 133.100], ["M9", 147.314, 139.100], ["M9", 147.314, 145.100],
+  ["M9", 201.314, 33.100], ["M9", 201.314, 39.100], ["M9", 201.314, 45.100],
+  ["M9", 201.314, 83.100], ["M9", 201.314, 89.100], ["M9", 201.314, 95.100],
+  ["M9", 201.314, 133.100], ["M9", 201.314, 139.100], ["M9", 201.314, 145.100],
+]
+
 #------------------------------------------------------------------------------
 # Scan
 #------------------------------------------------------------------------------
