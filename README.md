@@ -40,10 +40,10 @@ Closed:
 Open:
 
 * Clock tree, routing, GDS and the first full `signoff run` in both modes.
-  The back-end scripts are in place; an earlier pass reached global route
-  (post-tree setup -88.9 ps at SS, hold +9.9 ps at FF), and the late
-  clock-gate enable that led its worst path has since been removed from the
-  RTL.
+  The back-end scripts are in place; the first pass reached global route
+  without overflow (post-tree setup -125.4 ps at SS, hold +7.9 ps at FF,
+  runs/backend_first_pass.rst), and the late clock-gate enable that led its
+  worst path has since been removed from the RTL.
 * Static IR drop: the own estimate reads 29.3 mV on VDD and 34.5 mV on VSS
   against 21 mV, at the tag memories, whose supply pins get too few straps.
 * Bank route lengths: 9 of 16 banks are over 135 um before routing; the
