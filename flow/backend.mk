@@ -24,8 +24,7 @@ export CTS_CLUSTER_DIAMETER   = 25
 # Times in ps. The hold margin covers the difference between the flow's
 # parasitics and sign-off's extraction at the fast corner. Setup repair
 # works on the worst 5% of the failing endpoints, which bounds its run time
-# while the design misses setup by 100 ps or more (2,700 endpoints took over
-# an hour after the tree and left the worst slack where it was).
+# while the design still misses setup by about 100 ps.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 5
@@ -46,10 +45,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 #------------------------------------------------------------------------------
 # Fill and final report
 #------------------------------------------------------------------------------
-# Filler only. Decap cells carry M1 shapes, and placed after routing they can
-# break spacing to the pin-access wires. The platform adds decaps of every
-# threshold voltage to its list, so the list is fixed here.
-override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler placer needs a filler for each threshold voltage in use. Decap
+# cells are left out, because they carry M1 shapes and, placed after
+# routing, can break spacing to the pin-access wires. The platform adds
+# decaps to its list, so the list is fixed here.
+override export FILL_CELLS = FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L  \
+                             FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R  \
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl

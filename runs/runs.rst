@@ -15,8 +15,9 @@ trial round 3        4869f3e   place     -85.0    -7.0    not run    not run    
 trial round 4        48d6aa1   place     -40.8    -5.7    not run    not run    not run     scan in, chains stitched
 trial round 5 (CI)   6834102   place     +4.3     0       -13.0      not run    not run     func view, scan_en at 0
 back end pass 1      48d6aa1   grt       -119.5   -47.9   +9.7       0          not run     late clock-gate enable
+first sign-off       48d6aa1   signoff   -83.9    -7.1    -4.3       0          0           SIGNOFF FAIL
 ===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
 and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_first_pass.rst``
-(clock tree and global route).
+(clock tree and global route), ``first_signoff.rst`` (first full run).

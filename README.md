@@ -9,7 +9,7 @@ block is implemented flat in ASAP7 at 1.125 GHz (0.889 ns at SS, 0.63 V,
 (`fakeram7_64x28`) and about 56,000 standard cells, from SystemVerilog to
 GDS on OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Placed occ](runs/occ_place.png)
+![Routed occ](runs/occ_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 datasheet [doc/interface.rst](doc/interface.rst), and the design review table
@@ -39,13 +39,16 @@ Closed:
 
 Open:
 
-* Clock tree, routing, GDS and the first full `signoff run` in both modes.
-  The back-end scripts are in place; the first pass reached global route
-  without overflow (post-tree setup -125.4 ps at SS, hold +7.9 ps at FF,
-  runs/backend_first_pass.rst), and the late clock-gate enable that led its
-  worst path has since been removed from the RTL.
-* Static IR drop: the own estimate reads 29.3 mV on VDD and 34.5 mV on VSS
-  against 21 mV, at the tag memories, whose supply pins get too few straps.
+* Sign-off. The first full `make signoff` (layout of RTL 48d6aa1) gave
+  SIGNOFF FAIL: setup -83.9 ps at SS on the late clock-gate enable that
+  commit 6834102 removes, hold -4.3 ps at FF and up to -200 ps in shift
+  mode, port skew 58.0 ps against 44.45, one slew net, unbuffered scan
+  ports, and rtl (the layout is one RTL commit behind). DRC, LVS, routing,
+  IR (14.3 mV, 2.04%), power, equivalence, crossings and gate simulation
+  pass (runs/first_signoff.rst). A rerun on the current RTL is next.
+* The own IR estimate at the floorplan (every macro clocked every cycle)
+  reads 34.5 mV on VSS at the tag memories, while sign-off on the workload
+  reads 14.3 mV.
 * Bank route lengths: 9 of 16 banks are over 135 um before routing; the
   south bank row is to be mirrored so that its read pins face the band.
 * RTL freeze is not declared.
@@ -64,8 +67,10 @@ figure and the run behind it.
 | Outline | 1.4:1, 46% starting utilization | die 1.4003, 46.17% after placement | `scripts/check_floorplan.tcl` |
 | M7 reservation | a third of the tracks | 33.3% (1,248 of 3,745 tracks in 39 stripes) | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | 5.0% after placement | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% per rail (21 mV) | 29.3 mV VDD, 34.5 mV VSS (own estimate, every macro clocked every cycle) | `scripts/ir_estimate.tcl` |
-| Hold at FF, setup after routing, DRC, LVS, power | sign-off | not run yet | |
+| Static IR drop | 3% per rail (21 mV) | 14.3 mV (2.04%) at sign-off; own estimate at the floorplan 34.5 mV with every macro clocked every cycle | runs/first_signoff.rst, `scripts/ir_estimate.tcl` |
+| Setup and hold after routing | 0 ps | setup -83.9 ps at SS, hold -4.3 ps at FF (layout of 48d6aa1) | runs/first_signoff.rst |
+| DRC, LVS | clean | 0 DRC, LVS passes | runs/first_signoff.rst |
+| Clock-pin slew | 60 ps at TT | 45.7 ps | runs/first_signoff.rst |
 
 ## Repository
 
