@@ -67,12 +67,14 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports vout_ready]
 set_output_delay {*}$core_arrival -max 445 [get_ports {vout_valid* vout_data*}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {vout_valid* vout_data*}]
 
-# scan
+# scan: chains 0 to 6 are clocked by clk
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay  {*}$core_arrival -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_arrival -min 0            [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_arrival -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0            [get_ports scan_out*]
+set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_arrival -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core_arrival -min 0            $core_scan_inputs
+set_output_delay {*}$core_arrival -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0            $core_scan_outputs
 
 #------------------------------------------------------------------------------
 # Register port interface
@@ -83,6 +85,12 @@ set_input_delay  {*}$reg_arrival -max 4000 [get_ports {reg_req reg_we reg_addr* 
 set_input_delay  {*}$reg_arrival -min 0    [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$reg_arrival -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_arrival -min 0    [get_ports {reg_ack reg_rdata*}]
+
+# scan: chain 7 holds the reg_clk flip-flops
+set_input_delay  {*}$reg_arrival -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$reg_arrival -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_arrival -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_arrival -min 0    [get_ports {scan_out[7]}]
 
 #------------------------------------------------------------------------------
 # Resets and clock crossings

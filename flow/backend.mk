@@ -22,12 +22,19 @@ export CTS_CLUSTER_DIAMETER   = 25
 # Timing repair
 #------------------------------------------------------------------------------
 # Times in ps. The hold margin covers the difference between the flow's
-# parasitics and sign-off's extraction at the fast corner. Setup repair
-# works on the worst 5% of the failing endpoints, which bounds its run time
-# while the design still misses setup by about 100 ps.
+# parasitics and sign-off's extraction at the fast corner: at 10 ps the
+# first routed run left two SRAM chip-enable pins 4.3 ps short at FF. Setup
+# repair works on the worst 5% of the failing endpoints, which bounds its run
+# time while the design still misses setup by about 100 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 5
+
+# Percent. The first routed run had one net of 62 loads at 350 ps of slew
+# after extraction, against the 320 ps limit, that the resizer had judged
+# within it on estimated wires. Design repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 #------------------------------------------------------------------------------
 # Global route

@@ -215,6 +215,98 @@ dict set chains $reg_chain [loop_order [placement_units [dict get $domain_flops 
   [pins_below $block "scan_in\[$reg_chain\]" $core_middle]]
 
 #------------------------------------------------------------------------------
+# Chain heads
+#------------------------------------------------------------------------------
+# The path from scan_in to the first flop of a chain makes that flop a port
+# register, whose clock arrival sign-off holds within 5% of the period of
+# the mean arrival of all port registers. A clk chain therefore starts on a
+# flop that already captures a functional input, the one nearest to its
+# scan_in pin, so that scan adds no register to that set.
+
+# Flops whose D input is reached from the given input ports within a few
+# levels of logic
+proc input_registers {block patterns levels} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+        break
+      }
+    }
+  }
+  set flops [dict create]
+  set seen  [dict create]
+  for {set level 0} {$level < $levels && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst   [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            dict set flops $inst 1
+          }
+          continue
+        }
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $flops]
+}
+
+proc pin_centre {block port} {
+  set pins [[$block findBTerm $port] getBPins]
+  if {[llength $pins] == 0} {
+    utl::error FLW 916 "$port has no pin."
+  }
+  set box [[lindex $pins 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set head_candidates [lmap inst [input_registers $block \
+    {cin_valid* cin_data* fill_valid fill_data* fill_addr* fill_beat* vout_ready} 6] {
+  if {[string match *_stage* [$inst getName]]} continue
+  if {[lsearch -exact [dict get $domain_flops clk] $inst] < 0} continue
+  set inst
+}]
+if {[llength $head_candidates] < $clk_chains} {
+  utl::error FLW 917 "Only [llength $head_candidates] input registers for $clk_chains chain heads."
+}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lassign [pin_centre $block "scan_in\[$chain\]"] px py
+  set best {}
+  set best_distance 0
+  foreach inst $head_candidates {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set head_candidates [lsearch -all -inline -exact -not $head_candidates $best]
+  for {set other 0} {$other < $clk_chains} {incr other} {
+    dict set chains $other [lsearch -all -inline -exact -not [dict get $chains $other] $best]
+  }
+  dict set chains $chain [linsert [dict get $chains $chain] 0 $best]
+  puts [format "scan_stitch: chain %d starts on input register %s, %.1f um from scan_in" \
+    $chain [string map {\\ {}} [$best getName]] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+#------------------------------------------------------------------------------
 # Stitching
 #------------------------------------------------------------------------------
 proc has_loads {net} {
@@ -321,3 +413,61 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan_stitch: chain order written to $report_file"
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+# The flow buffers its ports before the chains exist, when scan_in has no
+# load and scan_out a tie. Each scan port that is not yet met by a single
+# buffer gets one at its pin.
+set port_buffer BUFx2_ASAP7_75t_L
+
+proc buffer_scan_port {block port name master} {
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return 0
+    }
+  } else {
+    set driver [net_driver $net]
+    if {$driver ne {} && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1} {
+      return 0
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inner  [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  # At the pin, moved into the core; legalization finds it a site.
+  set core [$block getCoreArea]
+  lassign [pin_centre $block $port] px py
+  set x [expr {min(max($px, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($py, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set buffered 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  incr buffered [buffer_scan_port $block "scan_in\[$chain\]" scan_in_buffer_$chain $port_buffer]
+  incr buffered [buffer_scan_port $block "scan_out\[$chain\]" scan_out_buffer_$chain $port_buffer]
+}
+puts "scan_stitch: $buffered scan ports buffered with $port_buffer"
