@@ -127,6 +127,11 @@ Register port
     for a write, ``reg_rdata`` shows the data of the last read, which it holds
     until the next read completes.
 
+    With ``reg_clk`` at 10 ns, ``clk`` at 0.889 ns and both resets released,
+    ``reg_ack`` rises at the fourth ``reg_clk`` edge after the first edge that
+    samples ``reg_req`` high. This holds for every access, including one whose
+    ``reg_req`` rises in the ``reg_clk`` cycle right after ``reg_ack`` falls.
+
 4 Registers
 ===========
 

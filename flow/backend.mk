@@ -72,6 +72,7 @@ LOGS        = $(WORK_HOME)/logs/asap7/occ/base
 FLOW_VARS   = $(WORK_HOME)/objects/asap7/occ/base/vars.tcl
 CHECKS      = $(WORK_HOME)/checks
 SIGNOFF_OUT = build/signoff-run
+SIGNOFF_FLAGS =
 OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: cts route final gds signoff signoff-checks
@@ -93,6 +94,7 @@ gds: final
 #------------------------------------------------------------------------------
 # signoff rebuilds everything from the sources. signoff-checks judges the
 # layout in place, and every check runs before it fails on any of them.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clean
@@ -103,7 +105,7 @@ signoff-checks:
 	$(ORFS) vars > /dev/null
 	mkdir -p $(CHECKS)
 	status=0; \
-	signoff run signoff/occ.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	signoff run signoff/occ.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || status=1; \
 	tclsh scripts/scan_shift.tcl $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/scan/sim \
 	  2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
@@ -124,6 +126,8 @@ signoff-checks:
 	  2>&1 | tee $(CHECKS)/bank_routes_run.txt || status=1; \
 	tclsh scripts/reset_xsim.tcl $(RESULTS)/6_final.v $(CHECKS)/reset_xsim \
 	  2>&1 | tee $(CHECKS)/reset_xsim.txt || status=1; \
+	STAGE_DB=$(RESULTS)/2_floorplan.odb IR_WORK=$(CHECKS)/ir $(OPENROAD) scripts/ir_estimate.tcl \
+	  2>&1 | tee $(CHECKS)/ir_estimate.txt || status=1; \
 	exit $$status
 
 endif

@@ -51,6 +51,11 @@ export CLOCK_GATE_MIN_FLOPS = 8
 #------------------------------------------------------------------------------
 export CORE_UTILIZATION_TARGET  = 46
 export CORE_ASPECT_RATIO_TARGET = 1.4
+
+# Outline fixed at RTL freeze, as outline.tcl computed it from 6,837.5 um2
+# of cells and 11,938.1 um2 of macros at the targets above (45.99%).
+export FROZEN_DIE_AREA  = 0 0 246.402 176.040
+export FROZEN_CORE_AREA = 3.024 2.160 243.378 173.880
 export PRE_FLOORPLAN_TCL        = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL            = $(PROJECT_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL              = $(PROJECT_ROOT)/flow/tapcell.tcl

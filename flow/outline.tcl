@@ -67,14 +67,30 @@ while 1 {
 }
 set die_width [expr {$core_width + 2 * $side}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $side $margin \
-  [expr {$side + $core_width}] [expr {$margin + $core_height}]]
-
 puts [format "Outline: cells %.1f um2, macros %.1f um2, estimated taps %.1f um2" \
   $cell_area $macro_area [expr {$tap_share * $core_width * $core_height}]]
 puts [format "Outline: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height [expr {$core_width * $core_height}] \
   $die_width $die_height [expr {$die_width / $die_height}]]
+
+#------------------------------------------------------------------------------
+# Frozen outline
+#------------------------------------------------------------------------------
+# The outline computed at RTL freeze is fixed in config.mk. A later netlist
+# keeps it, and only its utilization is reported.
+if {[info exists ::env(FROZEN_DIE_AREA)]} {
+  lassign $::env(FROZEN_DIE_AREA) - - die_width die_height
+  lassign $::env(FROZEN_CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_width  [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  set ::env(DIE_AREA)  $::env(FROZEN_DIE_AREA)
+  set ::env(CORE_AREA) $::env(FROZEN_CORE_AREA)
+  puts [format "Outline: frozen core %.3f x %.3f um, die %.3f x %.3f um" \
+    $core_width $core_height $die_width $die_height]
+} else {
+  set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $side $margin \
+    [expr {$side + $core_width}] [expr {$margin + $core_height}]]
+}
 puts [format "Outline: planned utilization %.2f%%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]]

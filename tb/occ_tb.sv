@@ -80,6 +80,7 @@ module occ_tb;
   int        errors;
   int        texels;
   int        watchdog_edges;
+  int        watchdog_from;
   int        core_edge;
   int        reg_edge;
   tile_cache cache;
@@ -416,6 +417,7 @@ module occ_tb;
   int        host_core_request;
   bit        host_release_first;
   bit        host_enabled;
+  bit        host_eager;
   int        tickets_issued;
   bit        ticket_done      [int];
   bit [31:0] ticket_rdata     [int];
@@ -426,11 +428,33 @@ module occ_tb;
   realtime   ticket_delivered_time [int];
   int        ticket_core_request   [int];
   int        ticket_core_ack       [int];
+  int        ticket_request_edge   [int];
+  int        ticket_ack_edge       [int];
+  realtime   ticket_ack_time       [int];
+  int        ticket_release_edge   [int];
+  int        ticket_fall_edge      [int];
+  realtime   ticket_fall_time      [int];
 
   realtime   core_fall_time;
 
   always @(negedge rst_n)
     core_fall_time = $realtime;
+
+  // Register handshake edges
+  int      ack_rise_edge;
+  realtime ack_rise_time;
+  int      ack_fall_edge;
+  realtime ack_fall_time;
+
+  always @(posedge reg_ack) begin
+    ack_rise_edge = reg_edge;
+    ack_rise_time = $realtime;
+  end
+
+  always @(negedge reg_ack) begin
+    ack_fall_edge = reg_edge;
+    ack_fall_time = $realtime;
+  end
 
   // ==========================================================================
   // Core-side monitor state
@@ -593,7 +617,7 @@ module occ_tb;
     if (core_held)
       core_judging = 1;
 
-    if (e > watchdog_edges) begin
+    if (e > watchdog_from + watchdog_edges) begin
       fail($sformatf("watchdog: run exceeded %0d clk edges", watchdog_edges));
       finish_run();
     end
@@ -1439,6 +1463,8 @@ module occ_tb;
     ticket_acked[host_now.ticket] = 1;
     ticket_rdata[host_now.ticket] = reg_rdata;
     ticket_core_ack[host_now.ticket] = ack_edge;
+    ticket_ack_edge[host_now.ticket] = ack_rise_edge;
+    ticket_ack_time[host_now.ticket] = ack_rise_time;
     if (host_setting >= 0)
       settings[host_setting].latest = ack_edge + 1;
     host_setting = -1;
@@ -1531,6 +1557,8 @@ module occ_tb;
 
   function automatic void host_complete(bit caught);
     ticket_done[host_now.ticket] = 1;
+    ticket_fall_edge[host_now.ticket] = ack_fall_edge;
+    ticket_fall_time[host_now.ticket] = ack_fall_time;
     ticket_caught[host_now.ticket] = caught;
     host_state = HOST_IDLE;
     host_wait = 0;
@@ -1578,6 +1606,13 @@ module occ_tb;
 
   function automatic void reg_drive();
     bit [5:0] value;
+    // An eager host acts on reg_ack as it stands just after the edge, so it
+    // drops and raises reg_req as early as the handshake allows.
+    if (host_eager && host_state == HOST_REQUEST && reg_ack === 1'b1 && !reg_held)
+      host_acknowledged();
+    else if (host_eager && host_state == HOST_RELEASE && !host_release_first && reg_ack !== 1'b1)
+      host_complete(0);
+
     case (host_state)
       HOST_IDLE: begin
         if (host_queue.size() > 0 && reg_rst_n && host_enabled) begin
@@ -1587,6 +1622,7 @@ module occ_tb;
           host_core_request = core_edge;
           ticket_core_request[host_now.ticket] = core_edge;
           ticket_request_time[host_now.ticket] = $realtime;
+          ticket_request_edge[host_now.ticket] = reg_edge;
           ticket_delivered[host_now.ticket] = 0;
           ticket_acked[host_now.ticket] = 0;
           host_setting = -1;
@@ -1611,7 +1647,11 @@ module occ_tb;
           reg_wdata = random32();
         end
       end
-      HOST_RELEASE: reg_req = 0;
+      HOST_RELEASE: begin
+        if (host_release_first)
+          ticket_release_edge[host_now.ticket] = reg_edge;
+        reg_req = 0;
+      end
       default: ;
     endcase
   endfunction
@@ -2370,6 +2410,185 @@ module occ_tb;
 
   // --------------------------------------------------------------------------
 
+  // How a conflicting pair meets at issue: in an idle pipeline, with the
+  // older cluster held back by a conflict ahead of it, or with both held
+  // behind fill beats on their banks until the oldest wins
+  localparam int HOLD_NONE     = 0;
+  localparam int HOLD_CONFLICT = 1;
+  localparam int HOLD_FILL     = 2;
+
+  int conflict_cases;
+  int conflict_fill_cases;
+  int conflict_fill_held;
+
+  // Level-0 cluster covering quad (column, row) of tile (tx, ty)
+  function automatic cluster_t quad_cluster(int tx, int ty, int column, int row);
+    int x;
+    int y;
+    x = 8 * tx + 2 * column;
+    y = 8 * ty + 2 * row;
+    return make_cluster(x, y, x + 1, y + 1, 16'h8000);
+  endfunction
+
+  function automatic cin_beat_t directed_beat(bit two, cluster_t first, int first_mask, cluster_t second, int second_mask);
+    cin_beat_t beat;
+    beat = empty_beat();
+    beat.valid = two ? 2'b11 : 2'b01;
+    beat.hold = 1;
+    beat.data[87:0] = first;
+    beat.expect_mask[0] = first_mask;
+    if (two) begin
+      beat.data[175:88] = second;
+      beat.expect_mask[1] = second_mask;
+    end
+    return beat;
+  endfunction
+
+  task automatic conflict_case(int older_x, int older_y, int older_mask, int newer_x, int newer_y, int newer_mask,
+                               int column, int row, bit same_beat, int hold, bit [25:0] filler);
+    cluster_t older;
+    cluster_t newer;
+    cluster_t blocker;
+    string    name;
+    int       first;
+    int       start;
+    older = quad_cluster(older_x, older_y, column, row);
+    newer = quad_cluster(newer_x, newer_y, column, row);
+    name = $sformatf("quad (%0d,%0d) of tile (%0d,%0d) then of tile (%0d,%0d), %s, %s", column, row,
+                     older_x, older_y, newer_x, newer_y, same_beat ? "one beat" : "consecutive beats",
+                     (hold == HOLD_NONE) ? "idle" : ((hold == HOLD_CONFLICT) ? "older held by a conflict" : "held by fill beats"));
+    first = clusters_accepted;
+
+    // Fill beats of the clusters' quad row to an unused slot start first
+    if (hold == HOLD_FILL) begin
+      for (int i = 0; i < 16; i++)
+        fill_queue.push_back(fill_entry(filler, row, random_bits256()));
+      repeat (2)
+        cin_queue.push_back(empty_beat());
+    end
+
+    // The blocker needs the same bank in a tile that is never resident
+    if (hold == HOLD_CONFLICT) begin
+      blocker = quad_cluster(16 + (older_x ^ 8), 16 + (older_y ^ 8), column, row);
+      cin_queue.push_back(directed_beat(1, blocker, OUTCOME_MISS, older, older_mask));
+      first++;
+    end else if (same_beat) begin
+      cin_queue.push_back(directed_beat(1, older, older_mask, newer, newer_mask));
+    end else begin
+      cin_queue.push_back(directed_beat(0, older, older_mask, older, 0));
+    end
+    if (!same_beat)
+      cin_queue.push_back(directed_beat(0, newer, newer_mask, newer, 0));
+
+    start = core_edge;
+    while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0 || fill_shown || fill_queue.size() > 0) &&
+           core_edge - start < 800)
+      @(posedge clk);
+    wait_edges(8);
+    conflict_cases++;
+
+    // Verdicts are checked against the model as they leave; here the order of issue
+    if (!result_shown.exists(first) || !result_shown.exists(first + 1)) begin
+      fail($sformatf("conflict case %s: verdicts missing", name));
+      return;
+    end
+    if (result_shown[first + 1] <= result_shown[first])
+      fail($sformatf("conflict case %s: both issued together, verdicts at edges %0d and %0d",
+                     name, result_shown[first], result_shown[first + 1]));
+    if (hold == HOLD_CONFLICT && result_shown[first] <= result_shown[first - 1])
+      fail($sformatf("conflict case %s: the blocker and the older cluster issued together", name));
+    if (hold == HOLD_FILL) begin
+      conflict_fill_cases++;
+      if (result_shown[first] - result_accepted[first] > PIPELINE_EDGES &&
+          result_shown[first + 1] - result_accepted[first + 1] > PIPELINE_EDGES)
+        conflict_fill_held++;
+    end
+  endtask
+
+  task automatic test_conflict();
+    logic [255:0] near_rows [4];
+    logic [255:0] far_rows  [4];
+    int           low_x  [$];
+    int           low_y  [$];
+    int           step_x [$];
+    int           step_y [$];
+    int           high_x;
+    int           high_y;
+    int           low_mask;
+    int           high_mask;
+    bit [25:0]    filler;
+    watchdog_edges = 150000;
+    reg_write(REG_CONTROL, 32'h3);
+    reg_write(REG_BASE, 32'h0);
+    check_counters();
+    conflict_cases = 0;
+    conflict_fill_cases = 0;
+    conflict_fill_held = 0;
+
+    // Tile pairs of one level whose slots differ in bit 0, 1, 2 or 3 of tx
+    // or ty, or in bit 0 of both. The pair is (low), (low + step).
+    low_x  = '{4, 14, 0, 6, 9, 3, 1, 5, 2, 7, 3, 10, 8};
+    low_y  = '{6, 9, 3, 4, 14, 0, 5, 1, 7, 2, 10, 3, 12};
+    step_x = '{1, 1, 1, 0, 0, 0, 2, 0, 4, 0, 8, 0, 1};
+    step_y = '{0, 0, 0, 1, 1, 1, 0, 2, 0, 4, 0, 8, 1};
+    filler = tile_address(0, 12, 12);
+
+    // Quad maxima 1000 to 1F00 in the near tile and E000 to EF00 in the far
+    // one, against depth 8000, so a read of the other tile flips the verdict
+    bank_rows(near_rows, 16'h1000, 16'h0100);
+    bank_rows(far_rows, 16'hE000, 16'h0100);
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    cin_mode = CIN_QUEUE;
+    traffic_on = 1;
+    vout_mode = VOUT_HIGH;
+    record_on = 1;
+
+    foreach (low_x[i]) begin
+      high_x = low_x[i] + step_x[i];
+      high_y = low_y[i] + step_y[i];
+      if (i % 2 == 0) begin
+        fill_tile(tile_address(0, low_x[i], low_y[i]), near_rows, 0);
+        fill_tile(tile_address(0, high_x, high_y), far_rows, 0);
+        low_mask = OUTCOME_CULLED;
+        high_mask = OUTCOME_VISIBLE;
+      end else begin
+        fill_tile(tile_address(0, low_x[i], low_y[i]), far_rows, 0);
+        fill_tile(tile_address(0, high_x, high_y), near_rows, 0);
+        low_mask = OUTCOME_VISIBLE;
+        high_mask = OUTCOME_CULLED;
+      end
+      wait_fills();
+
+      for (int column = 0; column < 4; column++)
+        for (int row = 0; row < 4; row++) begin
+          // Tile with the bit set older
+          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 1, HOLD_NONE, filler);
+          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 1, HOLD_FILL, filler);
+          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 0, HOLD_CONFLICT, filler);
+          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 0, HOLD_FILL, filler);
+
+          // Tile with the bit clear older
+          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 1, HOLD_NONE, filler);
+          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 1, HOLD_FILL, filler);
+          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 0, HOLD_CONFLICT, filler);
+          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 0, HOLD_FILL, filler);
+        end
+
+      // CONFLICT_COUNT is predicted exactly over every pair
+      if (!issue_model_on)
+        fail($sformatf("conflict prediction dropped for tiles (%0d,%0d) and (%0d,%0d)", low_x[i], low_y[i], high_x, high_y));
+      quiesce();
+      check_counters();
+      traffic_on = 1;
+      fill_on = 1;
+    end
+    note($sformatf("%0d conflict cases, %0d behind fill beats, %0d of them with both clusters held",
+                   conflict_cases, conflict_fill_cases, conflict_fill_held));
+  endtask
+
+  // --------------------------------------------------------------------------
+
   // Level-0 box inside a window of texels
   function automatic cluster_t window_cluster(int left, int right, int top, int bottom, int depth);
     int x0;
@@ -2918,6 +3137,166 @@ module occ_tb;
 
   // --------------------------------------------------------------------------
 
+  // reg_ack rises at this reg_clk edge counted from the first edge that
+  // samples reg_req high
+  localparam int ACK_EDGES = 4;
+
+  function automatic int queue_access(bit we, bit [7:0] address, bit [31:0] wdata);
+    request_t request;
+    request.we = we;
+    request.addr = address;
+    request.wdata = wdata;
+    request.ticket = tickets_issued;
+    tickets_issued++;
+    ticket_done[request.ticket] = 0;
+    host_queue.push_back(request);
+    return request.ticket;
+  endfunction
+
+  task automatic wait_ticket(int ticket);
+    while (!ticket_done[ticket])
+      @(posedge reg_clk);
+  endtask
+
+  function automatic string access_timing(int ticket);
+    return $sformatf("reg_req up %0.3f ns after edge %0d, first sampled at edge %0d; reg_ack up at edge %0d (%0.3f ns); reg_req down after edge %0d; reg_ack down at edge %0d (%0.3f ns)",
+                     ticket_request_time[ticket], ticket_request_edge[ticket], ticket_request_edge[ticket] + 1,
+                     ticket_ack_edge[ticket], ticket_ack_time[ticket], ticket_release_edge[ticket],
+                     ticket_fall_edge[ticket], ticket_fall_time[ticket]);
+  endfunction
+
+  // Every access in tickets first to last: its reg_ack latency, and the read
+  // data against the expected values
+  function automatic void check_accesses(int first, int last, bit [31:0] expected [int], bit expected_known [int],
+                                         ref int back_to_back, ref int after_gap, ref int late);
+    int  latency;
+    bit  adjacent;
+    for (int ticket = first; ticket <= last; ticket++) begin
+      if (ticket_caught[ticket] || !ticket_acked[ticket]) begin
+        fail($sformatf("register access %0d was not acknowledged", ticket));
+        continue;
+      end
+      latency = ticket_ack_edge[ticket] - ticket_request_edge[ticket] - 1;
+      adjacent = ticket > first && ticket_request_edge[ticket] == ticket_fall_edge[ticket - 1];
+      if (adjacent)
+        back_to_back++;
+      else
+        after_gap++;
+      if (latency != ACK_EDGES) begin
+        late++;
+        if (late <= 8)
+          fail($sformatf("register access %0d (%s): reg_ack rose %0d edges after the first edge that sampled reg_req, expected %0d: %s%s",
+                         ticket, adjacent ? "reg_req raised in the cycle after the previous reg_ack fell" : "after an idle gap",
+                         latency, ACK_EDGES, access_timing(ticket),
+                         adjacent ? $sformatf("; previous reg_ack down at edge %0d", ticket_fall_edge[ticket - 1]) : ""));
+      end
+      if (expected_known.exists(ticket) && expected_known[ticket] && ticket_rdata[ticket] !== expected[ticket])
+        fail($sformatf("register access %0d read %h, expected %h", ticket, ticket_rdata[ticket], expected[ticket]));
+    end
+  endfunction
+
+  task automatic test_regport();
+    bit [31:0] value [bit [7:0]];
+    bit        known [bit [7:0]];
+    bit [31:0] expected [int];
+    bit        expected_known [int];
+    bit [7:0]  addresses [10];
+    bit [7:0]  address;
+    bit [31:0] data;
+    bit        we;
+    int        ticket;
+    int        first;
+    int        back_to_back;
+    int        after_gap;
+    int        late;
+    int        sample;
+    watchdog_edges = 100000;
+    if (period_ns < 0.885 || period_ns > 0.893)
+      fail($sformatf("the register access latency is stated for clk at 0.889 ns, this run has %0.3f ns", period_ns));
+    wait_host_idle();
+    addresses = '{REG_CONTROL, REG_STATUS, REG_BASE, REG_MISS, REG_CULL, REG_CONFLICT, REG_ID, 8'h1C, 8'h44, 8'hFF};
+    foreach (addresses[i])
+      known[addresses[i]] = 0;
+    known[REG_ID] = 1;
+    value[REG_ID] = ID_VALUE;
+    known[8'h1C] = 1;
+    value[8'h1C] = '0;
+    known[8'h44] = 1;
+    value[8'h44] = '0;
+    known[8'hFF] = 1;
+    value[8'hFF] = '0;
+    back_to_back = 0;
+    after_gap = 0;
+    late = 0;
+
+    // Runs of back-to-back reads and writes, then single accesses after
+    // idle gaps of 1 to 12 reg_clk cycles, from a host that raises reg_req in
+    // the cycle after reg_ack falls. The reg_clk phase drifts against clk by
+    // 0.221 ns per cycle, so the accesses meet it at many phases.
+    host_eager = 1;
+    first = tickets_issued;
+    for (int round = 0; round < 40; round++) begin
+      if (round >= 20)
+        wait_reg_edges(random_range(1, 12));
+      for (int i = (round < 20) ? random_range(4, 12) : 1; i > 0; i--) begin
+        address = addresses[random_range(0, 9)];
+        we = chance(50) && address != REG_STATUS;
+        data = random32();
+        if (address == REG_CONTROL)
+          data[2] = 1'b0;
+        ticket = queue_access(we, address, data);
+        if (we) begin
+          case (address)
+            REG_CONTROL: begin
+              value[address] = {30'b0, data[1:0]};
+              known[address] = 1;
+            end
+            REG_BASE: begin
+              value[address] = {28'b0, data[3:0]};
+              known[address] = 1;
+            end
+            REG_MISS, REG_CULL, REG_CONFLICT: begin
+              value[address] = data;
+              known[address] = 1;
+            end
+            default: ;
+          endcase
+        end else if (address == REG_STATUS) begin
+          expected[ticket] = {20'b0, 4'(texels), 6'b0, cache.progress, 1'b0};
+          expected_known[ticket] = !cache.progress_uncertain;
+        end else begin
+          expected[ticket] = value[address];
+          expected_known[ticket] = known[address];
+        end
+      end
+      wait_ticket(tickets_issued - 1);
+    end
+    check_accesses(first, tickets_issued - 1, expected, expected_known, back_to_back, after_gap, late);
+    sample = first + 1;
+    while (sample < tickets_issued && ticket_request_edge[sample] != ticket_fall_edge[sample - 1])
+      sample++;
+    if (sample < tickets_issued)
+      note($sformatf("back-to-back access %0d: previous reg_ack down at edge %0d; %s", sample, ticket_fall_edge[sample - 1],
+                     access_timing(sample)));
+    note($sformatf("after a gap, access %0d: %s", tickets_issued - 1, access_timing(tickets_issued - 1)));
+
+    // The usual host, which raises reg_req one cycle later
+    host_eager = 0;
+    first = tickets_issued;
+    for (int i = 0; i < 24; i++)
+      reg_read(addresses[random_range(0, 9)], data);
+    check_accesses(first, tickets_issued - 1, expected, expected_known, back_to_back, after_gap, late);
+
+    note($sformatf("register accesses: %0d raised in the cycle after the previous reg_ack fell, %0d after a gap, %0d with reg_ack not at edge %0d",
+                   back_to_back, after_gap, late, ACK_EDGES));
+    if (back_to_back < 50)
+      fail($sformatf("only %0d register accesses raised reg_req in the cycle after reg_ack fell", back_to_back));
+    if (late > 0)
+      fail($sformatf("%0d register accesses with reg_ack not at edge %0d", late, ACK_EDGES));
+  endtask
+
+  // --------------------------------------------------------------------------
+
   task automatic restart_traffic();
     cin_mode = CIN_FULL;
     fill_mode = FILL_CONTINUOUS;
@@ -3210,6 +3589,7 @@ module occ_tb;
     errors = 0;
     texels = 4;
     watchdog_edges = 100000;
+    watchdog_from = 0;
     cache = new();
     settings.delete();
     void'(setting_push(6'b0, -FAR, -FAR));
@@ -3289,8 +3669,13 @@ module occ_tb;
     host_core_request = 0;
     host_release_first = 0;
     host_enabled = 1;
+    host_eager = 0;
     tickets_issued = 0;
     core_fall_time = 0.0;
+    ack_rise_edge = 0;
+    ack_rise_time = 0.0;
+    ack_fall_edge = 0;
+    ack_fall_time = 0.0;
     reg_low_run = 0;
     core_seen_low_run = 0;
     reg_held = 0;
@@ -3320,7 +3705,30 @@ module occ_tb;
     scan_in = '0;
   end
 
+  task automatic run_test(string name);
+    watchdog_from = core_edge;
+    case (name)
+      "random":       test_random();
+      "vectors":      test_vectors();
+      "latency":      test_latency();
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "pair":         test_pair();
+      "conflict":     test_conflict();
+      "regport":      test_regport();
+      "backlog":      test_backlog();
+      "refill":       test_refill();
+      "sweep":        test_sweep();
+      "reset":        test_reset();
+      "scan":         test_scan();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run can hold several tests, separated by commas, one after the other
   initial begin : main
+    string names [$];
+    string name;
     #0;
     test_name = "random";
     seed = 1;
@@ -3328,21 +3736,25 @@ module occ_tb;
     void'($value$plusargs("seed=%d", seed));
     random_seed(seed);
     $display("occ_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    name = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(i, i)};
+      end
+    end
+    names.push_back(name);
     start_run();
-    case (test_name)
-      "random":       test_random();
-      "vectors":      test_vectors();
-      "latency":      test_latency();
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "pair":         test_pair();
-      "backlog":      test_backlog();
-      "refill":       test_refill();
-      "sweep":        test_sweep();
-      "reset":        test_reset();
-      "scan":         test_scan();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) begin
+        quiesce();
+        check_counters();
+        note($sformatf("test %s", names[i]));
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 
