@@ -75,7 +75,7 @@ SIGNOFF_OUT = build/signoff-run
 SIGNOFF_FLAGS =
 OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: cts route final gds signoff signoff-checks
+.PHONY: cts route final gds signoff signoff-checks eco
 
 cts:
 	$(ORFS) cts
@@ -88,6 +88,28 @@ final: route
 
 gds: final
 	$(ORFS) gds
+
+#------------------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------------------
+# Timing repair on the routed database with sign-off's extraction of it, from
+# a signoff-checks run into SIGNOFF_OUT. The result is the fill stage of the
+# flow variant eco, from which the flow writes the final database and GDS.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/occ/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
+
+eco:
+	$(ORFS) vars > /dev/null
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
+	ECO_DB_IN=$(RESULTS)/6_final.odb \
+	ECO_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef ECO_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)/6_0_eco.log
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -109,6 +131,15 @@ signoff-checks:
 	  || status=1; \
 	tclsh scripts/scan_shift.tcl $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/scan/sim \
 	  2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
+	python3 scripts/break_chain.py $(RESULTS)/6_final.v $(CHECKS)/broken_chain.v || status=1; \
+	if tclsh scripts/scan_shift.tcl $(CHECKS)/broken_chain.v $(REPORTS)/scan_chains.txt build/scan/broken \
+	  > $(CHECKS)/scan_shift_broken.txt 2>&1; then \
+	  echo "scan_shift passed a netlist with a broken chain"; status=1; \
+	elif grep -q 'holds the wrong bit' $(CHECKS)/scan_shift_broken.txt; then \
+	  echo "scan_shift fails on a broken chain: $$(grep -m1 'holds the wrong bit' $(CHECKS)/scan_shift_broken.txt)"; \
+	else \
+	  echo "scan_shift failed on the broken chain without naming a wrong bit"; status=1; \
+	fi; \
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
 	    STAGE_DB=$(RESULTS)/6_final.odb FLOW_VARS=$(FLOW_VARS) CORNER=$$corner MODE=$$mode \
