@@ -38,10 +38,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=vectors",
-      "+test=latency",
+      "+test=latency,pair",
       "+test=workload",
       "+test=backpressure",
-      "+test=pair",
+      "+test=conflict,regport",
       "+test=backlog",
       "+test=refill",
       "+test=sweep",

@@ -418,6 +418,8 @@ module occ_tb;
   bit        host_release_first;
   bit        host_enabled;
   bit        host_eager;
+  int        host_hold;
+  int        host_hold_left;
   int        tickets_issued;
   bit        ticket_done      [int];
   bit [31:0] ticket_rdata     [int];
@@ -1413,9 +1415,8 @@ module occ_tb;
         fail("reg_ack high while a reset is in effect");
       if (reg_ack === 1'b1 && ack_before !== 1'b1 && req_before !== 1'b1)
         fail("reg_ack rose without a request");
-      if (reg_ack !== 1'b1 && ack_before === 1'b1 && req_before === 1'b1 && reg_req === 1'b1 &&
-          reg_low_run == 0 && core_seen_low_run == 0)
-        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack !== 1'b1 && ack_before === 1'b1 && req_before === 1'b1 && reg_low_run == 0 && core_seen_low_run == 0)
+        fail("reg_ack fell at an edge that sampled reg_req high");
       if (reg_ack === 1'b1 && ack_before === 1'b1 && host_state != HOST_IDLE && reg_rdata !== rdata_before)
         fail($sformatf("reg_rdata changed while reg_ack was high for a %s", host_now.we ? "write" : "read"));
     end
@@ -1436,7 +1437,7 @@ module occ_tb;
         end
       end
       HOST_RELEASE: begin
-        if (host_release_first) begin
+        if (host_release_first && reg_req !== 1'b1) begin
           host_release_first = 0;
           if (reg_ack === 1'b1) begin
             ticket_delivered[host_now.ticket] = 1;
@@ -1500,6 +1501,7 @@ module occ_tb;
     end
     host_state = HOST_RELEASE;
     host_release_first = 1;
+    host_hold_left = host_hold;
     host_wait = 0;
   endfunction
 
@@ -1648,9 +1650,13 @@ module occ_tb;
         end
       end
       HOST_RELEASE: begin
-        if (host_release_first)
-          ticket_release_edge[host_now.ticket] = reg_edge;
-        reg_req = 0;
+        if (host_hold_left > 0) begin
+          host_hold_left--;
+        end else begin
+          if (reg_req === 1'b1)
+            ticket_release_edge[host_now.ticket] = reg_edge;
+          reg_req = 0;
+        end
       end
       default: ;
     endcase
@@ -2445,18 +2451,30 @@ module occ_tb;
   endfunction
 
   task automatic conflict_case(int older_x, int older_y, int older_mask, int newer_x, int newer_y, int newer_mask,
-                               int column, int row, bit same_beat, int hold, bit [25:0] filler);
+                               int column, int row, bit same_beat, int hold, bit [25:0] filler, bit partner);
     cluster_t older;
     cluster_t newer;
     cluster_t blocker;
+    cluster_t second;
     string    name;
+    string    order;
+    string    held;
     int       first;
     int       start;
     older = quad_cluster(older_x, older_y, column, row);
     newer = quad_cluster(newer_x, newer_y, column, row);
+    second = quad_cluster(older_x, older_y, column, row);
+    order = same_beat ? "one beat" : "consecutive beats";
+    if (hold == HOLD_NONE)
+      held = "idle";
+    else if (hold == HOLD_CONFLICT)
+      held = "older held by a conflict";
+    else
+      held = "held by fill beats";
+    if (partner)
+      held = {held, ", a partner of the older behind"};
     name = $sformatf("quad (%0d,%0d) of tile (%0d,%0d) then of tile (%0d,%0d), %s, %s", column, row,
-                     older_x, older_y, newer_x, newer_y, same_beat ? "one beat" : "consecutive beats",
-                     (hold == HOLD_NONE) ? "idle" : ((hold == HOLD_CONFLICT) ? "older held by a conflict" : "held by fill beats"));
+                     older_x, older_y, newer_x, newer_y, order, held);
     first = clusters_accepted;
 
     // Fill beats of the clusters' quad row to an unused slot start first
@@ -2477,8 +2495,12 @@ module occ_tb;
     end else begin
       cin_queue.push_back(directed_beat(0, older, older_mask, older, 0));
     end
+    // The partner shares the older cluster's slot, so lane 1 must take it
+    // and pass over the newer one
     if (!same_beat)
-      cin_queue.push_back(directed_beat(0, newer, newer_mask, newer, 0));
+      cin_queue.push_back(directed_beat(partner, newer, newer_mask, second, older_mask));
+    else if (partner)
+      cin_queue.push_back(directed_beat(0, second, older_mask, second, 0));
 
     start = core_edge;
     while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0 || fill_shown || fill_queue.size() > 0) &&
@@ -2503,6 +2525,75 @@ module occ_tb;
           result_shown[first + 1] - result_accepted[first + 1] > PIPELINE_EDGES)
         conflict_fill_held++;
     end
+  endtask
+
+  task automatic conflict_schedules(int older_x, int older_y, int older_mask, int newer_x, int newer_y, int newer_mask,
+                                    int column, int row, bit [25:0] filler);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 1, HOLD_NONE, filler, 0);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 1, HOLD_FILL, filler, 0);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 0, HOLD_CONFLICT, filler, 0);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 0, HOLD_FILL, filler, 0);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 1, HOLD_FILL, filler, 1);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 0, HOLD_CONFLICT, filler, 1);
+    conflict_case(older_x, older_y, older_mask, newer_x, newer_y, newer_mask, column, row, 0, HOLD_FILL, filler, 1);
+  endtask
+
+  // Random beats over one pair of tiles, mostly on one bank, so the issue
+  // queue backs up and clusters of the two tiles meet at every position of
+  // the window of four, in either slot of their beats and behind fill beats
+  task automatic conflict_stream(int low_x, int low_y, int low_mask, int high_x, int high_y, int high_mask,
+                                 bit [25:0] filler, int count);
+    cin_beat_t beat;
+    cluster_t  c;
+    int        mask;
+    int        column;
+    int        row;
+    int        kind;
+    int        start;
+    column = random_range(0, 3);
+    row = random_range(0, 3);
+    for (int n = 0; n < count; n++) begin
+      if (chance(15)) begin
+        column = random_range(0, 3);
+        row = random_range(0, 3);
+      end
+      beat = empty_beat();
+      beat.hold = 1;
+      beat.valid = chance(75) ? 2'b11 : 2'b01;
+      for (int s = 0; s < 2; s++)
+        if (beat.valid[s]) begin
+          kind = random_range(0, 19);
+          if (kind < 8) begin
+            c = quad_cluster(low_x, low_y, column, row);
+            mask = low_mask;
+          end else if (kind < 16) begin
+            c = quad_cluster(high_x, high_y, column, row);
+            mask = high_mask;
+          end else if (kind < 18) begin
+            c = quad_cluster(16 + (low_x ^ 8), 16 + (low_y ^ 8), column, row);
+            mask = OUTCOME_MISS;
+          end else if (kind < 19) begin
+            c = quad_cluster(low_x, low_y, random_range(0, 3), random_range(0, 3));
+            mask = low_mask;
+          end else begin
+            c = quad_cluster(high_x, high_y, random_range(0, 3), random_range(0, 3));
+            mask = high_mask;
+          end
+          beat.data[88*s +: 88] = c;
+          beat.expect_mask[s] = mask;
+        end
+      cin_queue.push_back(beat);
+      if (chance(8))
+        cin_queue.push_back(empty_beat());
+      if (chance(4))
+        for (int i = random_range(1, 8); i > 0; i--)
+          fill_queue.push_back(fill_entry(filler, chance(50) ? row : random_range(0, 3), random_bits256()));
+    end
+    start = core_edge;
+    while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0 || fill_shown || fill_queue.size() > 0) &&
+           core_edge - start < 4000)
+      @(posedge clk);
+    wait_edges(8);
   endtask
 
   task automatic test_conflict();
@@ -2560,20 +2651,14 @@ module occ_tb;
       end
       wait_fills();
 
+      // Tile with the bit set older, then the tile with the bit clear
       for (int column = 0; column < 4; column++)
         for (int row = 0; row < 4; row++) begin
-          // Tile with the bit set older
-          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 1, HOLD_NONE, filler);
-          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 1, HOLD_FILL, filler);
-          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 0, HOLD_CONFLICT, filler);
-          conflict_case(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, 0, HOLD_FILL, filler);
-
-          // Tile with the bit clear older
-          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 1, HOLD_NONE, filler);
-          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 1, HOLD_FILL, filler);
-          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 0, HOLD_CONFLICT, filler);
-          conflict_case(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, 0, HOLD_FILL, filler);
+          conflict_schedules(high_x, high_y, high_mask, low_x[i], low_y[i], low_mask, column, row, filler);
+          conflict_schedules(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, column, row, filler);
         end
+
+      conflict_stream(low_x[i], low_y[i], low_mask, high_x, high_y, high_mask, filler, 150);
 
       // CONFLICT_COUNT is predicted exactly over every pair
       if (!issue_model_on)
@@ -3141,6 +3226,15 @@ module occ_tb;
   // samples reg_req high
   localparam int ACK_EDGES = 4;
 
+  bit [31:0] port_value          [bit [7:0]];
+  bit        port_known          [bit [7:0]];
+  bit [31:0] port_expected       [int];
+  bit        port_expected_known [int];
+  bit [7:0]  port_addresses      [10];
+  int        port_back_to_back;
+  int        port_after_gap;
+  int        port_late;
+
   function automatic int queue_access(bit we, bit [7:0] address, bit [31:0] wdata);
     request_t request;
     request.we = we;
@@ -3153,24 +3247,61 @@ module occ_tb;
     return request.ticket;
   endfunction
 
+  // Random read or write, with the value that a read must return
+  function automatic void queue_port_access();
+    bit [7:0]  address;
+    bit [31:0] data;
+    bit        we;
+    int        ticket;
+    address = port_addresses[random_range(0, 9)];
+    we = chance(50) && address != REG_STATUS;
+    data = random32();
+    if (address == REG_CONTROL)
+      data[2] = 1'b0;
+    ticket = queue_access(we, address, data);
+    if (we) begin
+      case (address)
+        REG_CONTROL: begin
+          port_value[address] = {30'b0, data[1:0]};
+          port_known[address] = 1;
+        end
+        REG_BASE: begin
+          port_value[address] = {28'b0, data[3:0]};
+          port_known[address] = 1;
+        end
+        REG_MISS, REG_CULL, REG_CONFLICT: begin
+          port_value[address] = data;
+          port_known[address] = 1;
+        end
+        default: ;
+      endcase
+    end else if (address == REG_STATUS) begin
+      port_expected[ticket] = {20'b0, 4'(texels), 6'b0, cache.progress, 1'b0};
+      port_expected_known[ticket] = !cache.progress_uncertain;
+    end else begin
+      port_expected[ticket] = port_value[address];
+      port_expected_known[ticket] = port_known[address];
+    end
+  endfunction
+
   task automatic wait_ticket(int ticket);
     while (!ticket_done[ticket])
       @(posedge reg_clk);
   endtask
 
   function automatic string access_timing(int ticket);
-    return $sformatf("reg_req up %0.3f ns after edge %0d, first sampled at edge %0d; reg_ack up at edge %0d (%0.3f ns); reg_req down after edge %0d; reg_ack down at edge %0d (%0.3f ns)",
-                     ticket_request_time[ticket], ticket_request_edge[ticket], ticket_request_edge[ticket] + 1,
-                     ticket_ack_edge[ticket], ticket_ack_time[ticket], ticket_release_edge[ticket],
-                     ticket_fall_edge[ticket], ticket_fall_time[ticket]);
+    return {$sformatf("reg_req up %0.3f ns after edge %0d, first sampled at edge %0d; reg_ack up at edge %0d (%0.3f ns); ",
+                      ticket_request_time[ticket], ticket_request_edge[ticket], ticket_request_edge[ticket] + 1,
+                      ticket_ack_edge[ticket], ticket_ack_time[ticket]),
+            $sformatf("reg_req down after edge %0d; reg_ack down at edge %0d (%0.3f ns)",
+                      ticket_release_edge[ticket], ticket_fall_edge[ticket], ticket_fall_time[ticket])};
   endfunction
 
-  // Every access in tickets first to last: its reg_ack latency, and the read
-  // data against the expected values
-  function automatic void check_accesses(int first, int last, bit [31:0] expected [int], bit expected_known [int],
-                                         ref int back_to_back, ref int after_gap, ref int late);
-    int  latency;
-    bit  adjacent;
+  // reg_ack latency and read data of tickets first to last
+  function automatic void check_accesses(int first, int last);
+    int    latency;
+    bit    adjacent;
+    string kind;
     for (int ticket = first; ticket <= last; ticket++) begin
       if (ticket_caught[ticket] || !ticket_acked[ticket]) begin
         fail($sformatf("register access %0d was not acknowledged", ticket));
@@ -3179,55 +3310,44 @@ module occ_tb;
       latency = ticket_ack_edge[ticket] - ticket_request_edge[ticket] - 1;
       adjacent = ticket > first && ticket_request_edge[ticket] == ticket_fall_edge[ticket - 1];
       if (adjacent)
-        back_to_back++;
+        port_back_to_back++;
       else
-        after_gap++;
+        port_after_gap++;
       if (latency != ACK_EDGES) begin
-        late++;
-        if (late <= 8)
-          fail($sformatf("register access %0d (%s): reg_ack rose %0d edges after the first edge that sampled reg_req, expected %0d: %s%s",
-                         ticket, adjacent ? "reg_req raised in the cycle after the previous reg_ack fell" : "after an idle gap",
-                         latency, ACK_EDGES, access_timing(ticket),
-                         adjacent ? $sformatf("; previous reg_ack down at edge %0d", ticket_fall_edge[ticket - 1]) : ""));
+        port_late++;
+        if (adjacent)
+          kind = $sformatf("reg_req raised in the cycle after the previous reg_ack fell at edge %0d", ticket_fall_edge[ticket - 1]);
+        else
+          kind = "after an idle gap";
+        if (port_late <= 8)
+          fail($sformatf("register access %0d (%s): reg_ack rose %0d edges after the first edge that sampled reg_req, expected %0d: %s",
+                         ticket, kind, latency, ACK_EDGES, access_timing(ticket)));
       end
-      if (expected_known.exists(ticket) && expected_known[ticket] && ticket_rdata[ticket] !== expected[ticket])
-        fail($sformatf("register access %0d read %h, expected %h", ticket, ticket_rdata[ticket], expected[ticket]));
+      if (port_expected_known.exists(ticket) && port_expected_known[ticket] && ticket_rdata[ticket] !== port_expected[ticket])
+        fail($sformatf("register access %0d read %h, expected %h", ticket, ticket_rdata[ticket], port_expected[ticket]));
     end
   endfunction
 
   task automatic test_regport();
-    bit [31:0] value [bit [7:0]];
-    bit        known [bit [7:0]];
-    bit [31:0] expected [int];
-    bit        expected_known [int];
-    bit [7:0]  addresses [10];
-    bit [7:0]  address;
-    bit [31:0] data;
-    bit        we;
-    int        ticket;
-    int        first;
-    int        back_to_back;
-    int        after_gap;
-    int        late;
-    int        sample;
+    int first;
+    int sample;
     watchdog_edges = 100000;
     if (period_ns < 0.885 || period_ns > 0.893)
       fail($sformatf("the register access latency is stated for clk at 0.889 ns, this run has %0.3f ns", period_ns));
     wait_host_idle();
-    addresses = '{REG_CONTROL, REG_STATUS, REG_BASE, REG_MISS, REG_CULL, REG_CONFLICT, REG_ID, 8'h1C, 8'h44, 8'hFF};
-    foreach (addresses[i])
-      known[addresses[i]] = 0;
-    known[REG_ID] = 1;
-    value[REG_ID] = ID_VALUE;
-    known[8'h1C] = 1;
-    value[8'h1C] = '0;
-    known[8'h44] = 1;
-    value[8'h44] = '0;
-    known[8'hFF] = 1;
-    value[8'hFF] = '0;
-    back_to_back = 0;
-    after_gap = 0;
-    late = 0;
+    port_addresses = '{REG_CONTROL, REG_STATUS, REG_BASE, REG_MISS, REG_CULL, REG_CONFLICT, REG_ID, 8'h1C, 8'h44, 8'hFF};
+    foreach (port_addresses[i]) begin
+      port_value[port_addresses[i]] = '0;
+      port_known[port_addresses[i]] = 0;
+    end
+    port_value[REG_ID] = ID_VALUE;
+    port_known[REG_ID] = 1;
+    port_known[8'h1C] = 1;
+    port_known[8'h44] = 1;
+    port_known[8'hFF] = 1;
+    port_back_to_back = 0;
+    port_after_gap = 0;
+    port_late = 0;
 
     // Runs of back-to-back reads and writes, then single accesses after
     // idle gaps of 1 to 12 reg_clk cycles, from a host that raises reg_req in
@@ -3238,40 +3358,11 @@ module occ_tb;
     for (int round = 0; round < 40; round++) begin
       if (round >= 20)
         wait_reg_edges(random_range(1, 12));
-      for (int i = (round < 20) ? random_range(4, 12) : 1; i > 0; i--) begin
-        address = addresses[random_range(0, 9)];
-        we = chance(50) && address != REG_STATUS;
-        data = random32();
-        if (address == REG_CONTROL)
-          data[2] = 1'b0;
-        ticket = queue_access(we, address, data);
-        if (we) begin
-          case (address)
-            REG_CONTROL: begin
-              value[address] = {30'b0, data[1:0]};
-              known[address] = 1;
-            end
-            REG_BASE: begin
-              value[address] = {28'b0, data[3:0]};
-              known[address] = 1;
-            end
-            REG_MISS, REG_CULL, REG_CONFLICT: begin
-              value[address] = data;
-              known[address] = 1;
-            end
-            default: ;
-          endcase
-        end else if (address == REG_STATUS) begin
-          expected[ticket] = {20'b0, 4'(texels), 6'b0, cache.progress, 1'b0};
-          expected_known[ticket] = !cache.progress_uncertain;
-        end else begin
-          expected[ticket] = value[address];
-          expected_known[ticket] = known[address];
-        end
-      end
+      for (int i = (round < 20) ? random_range(4, 12) : 1; i > 0; i--)
+        queue_port_access();
       wait_ticket(tickets_issued - 1);
     end
-    check_accesses(first, tickets_issued - 1, expected, expected_known, back_to_back, after_gap, late);
+    check_accesses(first, tickets_issued - 1);
     sample = first + 1;
     while (sample < tickets_issued && ticket_request_edge[sample] != ticket_fall_edge[sample - 1])
       sample++;
@@ -3280,19 +3371,31 @@ module occ_tb;
                      access_timing(sample)));
     note($sformatf("after a gap, access %0d: %s", tickets_issued - 1, access_timing(tickets_issued - 1)));
 
+    // A host that keeps reg_req high for 1 to 20 cycles after reg_ack rises
+    first = tickets_issued;
+    for (int round = 0; round < 30; round++) begin
+      host_hold = random_range(1, 20);
+      for (int i = random_range(1, 3); i > 0; i--)
+        queue_port_access();
+      wait_ticket(tickets_issued - 1);
+    end
+    host_hold = 0;
+    check_accesses(first, tickets_issued - 1);
+
     // The usual host, which raises reg_req one cycle later
     host_eager = 0;
     first = tickets_issued;
     for (int i = 0; i < 24; i++)
-      reg_read(addresses[random_range(0, 9)], data);
-    check_accesses(first, tickets_issued - 1, expected, expected_known, back_to_back, after_gap, late);
+      queue_port_access();
+    wait_ticket(tickets_issued - 1);
+    check_accesses(first, tickets_issued - 1);
 
     note($sformatf("register accesses: %0d raised in the cycle after the previous reg_ack fell, %0d after a gap, %0d with reg_ack not at edge %0d",
-                   back_to_back, after_gap, late, ACK_EDGES));
-    if (back_to_back < 50)
-      fail($sformatf("only %0d register accesses raised reg_req in the cycle after reg_ack fell", back_to_back));
-    if (late > 0)
-      fail($sformatf("%0d register accesses with reg_ack not at edge %0d", late, ACK_EDGES));
+                   port_back_to_back, port_after_gap, port_late, ACK_EDGES));
+    if (port_back_to_back < 50)
+      fail($sformatf("only %0d register accesses raised reg_req in the cycle after reg_ack fell", port_back_to_back));
+    if (port_late > 0)
+      fail($sformatf("%0d register accesses with reg_ack not at edge %0d", port_late, ACK_EDGES));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3670,6 +3773,8 @@ module occ_tb;
     host_release_first = 0;
     host_enabled = 1;
     host_eager = 0;
+    host_hold = 0;
+    host_hold_left = 0;
     tickets_issued = 0;
     core_fall_time = 0.0;
     ack_rise_edge = 0;
