@@ -60,7 +60,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        order and 1.21 with the window.
      - Lanes conflict only on one bank at different slots. A tag memory is
        blocked only by the tag write of a fill beat.
-     - ``+test=pair``, ``+test=workload``
+     - ``+test=latency,pair``, ``+test=workload``
      - passes
    * - R3
      - high
@@ -114,7 +114,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        needed about 809 ps against about 750 ps.
      - The reduction takes three cycles of two levels, with the compare in
        the third. The latency is 9 cycles, with one in reserve.
-     - Placed timing at SS, ``+test=latency``
+     - Placed timing at SS, ``+test=latency,pair``
      - latency 9 passes; placed WNS -40.8 ps
    * - R8
      - medium

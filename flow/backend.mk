@@ -107,7 +107,9 @@ eco:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
 	ECO_DB_IN=$(RESULTS)/6_final.odb \
 	ECO_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef ECO_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
-	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_HOLD_MARGIN=5 \
+	ECO_CLOCK_MOVES=$(CURDIR)/flow/eco_clock_moves.txt \
+	ECO_SLEW_REPORTS="$(foreach corner,SS TT FF,$(SIGNOFF_OUT)/timing/func/$(corner)/max_slew.rpt)" \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -3,7 +3,8 @@
 #==============================================================================
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's extraction of that layout),
-# ECO_DB_OUT and ECO_REPORTS. Times in ps.
+# ECO_DB_OUT, ECO_REPORTS and ECO_HOLD_MARGIN; optional ECO_CLOCK_MOVES and
+# ECO_SLEW_REPORTS. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -57,22 +58,148 @@ foreach inst [$block getInsts] {
 #------------------------------------------------------------------------------
 # Repair
 #------------------------------------------------------------------------------
-# A flip-flop that changes master loses its pin access in the incremental
-# detailed route (DRT-1231 on an SE pin in the first trial), so the
-# sequential cells keep theirs.
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 remove_fillers
 source [file dirname [info script]]/route.tcl
 global_route -start_incremental
 
+#------------------------------------------------------------------------------
+# Late port registers
+#------------------------------------------------------------------------------
+# A register named in ECO_CLOCK_MOVES that reaches its leaf of the tree
+# through repeaters is moved to the nearest leaf net of the same gate or
+# root, and the repeaters left without load are removed. Sign-off holds port
+# registers within 5% of the period of their mean arrival.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc odb_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set leaves [lmap net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set net
+}]
+set moves {}
+if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) ne ""} {
+  set moves [split [string trim [exec grep -v {^#} $::env(ECO_CLOCK_MOVES)]] \n]
+}
+foreach name $moves {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set inst [$block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 951 "ECO_CLOCK_MOVES names $name, which is not in the design."
+  }
+  set pin  [$inst findITerm CLK]
+  set net  [$pin getNet]
+  set root [clock_root $net]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    if {$leaf eq $net || [clock_root $leaf] ne $root} continue
+    lassign [[$leaf getFirstDriverInst] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 952 "No other leaf net of [$root getName] for $name."
+  }
+  $pin disconnect
+  $pin connect $best
+  puts [format "ECO: %s moved from %s to %s, %.1f um from its driver" $name [$net getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+  # Repeaters left without load
+  while {[llength [$net getITerms]] == 1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    puts "ECO: repeater [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+#------------------------------------------------------------------------------
+# Slew
+#------------------------------------------------------------------------------
+# Nets with a load over the slew limit in sign-off's reports (ECO_SLEW_REPORTS)
+# get a second buffer of the driver's type, which takes the half of the loads
+# farther from the driver.
+set slew_nets [dict create]
+if {[info exists ::env(ECO_SLEW_REPORTS)]} {
+  foreach report $::env(ECO_SLEW_REPORTS) {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set inst [$block findInst [odb_name $inst_name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 953 "Slew report names $inst_name, which is not in the design."
+      }
+      dict set slew_nets [[$inst findITerm $pin_name] getNet] 1
+    }
+    close $file
+  }
+}
+set split 0
+foreach net [dict keys $slew_nets] {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    utl::warn FLW 954 "Net [$net getName] over the slew limit has no buffer driver; left alone."
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] lx ly
+    list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm
+  }]
+  set loads [lsort -integer -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach load $far {
+    set iterm [lindex $load 1]
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr sx $lx
+    incr sy $ly
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] \
+    -load_pins $pins \
+    -location [list [expr {double($sx) / [llength $far] / $dbu}] [expr {double($sy) / [llength $far] / $dbu}]] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  puts "ECO: [$net getName] split, [llength $far] of [llength $loads] loads on eco_split_$split"
+  incr split
+}
+
+#------------------------------------------------------------------------------
+# Setup and hold
+#------------------------------------------------------------------------------
+# A flip-flop that changes master loses its pin access in the incremental
+# detailed route (DRT-1231 on an SE pin in the first trial), so no
+# sequential cell is offered as a new master. A dont_touch on the flip-flops
+# would also bar hold buffers on their inputs.
+set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG*}]
+
 # The routed nets have no global route to buffer along, so setup is
 # repaired by sizing, threshold-voltage swaps and pin swaps alone.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_slack "repaired"
 
@@ -141,8 +268,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
 write_db $::env(ECO_DB_OUT)
 puts "ECO: written [file tail $::env(ECO_DB_OUT)]"
