@@ -95,20 +95,25 @@ gds: final
 # Timing repair on the routed database with sign-off's extraction of it, from
 # a signoff-checks run into SIGNOFF_OUT. The result is the fill stage of the
 # flow variant eco, from which the flow writes the final database and GDS.
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK_HOME)/results/asap7/occ/$(ECO_VARIANT)
-ECO_REPORTS = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
+# A further round takes ECO_SOURCE from the last one, a new ECO_VARIANT, no
+# clock moves (ECO_CLOCK_MOVES_FILE empty) and its own SIGNOFF_OUT.
+ECO_SOURCE           = $(RESULTS)
+ECO_VARIANT          = eco
+ECO_RESULTS          = $(WORK_HOME)/results/asap7/occ/$(ECO_VARIANT)
+ECO_REPORTS          = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
+ECO_CLOCK_MOVES_FILE = $(CURDIR)/flow/eco_clock_moves.txt
+ECO_SETUP_MARGIN     = 0
 
 eco:
 	$(ORFS) vars > /dev/null
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(ECO_SOURCE)/1_synth.sdc $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
-	ECO_DB_IN=$(RESULTS)/6_final.odb \
+	ECO_DB_IN=$(ECO_SOURCE)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef ECO_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_MOVES=$(CURDIR)/flow/eco_clock_moves.txt \
+	ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES_FILE) \
 	ECO_SLEW_REPORTS="$(foreach corner,SS TT FF,$(SIGNOFF_OUT)/timing/func/$(corner)/max_slew.rpt)" \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

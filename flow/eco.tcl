@@ -3,8 +3,8 @@
 #==============================================================================
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's extraction of that layout),
-# ECO_DB_OUT, ECO_REPORTS and ECO_HOLD_MARGIN; optional ECO_CLOCK_MOVES and
-# ECO_SLEW_REPORTS. Times in ps.
+# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN and ECO_SETUP_MARGIN; optional
+# ECO_CLOCK_MOVES and ECO_SLEW_REPORTS. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -198,9 +198,11 @@ foreach net [dict keys $slew_nets] {
 set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG*}]
 
 # The routed nets have no global route to buffer along, so setup is
-# repaired by sizing, threshold-voltage swaps and pin swaps alone.
+# repaired by sizing, threshold-voltage swaps and pin swaps alone. Rerouted
+# nets can come out longer than estimated: the first round repaired setup to
+# 0 ps and sign-off then read -34.5 ps, hence ECO_SETUP_MARGIN.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_slack "repaired"
 
 # Only new and resized cells move.

@@ -18,40 +18,59 @@ datasheet [doc/interface.rst](doc/interface.rst), and the design review table
 
 ## Status
 
-The figures below come from the commits named in the run records; the RTL is
-at commit 6834102 and the flow at the commit that carries this README. The
-design is not signed off.
+The RTL is frozen at commit 6834102 (runs/rtl_freeze.rst), with an outline
+of 246.402 x 176.040 um. The layout figures below come from work area
+`run6` (runs/second_signoff.rst) and its ECO rounds (runs/eco.rst), built
+with the flow of this commit. The design is not signed off: the latest
+verdict is SIGNOFF FAIL on setup alone, and every miss is listed in
+signoff/pending.
 
 Closed:
 
-* The full-size RTL and the testbench, which pass against the reference
-  model in 12 runs, with mutants (29 of 30 caught in the general draw, 19 of
-  20 in control logic) and coverage passing.
-* The first synthesis count, 55,960 cells, and the choice of
-  FOOTPRINT_TEXELS = 4 (runs/first_synthesis.rst).
-* The trial netlist placed on the designed floorplan with scan flip-flops,
-  stitched chains and clock gates, at a worst setup slack of -40.8 ps at SS
-  in round 4 and +4.3 ps in round 5, both within 5% of the period
-  (runs/trial_netlist.rst).
-* The floorplan targets at placement (outline, utilization, keep-outs, pin
-  sides, macro orientation, routing layers, M7 reservation, scan chains) and
-  the scan shift simulation of all eight chains.
+* RTL and testbench: 12 bench runs pass against the reference model,
+  coverage passes, and mutants are 29 of 30 caught in the general draw and
+  20 of 20 in control logic. Latency is 9 cycles for every bank and the
+  workload sustains 1.794 clusters per cycle (model 1.802).
+* RTL freeze, declared with the measured area (6,837.5 um2 of cells,
+  11,938.1 um2 of macros) and the outline it gives (runs/rtl_freeze.rst).
+* Scan: every flip-flop except the reset synchronizers' is an SDFH scan
+  flip-flop on one of eight chains stitched by location, reg_clk on its own
+  chain, each clk chain starting on an input register, each scan port
+  buffered. The own scan shift simulation passes on the final netlist and
+  fails on a netlist with one broken chain.
+* Clock tree, routing and GDS from `make signoff`: no global-route
+  overflow, 0 DRC after detailed routing, LVS, routing and DRC checks of
+  sign-off pass. Clock-pin slew is at most 41.9 ps at TT (limit 60); skew
+  and insertion are reported at every corner and mode by
+  `scripts/clock_report.tcl`. No signal wire lies in the reserved M7
+  stripes.
+* Both modes, every group: `signoff run` has judged func and shift at SS,
+  TT and FF. Shift-mode hold, port skew, port buffers, slew and IR drop
+  (with the bump feed points of the frozen outline) pass after the ECO.
+* Power on the workload at 0.889 ns: 82.4 mW at TT; static IR drop from
+  the bump feed points passes its 3% bound.
+* Own scripts: four-state reset simulation, SLVT share (5.6%), floorplan
+  targets and M7 reservation pass; bank route lengths and the IR estimate
+  at the floorplan run and are recorded (both over their bounds, below).
 
 Open:
 
-* Sign-off. The first full `make signoff` (layout of RTL 48d6aa1) gave
-  SIGNOFF FAIL: setup -83.9 ps at SS on the late clock-gate enable that
-  commit 6834102 removes, hold -4.3 ps at FF and up to -200 ps in shift
-  mode, port skew 58.0 ps against 44.45, one slew net, unbuffered scan
-  ports, and rtl (the layout is one RTL commit behind). DRC, LVS, routing,
-  IR (14.3 mV, 2.04%), power, equivalence, crossings and gate simulation
-  pass (runs/first_signoff.rst). A rerun on the current RTL is next.
-* The own IR estimate at the floorplan (every macro clocked every cycle)
-  reads 34.5 mV on VSS at the tag memories, while sign-off on the workload
-  reads 14.3 mV.
-* Bank route lengths: 9 of 16 banks are over 135 um before routing; the
-  south bank row is to be mirrored so that its read pins face the band.
-* RTL freeze is not declared.
+* Setup at SS in functional mode, on the paths from the fill read pointer
+  into the issue queue (runs/eco.rst gives the figure of the last round).
+* The record of figures (runs/signoff.csv) is renewed by each recorded
+  run; CI's partial runs do not judge it.
+* Bank route lengths: six banks are over the 135 um of the plan, the
+  longest 220.7 um (runs/floorplan_record.rst).
+* The own IR estimate at the floorplan, with every macro clocked every
+  cycle (131 mW), reads 23.7 mV on VDD and 26.6 mV on VSS against 21 mV, at
+  the tag memories, which have few M5 straps over them. Sign-off's drop on
+  the workload passes.
+* Mutant 18 of the general draw (one bit of a column-tile compare in the
+  issue logic) survives: no bench run shows a difference at the ports.
+* The flow's own stage reports time scan_en free, so they include
+  scan_en through the scan_out gates to scan_out[7], a path that no
+  sign-off mode has (about -3.5 ns); the repair after global routing and
+  the final report hold scan_en at 0.
 
 ## Targets and results
 
@@ -60,17 +79,20 @@ figure and the run behind it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps | WNS +4.3 ps after placement, before the clock tree (ideal clocks) | runs/trial_netlist.rst, round 5 |
-| Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency` |
+| Core clock at SS | 889 ps, setup slack at least 0 | -34.5 ps at SS in func, 30 endpoints (ECO round 1) | runs/eco.rst |
+| Hold, every corner and mode | at least 0 ps | +6.3 ps at FF | runs/eco.rst |
+| Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency,pair` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
-| Cell count | about 50,000 | 55,960 at first synthesis (F = 4); 62,591 placed with scan and repair | runs/first_synthesis.rst, CI placement |
-| Outline | 1.4:1, 46% starting utilization | die 1.4003, 46.17% after placement | `scripts/check_floorplan.tcl` |
-| M7 reservation | a third of the tracks | 33.3% (1,248 of 3,745 tracks in 39 stripes) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | 5.0% after placement | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% per rail (21 mV) | 14.3 mV (2.04%) at sign-off; own estimate at the floorplan 34.5 mV with every macro clocked every cycle | runs/first_signoff.rst, `scripts/ir_estimate.tcl` |
-| Setup and hold after routing | 0 ps | setup -83.9 ps at SS, hold -4.3 ps at FF (layout of 48d6aa1) | runs/first_signoff.rst |
-| DRC, LVS | clean | 0 DRC, LVS passes | runs/first_signoff.rst |
-| Clock-pin slew | 60 ps at TT | 45.7 ps | runs/first_signoff.rst |
+| Cell count | about 50,000 | 52,764 at synthesis, 64,533 placed and routed with scan, tree and repair | runs/rtl_freeze.rst, runs/second_signoff.rst |
+| Outline | 1.4:1, 46% starting utilization | 246.402 x 176.040 um (1.3997), 45.99% planned | runs/rtl_freeze.rst |
+| M7 reservation | a third of the tracks | 33.2% (1,248 of 3,756 tracks in 39 stripes) | `scripts/check_floorplan.tcl`, run6 |
+| SLVT share | at most 32% of cells | 5.6% | `scripts/slvt_share.tcl`, run6 |
+| Clock-pin slew | 60 ps at TT | 41.9 ps | runs/second_signoff.rst |
+| Port skew | 5% of the period (44.45 ps) | 39.0 ps at SS | runs/eco.rst |
+| Static IR drop | 3% per rail (21 mV) | 16.5 mV (2.36%) on VSS, 11.9 mV (1.70%) on VDD at sign-off on the workload; own estimate at the floorplan 26.6 mV with every macro clocked every cycle | runs/eco.rst, `scripts/ir_estimate.tcl` |
+| Power | (recorded) | 82.4 mW at TT on the workload | runs/second_signoff.rst |
+| DRC, LVS | clean | 0 DRC, LVS passes | runs/eco.rst |
+| Bank route to the crossbar | about 135 um | 220.7 um longest (bank 8), six banks over | runs/floorplan_record.rst |
 
 ## Repository
 
@@ -82,7 +104,7 @@ figure and the run behind it.
 | tests/ | model tests (pytest), generated vectors in `tests/cases/`, the four-state reset bench |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | ORFS configuration and hooks: synthesis, outline, macros and pins, taps, power grid, scan, clock tree, routing |
-| scripts/ | the project's own checks (stage reports, floorplan targets, SLVT share, scan shift, reset X simulation, IR estimate, bank routes, clock report, M7 reservation) |
+| scripts/ | the project's own checks (stage reports, floorplan targets, SLVT share, scan shift and its broken-chain input, reset X simulation, IR estimate, bank routes, clock report, M7 reservation) and the generator of the bump feed points |
 | signoff/ | sign-off configuration, the locked limits, and the pending list |
 | runs/ | run table, run records and pictures |
 
@@ -102,6 +124,8 @@ Verilog, KLayout, Python 3 with pytest (installed by `.ci/run`).
 | `make cells` | cell count by unit of the synthesized RTL |
 | `make cts`, `make route`, `make final`, `make gds` | back-end stages |
 | `make signoff` | clean rebuild to GDS, then `signoff run signoff/occ.toml` and the project's own scripts |
+| `make signoff-checks` | the same checks on the layout in place; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make eco` | timing repair on the routed database from a sign-off run's extraction and reports (runs/eco.rst gives the rounds) |
 
 `build/` is not part of the repository; every result is rebuilt from the
 committed files.
