@@ -77,7 +77,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	signoff run signoff/occ.toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/ci/early
 	$(ORFS) vars > /dev/null
-	STAGE_DB=$(RESULTS)/3_place.odb FLOW_VARS=$(WORK_HOME)/objects/asap7/occ/base/vars.tcl \
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(RESULTS)/3_place.odb FLOW_VARS=$(WORK_HOME)/objects/asap7/occ/base/vars.tcl \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 include flow/backend.mk

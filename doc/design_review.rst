@@ -83,7 +83,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Each macro clock is gated on its accesses, the grid is sized for about
        130 mW, and each bump feeds several points on the straps beneath it.
      - Own IR estimate at the floorplan, ``signoff`` power and ir
-     - open: own estimate 29.3 mV on VDD and 34.5 mV on VSS against 21 mV
+     - open: own estimate 23.7 mV on VDD and 26.6 mV on VSS against 21 mV
+       (run6 floorplan); sign-off 2.36% on the workload (ECO round 1)
    * - R5
      - medium
      - A completed tile stayed in progress. A refill of it with swapped depths

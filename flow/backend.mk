@@ -73,7 +73,7 @@ FLOW_VARS   = $(WORK_HOME)/objects/asap7/occ/base/vars.tcl
 CHECKS      = $(WORK_HOME)/checks
 SIGNOFF_OUT = build/signoff-run
 SIGNOFF_FLAGS =
-OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD    = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: cts route final gds signoff signoff-checks eco
 
