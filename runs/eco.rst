@@ -34,7 +34,7 @@ two scan-enable nets of 65 and 61 loads. It changed 39 cells and rerouted
 longer than estimated. The next table gives sign-off before and after.
 
 ==================  =============================  ==============================
-Item                run6                           Round 1 (recorded)
+Item                run6                           Round 1
 ==================  =============================  ==============================
 Setup, func SS      -11.2 ps, 71 endpoints         -34.5 ps, 30 endpoints
 Hold, FF            -1.1 ps, 3 endpoints           +6.3 ps
@@ -48,10 +48,48 @@ Verdict             FAIL: slack, clocks,           FAIL: slack
 The worst path of round 1 runs from ``u_fill.read_pointer`` through the
 issue logic to ``u_issue.queue[1][586]``, with 136 ps at one OA211 behind
 a buffer of 45 loads. Sign-off passed the other 27 checks, DRC and LVS
-among them; ``runs/signoff.csv`` holds the figures of this round.
+among them.
 
 2. Round 2
 ----------
 
-Round 2 started from round 1 with a setup margin of 20 ps, no clock moves
-and no slew splits.
+Round 2 started from round 1 with sign-off's extraction of it, a setup
+margin of 20 ps, no clock moves and no slew splits (none were reported). It
+resized 133 cells, and the repair read +13.1 ps before routing. Detailed
+routing ended with 0 violations, and the flow's final report agreed with
+sign-off to 0.1 ps. The next table gives sign-off of round 2, which
+``runs/signoff.csv`` records.
+
+==================  =============================
+Item                Round 2 (recorded)
+==================  =============================
+Setup, func SS      -1.8 ps, 1 endpoint
+Hold, FF            +6.4 ps
+Port skew, SS       38.7 ps (limit 44.45)
+Clock-pin slew, TT  40.5 ps (limit 60)
+Slew                0 pins over, worst 292 ps
+IR drop             1.70% VDD, 2.36% VSS
+Power, TT           82.4 mW on the workload
+Verdict             OPEN: slack, 27 checks passed
+==================  =============================
+
+The one endpoint is ``u_issue.queue[1][471]``, on the same path from the
+fill read pointer. It stands in signoff/pending. Another round with a
+larger margin is the next step; the design and the draw were not changed
+for it.
+
+3. Running a round
+------------------
+
+A round reads a sign-off run of its input layout::
+
+    make signoff-checks WORK_HOME=$PWD/build/run6 NUM_CORES=8 SIGNOFF_OUT=build/signoff-run6
+    make eco WORK_HOME=$PWD/build/run6 NUM_CORES=8 SIGNOFF_OUT=build/signoff-run6
+    make signoff-checks WORK_HOME=$PWD/build/run6 NUM_CORES=8 \
+      RESULTS=$PWD/build/run6/results/asap7/occ/eco SIGNOFF_OUT=build/signoff-eco
+    make eco WORK_HOME=$PWD/build/run6 NUM_CORES=8 SIGNOFF_OUT=build/signoff-eco \
+      ECO_SOURCE=$PWD/build/run6/results/asap7/occ/eco ECO_VARIANT=eco2 \
+      ECO_CLOCK_MOVES_FILE= ECO_SETUP_MARGIN=20
+
+Each incremental detailed route took about 25 minutes and 29 GB at 8
+threads, as much memory as the full route.

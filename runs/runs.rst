@@ -20,6 +20,7 @@ run6 clock tree      6834102   cts       -15.4    -0.48   +14.2      n/a        
 run6 global route    6834102   grt       -13.0    -1.31   +15.0      0          n/a         resumed, scan_en held at 0
 run6 sign-off        6834102   signoff   -11.2    -0.33   -1.1       0          0           SIGNOFF FAIL, 5 checks
 run6 ECO round 1     6834102   signoff   -34.5    -0.43   +6.3       n/a        0           SIGNOFF FAIL, setup only
+run6 ECO round 2     6834102   signoff   -1.8     -0.002  +6.4       n/a        0           SIGNOFF OPEN, setup only
 ===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

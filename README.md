@@ -22,8 +22,9 @@ The RTL is frozen at commit 6834102 (runs/rtl_freeze.rst), with an outline
 of 246.402 x 176.040 um. The layout figures below come from work area
 `run6` (runs/second_signoff.rst) and its ECO rounds (runs/eco.rst), built
 with the flow of this commit. The design is not signed off: the latest
-verdict is SIGNOFF FAIL on setup alone, and every miss is listed in
-signoff/pending.
+verdict is SIGNOFF OPEN: 27 checks pass and setup misses by 1.8 ps at SS
+on one endpoint, which signoff/pending lists with the misses of the own
+scripts.
 
 Closed:
 
@@ -55,10 +56,10 @@ Closed:
 
 Open:
 
-* Setup at SS in functional mode, on the paths from the fill read pointer
-  into the issue queue (runs/eco.rst gives the figure of the last round).
-* The record of figures (runs/signoff.csv) is renewed by each recorded
-  run; CI's partial runs do not judge it.
+* Setup at SS in functional mode: -1.8 ps on one endpoint, on the path from
+  the fill read pointer into the issue queue (runs/eco.rst).
+* The record of figures (runs/signoff.csv, ECO round 2) is judged only by a
+  full sign-off run; CI's partial runs leave it out.
 * Bank route lengths: six banks are over the 135 um of the plan, the
   longest 220.7 um (runs/floorplan_record.rst).
 * The own IR estimate at the floorplan, with every macro clocked every
@@ -79,8 +80,8 @@ figure and the run behind it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps, setup slack at least 0 | -34.5 ps at SS in func, 30 endpoints (ECO round 1) | runs/eco.rst |
-| Hold, every corner and mode | at least 0 ps | +6.3 ps at FF | runs/eco.rst |
+| Core clock at SS | 889 ps, setup slack at least 0 | -1.8 ps at SS in func, one endpoint (ECO round 2) | runs/eco.rst |
+| Hold, every corner and mode | at least 0 ps | +6.4 ps at FF | runs/eco.rst |
 | Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency,pair` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
 | Cell count | about 50,000 | 52,764 at synthesis, 64,533 placed and routed with scan, tree and repair | runs/rtl_freeze.rst, runs/second_signoff.rst |
@@ -88,7 +89,7 @@ figure and the run behind it.
 | M7 reservation | a third of the tracks | 33.2% (1,248 of 3,756 tracks in 39 stripes) | `scripts/check_floorplan.tcl`, run6 |
 | SLVT share | at most 32% of cells | 5.6% | `scripts/slvt_share.tcl`, run6 |
 | Clock-pin slew | 60 ps at TT | 41.9 ps | runs/second_signoff.rst |
-| Port skew | 5% of the period (44.45 ps) | 39.0 ps at SS | runs/eco.rst |
+| Port skew | 5% of the period (44.45 ps) | 38.7 ps at SS | runs/eco.rst |
 | Static IR drop | 3% per rail (21 mV) | 16.5 mV (2.36%) on VSS, 11.9 mV (1.70%) on VDD at sign-off on the workload; own estimate at the floorplan 26.6 mV with every macro clocked every cycle | runs/eco.rst, `scripts/ir_estimate.tcl` |
 | Power | (recorded) | 82.4 mW at TT on the workload | runs/second_signoff.rst |
 | DRC, LVS | clean | 0 DRC, LVS passes | runs/eco.rst |
