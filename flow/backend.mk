@@ -107,7 +107,7 @@ ECO_SETUP_MARGIN     = 0
 eco:
 	$(ORFS) vars > /dev/null
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
-	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(ECO_SOURCE)/1_synth.sdc $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/2_floorplan.odb $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
 	ECO_DB_IN=$(ECO_SOURCE)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \

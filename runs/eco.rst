@@ -93,3 +93,16 @@ A round reads a sign-off run of its input layout::
 
 Each incremental detailed route took about 25 minutes and 29 GB at 8
 threads, as much memory as the full route.
+
+4. Own scripts on round 2
+-------------------------
+
+``make signoff-checks`` on round 2 gave: scan shift pass on all eight
+chains and a fail on the broken-chain netlist, as required; clock report
+pass at every corner and mode; M7 reservation wires pass (687 M7 shapes of
+202 nets, none in the stripes); floorplan targets pass; SLVT share 5.8%;
+four-state reset simulation pass; bank routes fail (220.7 um, as in
+run6). The IR estimate could not read the floorplan database, which the
+ECO variant did not carry. ``make eco`` now copies it, and the estimate run
+by hand on the copied database gave the run6 figures, 23.7 mV on VDD and
+26.6 mV on VSS (fail against 21 mV).

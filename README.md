@@ -50,7 +50,7 @@ Closed:
   (with the bump feed points of the frozen outline) pass after the ECO.
 * Power on the workload at 0.889 ns: 82.4 mW at TT; static IR drop from
   the bump feed points passes its 3% bound.
-* Own scripts: four-state reset simulation, SLVT share (5.6%), floorplan
+* Own scripts: four-state reset simulation, SLVT share (5.8%), floorplan
   targets and M7 reservation pass; bank route lengths and the IR estimate
   at the floorplan run and are recorded (both over their bounds, below).
 
@@ -87,7 +87,7 @@ figure and the run behind it.
 | Cell count | about 50,000 | 52,764 at synthesis, 64,533 placed and routed with scan, tree and repair | runs/rtl_freeze.rst, runs/second_signoff.rst |
 | Outline | 1.4:1, 46% starting utilization | 246.402 x 176.040 um (1.3997), 45.99% planned | runs/rtl_freeze.rst |
 | M7 reservation | a third of the tracks | 33.2% (1,248 of 3,756 tracks in 39 stripes) | `scripts/check_floorplan.tcl`, run6 |
-| SLVT share | at most 32% of cells | 5.6% | `scripts/slvt_share.tcl`, run6 |
+| SLVT share | at most 32% of cells | 5.8% (ECO round 2) | `scripts/slvt_share.tcl` |
 | Clock-pin slew | 60 ps at TT | 41.9 ps | runs/second_signoff.rst |
 | Port skew | 5% of the period (44.45 ps) | 38.7 ps at SS | runs/eco.rst |
 | Static IR drop | 3% per rail (21 mV) | 16.5 mV (2.36%) on VSS, 11.9 mV (1.70%) on VDD at sign-off on the workload; own estimate at the floorplan 26.6 mV with every macro clocked every cycle | runs/eco.rst, `scripts/ir_estimate.tcl` |
