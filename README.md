@@ -20,8 +20,10 @@ datasheet [doc/interface.rst](doc/interface.rst), and the design review table
 
 The RTL is frozen at commit 6834102 (runs/rtl_freeze.rst), with an outline
 of 246.402 x 176.040 um. The layout figures below come from work area
-`run6` (runs/second_signoff.rst) and its ECO rounds (runs/eco.rst), built
-with the flow of this commit. The design is not signed off: the latest
+`run6` (runs/second_signoff.rst), built with the flow of commits faf058c to
+6d733cb, and its two ECO rounds (runs/eco.rst), made with `flow/eco.tcl`
+as of commit 99eda74; the later commits change only documents and the
+copy of the floorplan database into an ECO variant. The design is not signed off: the latest
 verdict is SIGNOFF OPEN: 27 checks pass and setup misses by 1.8 ps at SS
 on one endpoint, which signoff/pending lists with the misses of the own
 scripts.
