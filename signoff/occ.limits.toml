@@ -82,3 +82,10 @@ min    = 1.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 10
+
+# Outline fixed at RTL freeze: 246.402 x 176.040 um (1.4:1, 46% starting utilization)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 43376
+max    = 43377
