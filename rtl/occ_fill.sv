@@ -93,6 +93,9 @@ module occ_fill (
 
   assign head = entry[read_pointer];
 
+  logic [1:0]  head_beat;
+  logic [1:0]  head_parity;
+
   // ---------------------------------------------------------------------------
   // Beat decode against the tile in progress
   // ---------------------------------------------------------------------------
@@ -109,14 +112,14 @@ module occ_fill (
   assign tile_y = head.address[21:11];
   assign level  = head.address[25:22];
 
-  assign completes = in_sequence & (head.beat == 2'd3);
+  assign completes = in_sequence & (head_beat == 2'd3);
 
   assign fill_request    = count != 2'd0;
-  assign fill_row        = head.beat;
+  assign fill_row        = head_beat;
   assign fill_slot       = {tile_y[3:0], tile_x[3:0]};
   assign fill_write_data = head.data;
   assign fill_tag_write  = ~in_sequence | completes;
-  assign fill_tag_parity = {tile_y[0], tile_x[0]};
+  assign fill_tag_parity = head_parity;
   assign fill_tag_index  = {tile_y[3:1], tile_x[3:1]};
   assign fill_tag_word   = {completes, level, tile_y[10:4], tile_x[10:4], 9'd0};
 
@@ -129,7 +132,7 @@ module occ_fill (
     active_after_go = 1'b0;
     address_after_go = tile_address;
     expected_after_go = expected_beat + 2'd1;
-    if (head.beat == 2'd0) begin
+    if (head_beat == 2'd0) begin
       active_after_go = 1'b1;
       address_after_go = head.address;
       expected_after_go = 2'd1;
@@ -151,7 +154,7 @@ module occ_fill (
   // so its enable does not wait for arbitration. Until that beat is written
   // no beat can be in sequence, so the early copy changes no decision.
   always_ff @(posedge clk) begin
-    if (fill_request & (head.beat == 2'd0)) begin
+    if (fill_request & (head_beat == 2'd0)) begin
       tile_address <= head.address;
     end
   end
@@ -166,6 +169,19 @@ module occ_fill (
 
   assign head_if_stay = (count == 2'd0) ? incoming : entry[read_pointer];
   assign head_if_go   = (count == 2'd2) ? entry[~read_pointer] : incoming;
+
+  // The beat and tag parity of the head feed the fill arbitration, so they
+  // are registered for the next head as well. The read pointer then selects
+  // only the wide head fields, which end at enabled registers.
+  always_ff @(posedge clk) begin
+    if (fill_go) begin
+      head_beat   <= head_if_go.beat;
+      head_parity <= {head_if_go.address[11], head_if_go.address[0]};
+    end else begin
+      head_beat   <= head_if_stay.beat;
+      head_parity <= {head_if_stay.address[11], head_if_stay.address[0]};
+    end
+  end
 
   assign sequence_if_stay = tile_active & (head_if_stay.address == tile_address) & (head_if_stay.beat == expected_beat);
   assign sequence_if_go   = active_after_go & (head_if_go.address == address_after_go) & (head_if_go.beat == expected_after_go);

@@ -46,4 +46,25 @@ gives the smaller outline above.
 3. Changes after the freeze
 ---------------------------
 
-None.
+One change is made after the freeze, with the reason below. The function
+checks were rerun on it (``signoff run signoff/occ.toml --only
+lock,design,bench,coverage,mutants``): every bench run, coverage and both
+mutant draws passed, with 96.7% of the general draw and 100% of the control
+draw killed, as before.
+
+==========  ==========================================================
+Unit        ``occ_fill``
+Change      The beat and tag parity of the head beat are registered
+            for the next head, beside the sequence test that was
+            already formed that way.
+Reason      The worst setup path of work area run6 ran from
+            ``u_fill.read_pointer`` through a buffer of 45 loads (the
+            select of the 284-bit head) and the fill blocking of
+            ``occ_issue`` into ``u_issue.queue[1][*]``: -11.2 ps at SS
+            before the ECO and -1.8 ps after two rounds of resizing.
+            The read pointer now selects only the wide head fields,
+            which end at enabled registers.
+Behaviour   Unchanged. The registered copies equal the head's fields
+            whenever the buffer holds a beat; with it empty, fill_go is
+            low and no decision reads them.
+==========  ==========================================================
