@@ -21,12 +21,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 #------------------------------------------------------------------------------
 # Scan shift is off in functional operation, so the scan muxes and the test
-# enables of the clock gates are held at their functional value. The flow
-# reads this file without a sign-off mode and leaves scan_en free, so that the
-# resizer buffers its net and repairs the shift paths too.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# enables of the clock gates are held at their functional value. A flow step
+# that must see the enable free (buffering its net, hold repair of the shift
+# paths) releases it and holds it again.
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Drivers, loads and derates

@@ -72,7 +72,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/post_global_place.tcl
-export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/global_connect.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/pre_resize.tcl
+export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 include $(PROJECT_ROOT)/flow/backend.mk

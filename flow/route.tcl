@@ -21,14 +21,3 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
-
-#------------------------------------------------------------------------------
-# Mode for the repair after global routing
-#------------------------------------------------------------------------------
-# The stage SDC leaves scan_en free. With it free, the repair after global
-# routing chased paths that exist in no sign-off mode (scan_en through the
-# scan_out gates to scan_out[7], bounded as a crossing, at -3.9 ns) and left
-# the functional paths alone. It therefore works in functional mode, with
-# scan_en held at 0, as sign-off holds it. The scan_en net was buffered and
-# the shift paths repaired for hold after the clock tree.
-set_case_analysis 0 [get_ports scan_en]
