@@ -47,7 +47,10 @@ puts [format "M7 reservation: %d stripes, %d of %d tracks over the core (%.1f%%)
 # Core grid
 #------------------------------------------------------------------------------
 # M7 straps come in VDD and VSS pairs centred in every second free band
-# between the stripes.
+# between the stripes. The tag memories take their supplies from eight M4
+# bars a rail, so the M5 straps, which meet those bars, and the M6 straps
+# above them are on a 2.7 um pitch. At 5.4 um each tag memory had 16 via
+# arrays a rail and the estimate read 26.6 mV at them.
 set m7_pitch  [expr {2.0 * $period * [$m7 getPitchX] / $dbu}]
 set m7_width  0.544
 set m7_space  1.0
@@ -57,8 +60,8 @@ set m7_offset [expr {$free_mid - $m7_width - $m7_space / 2 - double([$core xMin]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_space -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
