@@ -38,15 +38,15 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=vectors",
-      "+test=latency,pair",
       "+test=workload",
-      "+test=backpressure",
-      "+test=conflict,regport",
-      "+test=backlog",
-      "+test=refill",
-      "+test=sweep",
-      "+test=reset",
-      "+test=scan"
+      "+test=latency,pair,backpressure,backlog",
+      "+test=conflict,regport,arrival",
+      "+test=refill,sweep",
+      "+test=reset,scan",
+      "+test=start +first=core +seed=164 +verilator+rand+reset+2 +verilator+seed+164",
+      "+test=start +first=register +seed=655 +verilator+rand+reset+2 +verilator+seed+655",
+      "+test=start +first=both +seed=655 +verilator+rand+reset+2 +verilator+seed+655",
+      "+test=start +first=scan +seed=571 +verilator+rand+reset+2 +verilator+seed+571"
     ]
   },
 

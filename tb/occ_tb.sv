@@ -76,6 +76,7 @@ module occ_tb;
 
   string     test_name;
   int        seed;
+  bit        random_start;
   real       period_ns;
   int        errors;
   int        texels;
@@ -1405,9 +1406,7 @@ module occ_tb;
     else
       core_seen_low_run = 0;
     reg_held = reg_low_run >= 4 || core_seen_low_run >= 4;
-    if (reg_low_run >= 4 && core_seen_low_run >= 4)
-      reg_judging = 1;
-    if (reg_low_run >= 4 && core_judging)
+    if (reg_low_run >= 4)
       reg_judging = 1;
 
     if (reg_judging && !scan_window) begin
@@ -1853,13 +1852,7 @@ module occ_tb;
     reg_rst_n = 1;
   endtask
 
-  task automatic start_run();
-    bit [31:0] status;
-    #52.3;
-    reg_rst_n = 1;
-    #3.1;
-    rst_n = 1;
-    wait_ready();
+  task automatic read_footprint_size(output bit [31:0] status);
     reg_read(REG_STATUS, status);
     texels = int'(status[11:8]);
     if (texels != 3 && texels != 4) begin
@@ -1867,6 +1860,16 @@ module occ_tb;
       texels = 4;
     end
     note($sformatf("FOOTPRINT_TEXELS %0d", texels));
+  endtask
+
+  task automatic start_run();
+    bit [31:0] status;
+    #52.3;
+    reg_rst_n = 1;
+    #3.1;
+    rst_n = 1;
+    wait_ready();
+    read_footprint_size(status);
     issue_model_start('0);
   endtask
 
@@ -2670,6 +2673,100 @@ module occ_tb;
     end
     note($sformatf("%0d conflict cases, %0d behind fill beats, %0d of them with both clusters held",
                    conflict_cases, conflict_fill_cases, conflict_fill_held));
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  int arrival_streams;
+
+  // Tiles of one pair differ in slot bit 'bit_index' of tx (axis 0) or ty
+  // (axis 1) alone, and the pairs in ty or tx
+  function automatic bit [25:0] arrival_tile(int axis, int bit_index, int pair, bit high);
+    int coordinate;
+    coordinate = high ? 1 << bit_index : 0;
+    if (axis == 0)
+      return tile_address(0, coordinate, pair);
+    return tile_address(0, pair, coordinate);
+  endfunction
+
+  // Lone clusters on one quad, held behind fill beats of their bank row, issue
+  // one per five edges. Each new cluster then enters at position 11 next to
+  // the other tile of its pair at position 10. A conflict lost there lets
+  // both lanes issue together, and the later cluster reads the older tile.
+  task automatic arrival_stream(int axis, int bit_index, int column, int row, bit high_first, bit [25:0] filler);
+    bit [25:0] address;
+    cluster_t  c;
+    bit        high;
+    int        full_before;
+    int        start;
+    full_before = queue_full_edges;
+    fill_repeat(filler, row, 72);
+    repeat (2)
+      cin_queue.push_back(empty_beat());
+    for (int n = 0; n < 24; n++) begin
+      high = (n % 2 == 1) ^ high_first;
+      address = arrival_tile(axis, bit_index, (n / 2) % 4, high);
+      c = quad_cluster(int'(address[10:0]), int'(address[21:11]), column, row);
+      cin_queue.push_back(directed_beat(0, c, high ? OUTCOME_VISIBLE : OUTCOME_CULLED, c, 0));
+    end
+
+    start = core_edge;
+    while ((pending.size() > 0 || cin_shown || cin_queue.size() > 0 || fill_shown || fill_queue.size() > 0) &&
+           core_edge - start < 1000)
+      @(posedge clk);
+    if (pending.size() > 0)
+      fail($sformatf("arrival stream on bank %0d: %0d verdicts missing", 4 * row + column, pending.size()));
+    if (queue_full_edges == full_before)
+      fail($sformatf("arrival stream on bank %0d: the issue queue never filled", 4 * row + column));
+    arrival_streams++;
+  endtask
+
+  task automatic test_arrival();
+    logic [255:0] near_rows [4];
+    logic [255:0] far_rows  [4];
+    bit [25:0]    filler;
+    int           full_start;
+    watchdog_edges = 60000;
+    reg_write(REG_CONTROL, 32'h3);
+    reg_write(REG_BASE, 32'h0);
+    check_counters();
+    arrival_streams = 0;
+    full_start = queue_full_edges;
+    filler = tile_address(0, 12, 12);
+
+    // Low tiles near (1000) and high tiles far (F000), against depth 8000
+    for (int r = 0; r < 4; r++) begin
+      near_rows[r] = uniform_row(16'h1000);
+      far_rows[r] = uniform_row(16'hF000);
+    end
+    fill_mode = FILL_QUEUE;
+    fill_on = 1;
+    cin_mode = CIN_QUEUE;
+    traffic_on = 1;
+    vout_mode = VOUT_HIGH;
+    record_on = 1;
+
+    // Every slot bit, every bank, either tile older
+    for (int axis = 0; axis < 2; axis++)
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          fill_tile(arrival_tile(axis, bit_index, pair, 0), near_rows, 0);
+          fill_tile(arrival_tile(axis, bit_index, pair, 1), far_rows, 0);
+        end
+        wait_fills();
+        for (int bank = 0; bank < 16; bank++) begin
+          arrival_stream(axis, bit_index, bank % 4, bank / 4, 0, filler);
+          arrival_stream(axis, bit_index, bank % 4, bank / 4, 1, filler);
+        end
+      end
+
+    // CONFLICT_COUNT is predicted exactly over every stream
+    if (!issue_model_on)
+      fail("arrival streams: conflict prediction dropped");
+    quiesce();
+    check_counters();
+    note($sformatf("%0d arrival streams, %0d edges with the issue queue full", arrival_streams,
+                   queue_full_edges - full_start));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3579,16 +3676,60 @@ module occ_tb;
 
   // --------------------------------------------------------------------------
 
-  task automatic test_scan();
-    template_t t;
-    bit [25:0] tiles [4];
-    logic [255:0] rows [4];
-    watchdog_edges = 30000;
-    reg_write(REG_CONTROL, 32'h3);
+  // Tiles under the template clusters of lookups_after_reset
+  function automatic void template_tiles(output bit [25:0] tiles [4]);
     tiles[0] = tile_address(0, 1, 1);
     tiles[1] = tile_address(0, 2, 1);
     tiles[2] = tile_address(0, 1, 2);
     tiles[3] = tile_address(1, 3, 3);
+  endfunction
+
+  // Every lookup misses until the tiles are filled, and culls after
+  task automatic lookups_after_reset(bit [25:0] tiles [4]);
+    template_t t;
+    logic [255:0] rows [4];
+    templates.delete();
+    t.expect_mask = OUTCOME_MISS;
+    t.cluster = make_cluster(8, 8, 9, 9, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(15, 8, 16, 9, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(8, 16, 10, 18, 16'hFFFF);
+    templates.push_back(t);
+    t.cluster = make_cluster(48, 48, 52, 52, 16'hFFFF);
+    templates.push_back(t);
+    template_next = 0;
+    template_pair_percent = 60;
+    cin_mode = CIN_TEMPLATE;
+    vout_mode = VOUT_HIGH;
+    traffic_on = 1;
+    wait_edges(300);
+    traffic_on = 0;
+    quiesce();
+    foreach (tiles[i]) begin
+      for (int r = 0; r < 4; r++)
+        rows[r] = random_row(16'h2000, 16'h1000);
+      fill_mode = FILL_QUEUE;
+      fill_on = 1;
+      fill_tile(tiles[i], rows, 0);
+    end
+    wait_fills();
+    foreach (templates[i])
+      templates[i].expect_mask = OUTCOME_CULLED;
+    traffic_on = 1;
+    wait_edges(300);
+    traffic_on = 0;
+    quiesce();
+    foreach (templates[i])
+      templates[i].expect_mask = 0;
+  endtask
+
+  task automatic test_scan();
+    bit [25:0] tiles [4];
+    logic [255:0] rows [4];
+    watchdog_edges = 30000;
+    reg_write(REG_CONTROL, 32'h3);
+    template_tiles(tiles);
     pool.delete();
     foreach (tiles[i])
       pool.push_back(tiles[i]);
@@ -3638,48 +3779,184 @@ module occ_tb;
       fail("scan window not closed by the core reset");
     resolve_settings();
     reg_write(REG_CONTROL, 32'h3);
-
-    // Every lookup misses until the tiles are filled again
-    templates.delete();
-    t.expect_mask = OUTCOME_MISS;
-    t.cluster = make_cluster(8, 8, 9, 9, 16'hFFFF);
-    templates.push_back(t);
-    t.cluster = make_cluster(15, 8, 16, 9, 16'hFFFF);
-    templates.push_back(t);
-    t.cluster = make_cluster(8, 16, 10, 18, 16'hFFFF);
-    templates.push_back(t);
-    t.cluster = make_cluster(48, 48, 52, 52, 16'hFFFF);
-    templates.push_back(t);
-    template_next = 0;
-    template_pair_percent = 60;
-    cin_mode = CIN_TEMPLATE;
-    vout_mode = VOUT_HIGH;
-    traffic_on = 1;
-    wait_edges(300);
-    traffic_on = 0;
-    quiesce();
-    foreach (tiles[i]) begin
-      for (int r = 0; r < 4; r++)
-        rows[r] = random_row(16'h2000, 16'h1000);
-      fill_mode = FILL_QUEUE;
-      fill_on = 1;
-      fill_tile(tiles[i], rows, 0);
-    end
-    wait_fills();
-    foreach (templates[i])
-      templates[i].expect_mask = OUTCOME_CULLED;
-    traffic_on = 1;
-    wait_edges(300);
-    traffic_on = 0;
-    quiesce();
-    foreach (templates[i])
-      templates[i].expect_mask = 0;
+    lookups_after_reset(tiles);
     cin_mode = CIN_RANDOM;
     fill_mode = FILL_RANDOM;
     vout_mode = VOUT_PHASES;
     traffic_on = 1;
     fill_on = 1;
     wait_edges(1500);
+    quiesce();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  // Every setting is possible from edge 'from' until the bench reads it back
+  function automatic void settings_unknown(int from);
+    for (int value = 0; value < 64; value++)
+      void'(setting_push(6'(value), from, FAR));
+  endfunction
+
+  // Both resets for exactly their minimum length, the falls up to 5 ns apart
+  // in either order
+  task automatic overlapping_resets();
+    real offset;
+    bit  core_first;
+    offset = random_range(0, 5000) / 1000.0;
+    core_first = chance(50);
+    fork
+      begin
+        #(core_first ? 0.0 : offset);
+        core_reset_pulse(RESET_NS);
+      end
+      begin
+        #(core_first ? offset : 0.0);
+        register_reset_pulse(RESET_NS);
+      end
+    join
+  endtask
+
+  // A core reset alone leaves the register side in its random state, which
+  // may hold an access that is carried out once after the reset. At most one
+  // core register can therefore differ from its reset value.
+  task automatic start_core_first();
+    bit [7:0]  addresses [5];
+    bit [31:0] value;
+    int        changed;
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    core_reset_pulse(RESET_NS);
+    settings_unknown(core_edge);
+    wait_ready();
+    wait_reg_edges(20);
+
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    register_reset_pulse(RESET_NS);
+    wait_reg_edges(2);
+    addresses = '{REG_CONTROL, REG_BASE, REG_MISS, REG_CULL, REG_CONFLICT};
+    changed = 0;
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      if (value != 0) begin
+        changed++;
+        note($sformatf("register %h reads %h after the core reset alone", addresses[i], value));
+      end
+    end
+    if (changed > 1)
+      fail($sformatf("%0d core registers differ from their reset values after a core reset alone", changed));
+    resolve_settings();
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_BASE, 32'h0);
+    reg_write(REG_MISS, 32'h0);
+    reg_write(REG_CULL, 32'h0);
+    reg_write(REG_CONFLICT, 32'h0);
+  endtask
+
+  // The register side is judged from its own reset while the core still
+  // runs from its random state.
+  task automatic start_register_first();
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    register_reset_pulse(RESET_NS);
+    wait_reg_edges(random_range(1, 8));
+    #(random_range(0, 999) / 1000.0 * 10.0);
+    core_reset_pulse(RESET_NS);
+  endtask
+
+  // Each run starts from the random state that the simulator gives every
+  // flip-flop and memory (+verilator+rand+reset+2 with the run's seed), with
+  // both resets released. '+first' selects what meets that state: the core
+  // reset alone, the register-port reset alone, both together, or both after
+  // scan shift. Note that Verilator gives every word of one memory, and every
+  // entry of one unpacked array, the same random value.
+  //
+  // Most seeds start a reset synchronizer at its asserted level, so that its
+  // domain resets itself before the bench acts. The seeds of the run list
+  // avoid that: with 655 the core keeps its random state until its reset,
+  // and with 164 and 571 the register side holds a random access, so a run
+  // fails when the reset of that domain is left out. Verilator derives each
+  // start value from the seed and the register's name, so recheck the seeds
+  // when those names change.
+  task automatic test_start();
+    string        first;
+    bit [31:0]    status;
+    bit [25:0]    tiles [4];
+    watchdog_edges = 40000;
+    first = "both";
+    void'($value$plusargs("first=%s", first));
+    note($sformatf("first reset from the random start state: %s", first));
+    wait_edges(2);
+    note($sformatf("outputs before reset: cin_ready %b, fill_ready %b, vout_valid %b, vout_data %h, reg_ack %b, reg_rdata %h",
+                   cin_ready, fill_ready, vout_valid, vout_data, reg_ack, reg_rdata));
+    case (first)
+      "core": begin
+        start_core_first();
+      end
+      "register": begin
+        wait_edges(random_range(0, 40));
+        start_register_first();
+      end
+      "both": begin
+        wait_edges(random_range(0, 40));
+        overlapping_resets();
+      end
+      "scan": begin
+        // Scan is inserted in the layout and the RTL ties its ports, so at
+        // RTL the random scan state is the random state of every register.
+        scan_window = 1;
+        host_enabled = 0;
+        scan_en = 1;
+        wait_edges(random_range(100, 400));
+        scan_en = 0;
+        wait_edges(20);
+        overlapping_resets();
+        host_enabled = 1;
+      end
+      default: fail($sformatf("unknown first reset %s", first));
+    endcase
+
+    // From here every output is judged, whether or not a reset was seen
+    core_judging = 1;
+    reg_judging = 1;
+    wait_ready();
+    wait_reg_edges(4);
+    if (scan_window)
+      fail("scan window not closed by the core reset");
+
+    // Reset values
+    read_footprint_size(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS %h after the sweep, sweep and fill bits should be 0", status));
+    read_expect(REG_ID, ID_VALUE, "ID after reset");
+    read_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    read_expect(REG_BASE, 32'h0, "BASE_LEVEL after reset");
+    read_expect(REG_MISS, 32'h0, "MISS_COUNT after reset");
+    read_expect(REG_CULL, 32'h0, "CULL_COUNT after reset");
+    read_expect(REG_CONFLICT, 32'h0, "CONFLICT_COUNT after reset");
+    issue_model_start('0);
+
+    // Cold cache, then checked traffic
+    reg_write(REG_CONTROL, 32'h3);
+    template_tiles(tiles);
+    lookups_after_reset(tiles);
+    make_pool(16, 2, 12);
+    restart_traffic();
+    wait_edges(1000);
+    quiesce();
+    check_counters();
+
+    // Each reset again at its minimum length, in traffic with a warm cache
+    restart_traffic();
+    wait_edges(400);
+    reset_core_alone();
+    wait_edges(400);
+    reset_register_alone(chance(50));
+    wait_edges(300);
+    overlapping_resets();
+    access_now(1, REG_CONTROL, 32'h3);
+    wait_ready();
+    wait_host_idle();
+    resolve_settings();
+    wait_edges(600);
     quiesce();
     check_counters();
   endtask
@@ -3793,8 +4070,11 @@ module occ_tb;
     register_on = 0;
     register_busy = 0;
 
-    rst_n = 0;
-    reg_rst_n = 0;
+    // A run from a random start leaves both resets released until its test
+    // applies them.
+    random_start = $test$plusargs("test=start");
+    rst_n = random_start;
+    reg_rst_n = random_start;
     cin_valid = '0;
     cin_data = '0;
     vout_ready = 0;
@@ -3820,12 +4100,14 @@ module occ_tb;
       "backpressure": test_backpressure();
       "pair":         test_pair();
       "conflict":     test_conflict();
+      "arrival":      test_arrival();
       "regport":      test_regport();
       "backlog":      test_backlog();
       "refill":       test_refill();
       "sweep":        test_sweep();
       "reset":        test_reset();
       "scan":         test_scan();
+      "start":        test_start();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3851,7 +4133,8 @@ module occ_tb;
       end
     end
     names.push_back(name);
-    start_run();
+    if (!random_start)
+      start_run();
     foreach (names[i]) begin
       if (i > 0) begin
         quiesce();
