@@ -321,14 +321,24 @@ The banks are placed in two rows of eight, flush with the north and south core
 edges. The pins of a bank lie on one 42 µm edge (the west edge in R0), so each
 row is four mirrored pairs whose pin edges face a common channel of about
 12 µm. Pair j holds quad column j, banks j and 4 + j in the north row and
-banks 8 + j and 12 + j in the south row. A row is 8 × 16.72 + 4 × 12 = 182 µm
-wide. The band between the rows, 169 − 2 × 42 = 85 µm high, holds the front
+banks 8 + j and 12 + j in the south row. The read data pins lie at the bottom
+of the pin edge in R0, so the north row is placed R0 and MY and the south row
+MX and R180, which puts the read pins of both rows next to the band. Mirrored
+about x, the pins would sit half an M4 track off the tracks at the core edge,
+so the south row is raised by four cell rows (1.08 µm), where they are on the
+tracks again. A row is 8 × 16.72 + 4 × 12 = 182 µm wide. The band between the rows, 169 − 2 × 42 = 85 µm high, holds the front
 end and issue logic in the west with the 8 tag memories beside them, the
 crossbar and both reduction units bit-sliced at the centre, and the reorder
 buffer and verdict registers in the east. The register port sits at the south
 centre. No bank channel is farther than about 135 µm from the crossbar centre,
 and the floorplan record gives the measured route length of every bank. Gaps
 beside macros narrower than the tap rule allows are blocked for placement.
+
+The crossbar slot registers and the registers of both reduction units are
+placed in an inclusive region of 48 × 40 µm centred on the centroid of the
+eight bank channels, (123.2, 88.5) µm, and other logic may share it. Left
+free, the placer put the slot registers about 26 µm east and 13 µm north of
+the centroid.
 
 10.3 Pins
 ---------
@@ -354,7 +364,9 @@ Signals are routed on M2 to M7. One third of the M7 tracks is reserved for
 top-level buses as evenly spaced vertical obstruction stripes, which also
 appear in the abstract. M8 and M9 carry power only. The grid has M1 and M2
 rails, M5 and M6 straps, M7 straps outside the reserved stripes, and M8 and
-M9 meshes. The M4 supply pins of each macro are strapped on M5. The supply
+M9 meshes. The M5 and M6 straps are on a 2.7 µm pitch. The M4 supply pins of
+each macro are strapped on M5, and a tag memory, whose supply comes in on
+eight M4 bars per rail, then has about 40 via arrays per rail. The supply
 comes in from bumps on a 50 µm pitch for each rail, and each bump feeds M9 at
 several points on the straps beneath it, because a single feed point per bump
 gives about 5% drop.

@@ -28,7 +28,9 @@ set macro_grid 2.16
 #------------------------------------------------------------------------------
 # Two rows of eight, flush with the north and south core edges. Pair j holds
 # quad column j. The bank with pins on the west edge is mirrored so that the
-# pins of both banks of a pair face the shared channel.
+# pins of both banks of a pair face the shared channel. The read pins lie at
+# the bottom of the pin edge, so the south row is also mirrored about x to
+# bring them to the middle band.
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set inst
@@ -41,18 +43,41 @@ set pair_width   [expr {2 * $bank_width + $bank_channel}]
 set pair_pitch   [expr {floor(($core_w - $pair_width) / 3 / $site_width + 1e-6) * $site_width}]
 set north_y      [expr {$core_y0 + floor(($core_h - $bank_height) / $macro_grid + 1e-6) * $macro_grid}]
 
+# Mirrored about x, a pin that sat on an M4 track sits between two unless
+# the row moves by half a track. The row is raised by whole cell rows until
+# its pins are on the tracks again, which is 1.08 um here.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_offset [microns [lindex $m4_tracks 0]]
+set m4_pitch  [microns [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
+set row_h     [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pin_box   [[lindex [[$bank_master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_y     [expr {([microns [$pin_box yMin]] + [microns [$pin_box yMax]]) / 2}]
+for {set rows 0} {$rows < 16} {incr rows} {
+  set south_y [expr {$core_y0 + $rows * $row_h}]
+  set track   [expr {($south_y + $bank_height - $pin_y - $m4_offset) / $m4_pitch}]
+  if {abs($track - round($track)) < 1e-3} break
+}
+if {$rows == 16} {
+  utl::error FLW 902 "No row offset puts the mirrored bank pins on the M4 tracks."
+}
+puts [format "Floorplan: south bank row at y %.3f um, M4 pitch %.3f um" $south_y $m4_pitch]
+
 foreach inst $banks {
   regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
   set qx [expr {$index % 4}]
   set qy [expr {$index / 4}]
   set x [expr {$core_x0 + $qx * $pair_pitch}]
-  if {$qy % 2} {
+  set east [expr {$qy % 2}]
+  if {$east} {
     set x [expr {$x + $bank_width + $bank_channel}]
-    set orient R0
-  } else {
-    set orient MY
   }
-  set y [expr {$qy < 2 ? $north_y : $core_y0}]
+  if {$qy < 2} {
+    set y      $north_y
+    set orient [expr {$east ? "R0" : "MY"}]
+  } else {
+    set y      $south_y
+    set orient [expr {$east ? "MX" : "R180"}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -84,6 +109,45 @@ foreach inst $tags {
   set y [expr {$tag_y + $parity * $tag_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$lane ? "R0" : "MY"}] -exact
   $inst setPlacementStatus FIRM
+}
+
+#------------------------------------------------------------------------------
+# Crossbar region
+#------------------------------------------------------------------------------
+# The crossbar slot registers and the reduction registers of both lanes are
+# kept in a region centred on the centroid of the eight bank channels, so
+# that every bank's read nets run to the middle of the band. Without it the
+# placer left them east and north of the centroid. The region is inclusive:
+# other logic may share it. Its edges are on the row and site grid, or the
+# legalizer leaves cells across them.
+if {$::env(CROSSBAR_REGION)} {
+  set channel_x 0.0
+  for {set j 0} {$j < 4} {incr j} {
+    set channel_x [expr {$channel_x + $core_x0 + $j * $pair_pitch + $bank_width + $bank_channel / 2}]
+  }
+  set centroid_x [expr {$channel_x / 4}]
+  set centroid_y [expr {($south_y + $bank_height + $north_y) / 2}]
+  set region_w   $::env(CROSSBAR_REGION_WIDTH)
+  set region_h   $::env(CROSSBAR_REGION_HEIGHT)
+  set row_h      [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set region_x0  [expr {$core_x0 + [snap [expr {$centroid_x - $region_w / 2 - $core_x0}] $site_width]}]
+  set region_y0  [expr {$core_y0 + [snap [expr {$centroid_y - $region_h / 2 - $core_y0}] $row_h]}]
+  set region_x1  [expr {$region_x0 + [snap $region_w $site_width]}]
+  set region_y1  [expr {$region_y0 + [snap $region_h $row_h]}]
+  set dbu        [$block getDbUnitsPerMicron]
+  set region     [odb::dbRegion_create $block crossbar]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+    [expr {round($region_x1 * $dbu)}] [expr {round($region_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region crossbar]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_crossbar|gen_lane\\?\[\d\\?\]\.u_reduce)\.} [$inst getName]]} continue
+    $group addInst $inst
+    incr members
+  }
+  puts [format "Floorplan: crossbar region %.1f x %.1f um at (%.1f, %.1f) um, %d registers" \
+    $region_w $region_h $centroid_x $centroid_y $members]
 }
 
 #------------------------------------------------------------------------------

@@ -176,8 +176,8 @@ foreach inst $macros {
     if {$other eq $inst} continue
     set other_box [$other getBBox]
     if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
-    if {$sides eq "east" && [$other_box xMin] > [$box xMax] && [$other getOrient] eq "R0"} { set partner $other }
-    if {$sides eq "west" && [$other_box xMax] < [$box xMin] && [$other getOrient] eq "MY"} { set partner $other }
+    if {$sides eq "east" && [$other_box xMin] > [$box xMax] && [$other getOrient] in {R0 MX}} { set partner $other }
+    if {$sides eq "west" && [$other_box xMax] < [$box xMin] && [$other getOrient] in {MY R180}} { set partner $other }
   }
   if {$partner eq ""} { fail "$name has no mirrored partner facing its pins" }
 }
