@@ -21,13 +21,12 @@ export CTS_CLUSTER_DIAMETER   = 25
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
-# Times in ps. The hold margin covers the difference between the flow's
-# parasitics and sign-off's extraction at the fast corner: at 10 ps the
-# first routed run left two SRAM chip-enable pins 4.3 ps short at FF. Setup
-# repair works on the worst 5% of the failing endpoints, which bounds its run
-# time while the design still misses setup by about 100 ps.
+# Times in ps. The hold margin is small, because the ECO stage repairs hold
+# on the extracted routed database; at 15 ps it doubled the hold buffers of
+# the tree stage. Setup repair works on the worst 5% of the failing
+# endpoints, which bounds its run time.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 5
 
 # Percent. The first routed run had one net of 62 loads at 350 ps of slew
@@ -92,50 +91,56 @@ gds: final
 #------------------------------------------------------------------------------
 # ECO
 #------------------------------------------------------------------------------
-# Timing repair on the routed database with sign-off's extraction of it, from
-# a signoff-checks run into SIGNOFF_OUT. The result is the fill stage of the
-# flow variant eco, from which the flow writes the final database and GDS.
-# A further round takes ECO_SOURCE from the last one, a new ECO_VARIANT, no
-# clock moves (ECO_CLOCK_MOVES_FILE empty) and its own SIGNOFF_OUT.
+# Timing repair on the routed database with the flow's extraction of it,
+# which is the one sign-off makes. The result is the fill stage of the flow
+# variant eco, from which the flow writes the final database and GDS. The
+# margins cover the difference between the repair's estimate of a rerouted
+# net and its extraction. ECO_CLOCK_MOVES_FILE lists registers to move to
+# another leaf of the tree, each with its reason.
 ECO_SOURCE           = $(RESULTS)
 ECO_VARIANT          = eco
 ECO_RESULTS          = $(WORK_HOME)/results/asap7/occ/$(ECO_VARIANT)
 ECO_REPORTS          = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
+ECO_LOGS             = $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
 ECO_CLOCK_MOVES_FILE = $(CURDIR)/flow/eco_clock_moves.txt
-ECO_SETUP_MARGIN     = 0
+ECO_SETUP_MARGIN     = 10
+ECO_HOLD_MARGIN      = 5
+ECO_SLEW_LIMIT       = 300
+STAGE_TIME           = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.'
 
 eco:
 	$(ORFS) vars > /dev/null
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(ECO_SOURCE)/1_synth.sdc $(ECO_SOURCE)/2_floorplan.odb $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
-	ECO_DB_IN=$(ECO_SOURCE)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef ECO_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
-	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES_FILE) \
-	ECO_SLEW_REPORTS="$(foreach corner,SS TT FF,$(SIGNOFF_OUT)/timing/func/$(corner)/max_slew.rpt)" \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)/6_0_eco.log
+	ECO_DB_IN=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES_FILE) \
+	  $(STAGE_TIME) env $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(ECO_LOGS)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# signoff rebuilds everything from the sources. signoff-checks judges the
-# layout in place, and every check runs before it fails on any of them.
+# signoff rebuilds everything from the sources, repairs the routed database
+# by the ECO stage, writes the hand-off views and judges the result. signoff-checks judges the layout
+# in RESULTS, and every check runs before it fails on any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clean
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gds
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-checks
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views RESULTS=$(ECO_RESULTS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-checks RESULTS=$(ECO_RESULTS)
 
 signoff-checks:
 	$(ORFS) vars > /dev/null
 	mkdir -p $(CHECKS)
 	status=0; \
-	signoff run signoff/occ.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	  || status=1; \
+	$(STAGE_TIME) signoff run signoff/occ.toml -D results=$(RESULTS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  2>&1 | tee $(CHECKS)/signoff.log || status=1; \
 	tclsh scripts/scan_shift.tcl $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/scan/sim \
 	  2>&1 | tee $(CHECKS)/scan_shift.txt || status=1; \
 	python3 scripts/break_chain.py $(RESULTS)/6_final.v $(CHECKS)/broken_chain.v || status=1; \
@@ -167,5 +172,7 @@ signoff-checks:
 	STAGE_DB=$(RESULTS)/2_floorplan.odb IR_WORK=$(CHECKS)/ir $(OPENROAD) scripts/ir_estimate.tcl \
 	  2>&1 | tee $(CHECKS)/ir_estimate.txt || status=1; \
 	exit $$status
+
+include flow/views.mk
 
 endif

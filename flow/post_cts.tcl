@@ -11,6 +11,43 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 
+#------------------------------------------------------------------------------
+# Macro clocks one level up
+#------------------------------------------------------------------------------
+# The tree builder balances each SRAM clock gate, whose branch is one buffer
+# deep, against the gates of the register groups, so it delays the macros
+# behind extra buffers and clocks them after the registers that drive their
+# inputs. Each macro gate is therefore taken one buffer up the tree, which
+# clocks the SRAM ahead of its address and data registers. That eases the
+# 50 ps hold of the SRAM inputs and gives the read path the same time. A
+# buffer left without load is removed after the last repair, because the
+# resizer keeps its drivers from the start of the step and fails on a
+# removed one.
+set unloaded {}
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set raised 0
+foreach inst $macros {
+  set clock_buffer [[[$inst findITerm clk] getNet] getFirstDriverInst]
+  set gate   [[[$clock_buffer findITerm A] getNet] getFirstDriverInst]
+  set leaf   [[$gate findITerm CLK] getNet]
+  set driver [$leaf getFirstDriverInst]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect [[$driver findITerm A] getNet]
+  if {[llength [$leaf getITerms]] == 1} {
+    lappend unloaded [$driver getName]
+  }
+  incr raised
+}
+puts "Macro clocks: $raised gates raised one buffer"
+estimate_parasitics -placement
+
+source [file dirname [info script]]/clock_balance.tcl
+
+#------------------------------------------------------------------------------
+# Scan enable
+#------------------------------------------------------------------------------
 # The scan enable reaches every clock gate and scan flop. Its net is
 # buffered with the enable free, because a net held constant is not
 # repaired.
@@ -89,13 +126,32 @@ for {set round 1} {$round <= 3} {incr round} {
 # because shift runs at 10 ns.
 repair_timing_helper -setup
 
+# The platform's dont-use list bars the HB delay cells with every other xp
+# cell. Hold repair alone may use them, since one delay cell replaces two
+# to four buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
 
 #------------------------------------------------------------------------------
 # Legalization
 #------------------------------------------------------------------------------
+set removed 0
+foreach name $unloaded {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} continue
+  set net [[$driver findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy $driver
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+puts "Macro clocks: $removed tree buffers without load removed"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -118,7 +118,17 @@ foreach domain {clk reg_clk} {
 #------------------------------------------------------------------------------
 # Chain order
 #------------------------------------------------------------------------------
-# Ordering units, each a flop or a synchronizer pair
+# Ordering units, each a flop or a synchronizer pair, with the clock gate or
+# clock net that clocks it
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver ne {} && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [$net getName]
+}
+
 proc placement_units {flops second_of} {
   set seconds [dict values $second_of]
   set units {}
@@ -130,7 +140,7 @@ proc placement_units {flops second_of} {
       lappend members [dict get $second_of $inst]
     }
     lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+      [expr {([$box yMin] + [$box yMax]) / 2}] $members [clock_group $inst]]
   }
   return $units
 }
@@ -167,14 +177,37 @@ proc serpentine {units upward} {
   }]
 }
 
+# Neighbours on a chain of different clock gates see the skew between the
+# gates' branches, up to 100 ps, as hold on their shift path, which was the
+# largest class of hold buffers. The units of one half strip are therefore
+# taken clock group by clock group, in the order of the groups' centres
+# along the strip, each group as a serpentine of its own.
+proc grouped_order {units upward} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set ys [lmap unit $members {lindex $unit 1}]
+    set centre [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend keyed [list [expr {$upward ? $centre : -$centre}] $group $members]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] $upward]
+  }
+  return $order
+}
+
 # Up one half of a strip and down the other, so that a chain starts and ends
 # on the side of its scan pins.
 proc loop_order {units upward} {
   set sorted [lsort -integer -index 0 $units]
   set half [expr {[llength $sorted] / 2}]
   set order {}
-  foreach unit [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] $upward] \
-      [serpentine [lrange $sorted $half end] [expr {!$upward}]]] {
+  foreach unit [concat [grouped_order [lrange $sorted 0 [expr {$half - 1}]] $upward] \
+      [grouped_order [lrange $sorted $half end] [expr {!$upward}]]] {
     lappend order {*}[lindex $unit 2]
   }
   return $order
