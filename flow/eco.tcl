@@ -2,9 +2,9 @@
 # eco.tcl    Timing repair on the routed database
 #==============================================================================
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
-# ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's extraction of that layout),
-# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN and ECO_SETUP_MARGIN; optional
-# ECO_CLOCK_MOVES and ECO_SLEW_REPORTS. Times in ps.
+# ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
+# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN and
+# ECO_SLEW_LIMIT; optional ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -20,13 +20,11 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(ECO_DB_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Functional mode, with scan_en held at 0 as sign-off holds it.
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -89,7 +87,14 @@ set leaves [lmap net [$block getNets] {
 }]
 set moves {}
 if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) ne ""} {
-  set moves [split [string trim [exec grep -v {^#} $::env(ECO_CLOCK_MOVES)]] \n]
+  set file [open $::env(ECO_CLOCK_MOVES)]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend moves [lindex $line 0]
+    }
+  }
+  close $file
 }
 foreach name $moves {
   set name [string trim $name]
@@ -136,24 +141,25 @@ foreach name $moves {
 #------------------------------------------------------------------------------
 # Slew
 #------------------------------------------------------------------------------
-# Nets with a load over the slew limit in sign-off's reports (ECO_SLEW_REPORTS)
-# get a second buffer of the driver's type, which takes the half of the loads
+# Sign-off judges slew with scan_en free, so the scan-enable nets count. A
+# buffered net with a load pin over ECO_SLEW_LIMIT at the slow corner gets a
+# second buffer of the driver's type, which takes the half of the loads
 # farther from the driver.
+unset_case_analysis [get_ports scan_en]
 set slew_nets [dict create]
-if {[info exists ::env(ECO_SLEW_REPORTS)]} {
-  foreach report $::env(ECO_SLEW_REPORTS) {
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-      if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
-      set inst [$block findInst [odb_name $inst_name]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 953 "Slew report names $inst_name, which is not in the design."
-      }
-      dict set slew_nets [[$inst findITerm $pin_name] getNet] 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::env(ECO_SLEW_LIMIT)} {
+      dict set slew_nets [$iterm getNet] 1
     }
-    close $file
   }
 }
+puts "ECO: [dict size $slew_nets] nets with a load over $::env(ECO_SLEW_LIMIT) ps of slew"
 set split 0
 foreach net [dict keys $slew_nets] {
   set driver [$net getFirstDriverInst]
@@ -187,6 +193,7 @@ foreach net [dict keys $slew_nets] {
   puts "ECO: [$net getName] split, [llength $far] of [llength $loads] loads on eco_split_$split"
   incr split
 }
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Setup and hold
@@ -201,7 +208,10 @@ set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG*}]
 # repaired by sizing, threshold-voltage swaps and pin swaps alone. Rerouted
 # nets can come out longer than estimated: the first round repaired setup to
 # 0 ps and sign-off then read -34.5 ps, hence ECO_SETUP_MARGIN.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_slack "repaired"
 
@@ -261,11 +271,16 @@ puts "ECO: [dict size $moved] cells new, moved or resized; wires removed from $r
 #------------------------------------------------------------------------------
 # The incremental global route counts the detailed wires of the untouched
 # nets against its capacity and reports congestion where there is none for
-# the detailed router, so it is allowed.
+# the detailed router, so it is allowed. With nothing changed, the routed
+# database passes through.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
-detailed_route \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+if {[dict size $moved] || $rerouted || $unrouted} {
+  detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+} else {
+  puts "ECO: nothing to repair, detailed routing skipped"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
