@@ -60,7 +60,9 @@ export PRE_FLOORPLAN_TCL        = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL            = $(PROJECT_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL              = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL                  = $(PROJECT_ROOT)/flow/pdn.tcl
-export CROSSBAR_REGION        ?= 1
+# The crossbar region of floorplan.tcl is off: at 48 x 40 um the global
+# route after the repair overflowed along its east edge.
+export CROSSBAR_REGION        ?= 0
 export CROSSBAR_REGION_WIDTH   = 48
 export CROSSBAR_REGION_HEIGHT  = 40
 export MACRO_ROWS_HALO_X        = 2

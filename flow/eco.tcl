@@ -3,8 +3,8 @@
 #==============================================================================
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
-# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN and
-# ECO_SLEW_LIMIT; optional ECO_CLOCK_MOVES. Times in ps.
+# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT,
+# ECO_PORT_SKEW and ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -63,10 +63,12 @@ global_route -start_incremental
 #------------------------------------------------------------------------------
 # Late port registers
 #------------------------------------------------------------------------------
-# A register named in ECO_CLOCK_MOVES that reaches its leaf of the tree
-# through repeaters is moved to the nearest leaf net of the same gate or
-# root, and the repeaters left without load are removed. Sign-off holds port
-# registers within 5% of the period of their mean arrival.
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival of all registers. A port register further from it than
+# ECO_PORT_SKEW at the slow corner, or one named in ECO_CLOCK_MOVES, is moved
+# to the leaf net of the same gate or root whose registers arrive nearest
+# the mean, among the leaves within 40 um, and the repeaters left without
+# load are removed.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstDriverInst]
@@ -96,6 +98,117 @@ if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) ne ""} {
   }
   close $file
 }
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} { return {} }
+  return $arrival
+}
+
+# Clock port of a register, through buffers and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} break
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^BUF} $cell]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^ICG} $cell]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set arrival [pin_arrival [get_pins "[$inst getName]/CLK"]]
+  if {$arrival ne {}} { dict lappend arrivals [clock_port $inst] $arrival }
+}
+set clock_mean [dict map {port values} $arrivals {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}]
+
+# Registers behind each input and ahead of each output, through at most a
+# few levels of logic, as the ports are registered next to their pins
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc port_registers_of {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk rst_n reg_rst_n scan_en}} continue
+    set nets [list [list [$bterm getNet] 0]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $nets]} {
+      set nets [lassign $nets item]
+      lassign $item net depth
+      if {$net eq "NULL" || $depth > 6} continue
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} continue
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} continue
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend nets [list [$other getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set port_registers [dict create]
+foreach name [port_registers_of $block] {
+  set inst [$block findInst $name]
+  set port [clock_port $inst]
+  set arrival [pin_arrival [get_pins "$name/CLK"]]
+  if {$arrival eq {} || ![dict exists $clock_mean $port]} continue
+  if {abs($arrival - [dict get $clock_mean $port]) <= $::env(ECO_PORT_SKEW)} continue
+  dict set port_registers $name $port
+}
+dict for {port mean} $clock_mean {
+  puts [format "ECO: mean clock arrival of %s registers %.1f ps" $port $mean]
+}
+puts "ECO: [dict size $port_registers] port registers beyond $::env(ECO_PORT_SKEW) ps of their clock's mean"
+# A tree whose port registers are late as a group needs a new tree, not
+# moves, so only the worst ECO_PORT_MOVES are taken.
+set ranked [lsort -real -decreasing -index 1 [lmap name [dict keys $port_registers] {
+  set port [dict get $port_registers $name]
+  list $name [expr {abs([pin_arrival [get_pins "$name/CLK"]] - [dict get $clock_mean $port])}]
+}]]
+if {[llength $ranked] > $::env(ECO_PORT_MOVES)} {
+  utl::warn FLW 955 "[llength $ranked] port registers beyond $::env(ECO_PORT_SKEW) ps; the worst $::env(ECO_PORT_MOVES) are moved."
+  set ranked [lrange $ranked 0 [expr {$::env(ECO_PORT_MOVES) - 1}]]
+}
+foreach item $ranked {
+  set name [string map {\\ {}} [lindex $item 0]]
+  if {[lsearch -exact $moves $name] < 0} { lappend moves $name }
+}
+
+proc leaf_arrival {net} {
+  set values {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set arrival [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$arrival ne {}} { lappend values $arrival }
+  }
+  if {![llength $values]} { return {} }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 foreach name $moves {
   set name [string trim $name]
   if {$name eq ""} continue
@@ -109,17 +222,24 @@ foreach name $moves {
   lassign [$inst getLocation] x y
   set best {}
   set best_distance 0
+  set best_offset 0
   foreach leaf $leaves {
     if {$leaf eq $net || [clock_root $leaf] ne $root} continue
     lassign [[$leaf getFirstDriverInst] getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
+    if {$distance > $reach} continue
+    set arrival [leaf_arrival $leaf]
+    if {$arrival eq {}} continue
+    set offset [expr {abs($arrival - [dict get $clock_mean [clock_port $inst]])}]
+    if {$best eq {} || $offset < $best_offset} {
       set best $leaf
       set best_distance $distance
+      set best_offset $offset
     }
   }
   if {$best eq {}} {
-    utl::error FLW 952 "No other leaf net of [$root getName] for $name."
+    utl::warn FLW 952 "No leaf net of [$root getName] within reach for $name; left in place."
+    continue
   }
   $pin disconnect
   $pin connect $best

@@ -64,10 +64,40 @@ set_case_analysis 0 [get_ports scan_en]
 # some leaf nets of the tree span 60 to 130 um. Those get repeaters every
 # 60 um, and a tree buffer whose loads still see more than the target is
 # upsized, a step at a time.
+set slew_target 50.0
+
+# The tree builder leaves each gate at a branch point of the tree above it,
+# up to 40 um from the first buffer of its own branch, and the ICGx1 output
+# then drives that wire at up to 126 ps of slew at SS. A gate whose output
+# slew is over the target is moved to its loads, so that the stronger tree
+# buffer above drives the distance.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set slew [get_property [get_pins "[$inst getName]/GCLK"] slew_max]
+  if {![string is double -strict $slew] || $slew <= $slew_target} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr gates_moved
+}
+puts "Clock slew: $gates_moved gates moved to their loads"
+estimate_parasitics -placement
+
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 
-set slew_target 50.0
 set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 proc tree_buffers {block} {
