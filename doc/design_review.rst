@@ -192,5 +192,21 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        state, so it could carry out a random write once the core left reset.
      - Both resets, overlapping and each for at least its minimum length, are
        required before functional operation after scan.
-     - ``+test=scan``
-     - passes
+     - ``+test=scan``; ``+test=start +first=scan`` (every flip-flop and
+       memory from a random state, as a random scan state leaves them at RTL,
+       then both resets); ``+test=start`` with each reset alone and both
+       together
+     - passes (bench runs of commit b1b1c42); the random scan state is that of
+       the RTL, where the scan ports are tied, and the gate-level chains are
+       flushed by the own scan shift simulation
+   * - Mutant 18
+     - low
+     - With 11 clusters queued, a new lane-0 cluster compared with position 10
+       on bank 0 saw bit 0 of its column tile as 0. Tiles 2k and 2k+1 then did
+       not conflict, both lanes issued together and the later cluster read the
+       older tile.
+     - No RTL change. The bench holds single clusters behind fill beats of
+       their bank row so that each one enters next to the other tile of its
+       pair.
+     - ``+test=arrival``
+     - caught (general draw 30 of 30 at commit b1b1c42)

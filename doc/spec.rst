@@ -334,11 +334,13 @@ centre. No bank channel is farther than about 135 µm from the crossbar centre,
 and the floorplan record gives the measured route length of every bank. Gaps
 beside macros narrower than the tap rule allows are blocked for placement.
 
-The crossbar slot registers and the registers of both reduction units are
-placed in an inclusive region of 48 × 40 µm centred on the centroid of the
-eight bank channels, (123.2, 88.5) µm, and other logic may share it. Left
-free, the placer put the slot registers about 26 µm east and 13 µm north of
-the centroid.
+The flow can hold the crossbar slot registers and the registers of both
+reduction units in an inclusive region centred on the centroid of the eight
+bank channels, (123.2, 88.5) µm (``CROSSBAR_REGION``). Left free, the placer
+puts the slot registers about 26 µm east and 13 µm north of the centroid. A
+region of 48 × 40 µm brought them to the centroid and cut the placed TNS from
+7.2 to 5.8 ns, but the global route after the repair overflowed along its east
+edge, so the region is off and the crossbar is placed freely.
 
 10.3 Pins
 ---------
@@ -374,10 +376,54 @@ gives about 5% drop.
 10.5 Clock distribution
 -----------------------
 
-The ``clk`` and ``reg_clk`` pins are on the south edge. Each of the 24 macros
-has its own ``occ_clock_gate`` inside its SRAM wrapper, enabled in the cycles
-in which that macro is read, written or swept, so the clock power of the
-macros follows their use (section 12). In ``shift`` mode the gates are open.
+The ``clk`` and ``reg_clk`` pins are on the south edge, in the gap between
+bank pairs 1 and 2. Each of the 24 macros has its own ``occ_clock_gate`` inside
+its SRAM wrapper, enabled in the cycles in which that macro is read, written or
+swept, so the clock power of the macros follows their use (section 12). The
+registers of each enable group have a gate of their own, 61 in all. In
+``shift`` mode the gates are open.
+
+The trees are built by the flow's clock-tree builder from the pins, with the
+scripts ``cts.tcl``, ``post_cts.tcl`` and ``clock_balance.tcl`` of the flow
+around it, in the following order.
+
+1. Wires are estimated on M5 (19 Ω/µm) and routed on M4 to M7, with BUFx4,
+   BUFx8 and BUFx12 in LVT. Leaf clusters hold up to 16 registers within
+   25 µm.
+2. Each macro's gate is placed on the macro clock pin and drives it through one
+   BUFx8, so that the enable and not the gated clock crosses the channel.
+3. The builder balances the inputs of all gates. It then delays the macro gates,
+   whose branch is one buffer deep, to match the register gates, which would
+   clock each SRAM after the registers that drive its address and data. Each
+   macro gate is therefore taken one buffer up the tree after the build.
+4. A register gate whose registers arrive more than 40 ps after the mean at SS
+   is taken one buffer up, provided its enable keeps 60 ps of slack, because
+   the builder does not balance the branches behind the gates.
+5. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
+   more than 50 ps of slew at SS is upsized.
+
+The targets follow from the timing budget (section 11) and from hold. The budget
+counts 30 ps of clock OCV, which with the 5% derates and the common path
+removed allows about 300 ps of insertion below the last common buffer. Every
+picosecond of skew between two registers is a picosecond of hold on the path
+between them, and port registers must stay within 5% of the period (44 ps) of
+the mean arrival, because the port budgets count from it.
+
+=================================  ==================  ==================
+Figure (register sinks of clk)     SS                  FF
+=================================  ==================  ==================
+Mean insertion delay               ≤ 400 ps            ≤ 250 ps
+Spread, earliest to latest         ≤ 120 ps            ≤ 75 ps
+Port registers against the mean    within 44 ps        within 44 ps
+SRAM clock pins against the mean   0 to 60 ps early    0 to 40 ps early
+Slew at any clock pin              ≤ 60 ps at TT       ≤ 60 ps at TT
+=================================  ==================  ==================
+
+The scan chains are ordered clock group by clock group, so that neighbours on a
+chain share a gate and the skew between gates does not appear as hold on the
+shift path. Hold is repaired after the tree with a 5 ps margin, with the HB
+delay cells allowed for that step alone, and the ECO stage repairs what remains
+on the extracted layout.
 
 11 Timing budget
 ================
