@@ -363,10 +363,11 @@ South  Register port, scan, clocks and resets   96
 --------------------------
 
 Signals are routed on M2 to M7. One third of the M7 tracks is reserved for
-top-level buses as evenly spaced vertical obstruction stripes, which also
-appear in the abstract. M8 and M9 carry power only. The grid has M1 and M2
-rails, M5 and M6 straps, M7 straps outside the reserved stripes, and M8 and
-M9 meshes. The M5 and M6 straps are on a 2.7 µm pitch. The M4 supply pins of
+top-level buses as evenly spaced vertical obstruction stripes. The abstract
+leaves the stripes open and blocks what the block uses of the rest of M7, so
+that the chip's buses route in the stripes. M8 and M9 carry power only. The
+grid has M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved
+stripes, and M8 and M9 meshes. The M5 and M6 straps are on a 2.7 µm pitch. The M4 supply pins of
 each macro are strapped on M5, and a tag memory, whose supply comes in on
 eight M4 bars per rail, then has about 40 via arrays per rail. The supply
 comes in from bumps on a 50 µm pitch for each rail, and each bump feeds M9 at

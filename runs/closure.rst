@@ -1,0 +1,152 @@
+Closure runs
+============
+
+The third sign-off of the block is one ``make signoff`` from a clean checkout
+at ``NUM_CORES=8``, which rebuilds synthesis to GDS, repairs the routed
+database in the ECO stage, writes the hand-off views and runs sign-off with
+the own scripts. Before it, each class of miss of run6 (runs/second_signoff.rst,
+runs/eco.rst) was traced to a cause and changed at the cause. This record
+gives those changes with the trials that decided them, then the closure
+attempts.
+
+1. Changes by class
+-------------------
+
+1.1 Clock tree and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffers.tcl`` counts the hold buffers of a database by the
+class of the endpoint they serve. On run6 the tree stage had inserted 10,265
+of them (all BUFx2, since the dont-use list bars the HB delay cells), and the
+analysis of the endpoints without them gave these causes:
+
+* Scan-in pins (4,832 buffers): neighbours on a chain sat behind different
+  clock gates, 30 ps apart on average at FF, and 1,933 of the 2,668 SI
+  endpoints failed only the 15 ps hold margin.
+* SRAM inputs (2,321): the 50 ps hold of the macro pins, with each SRAM
+  clocked 32 ps (FF) to 61 ps (SS) after its address and data registers,
+  because the tree builder delays the one-buffer macro branches to match the
+  register gates.
+* Input ports to registers (about 2,700 of the register class): the minimum
+  input delay is 0 at the mean clock arrival and the path from pin to register
+  is about 11 ps, so each needs about 42 ps.
+
+The fixes are in the flow: chains ordered clock group by clock group
+(``scan_stitch.tcl``), each SRAM gate taken one buffer up the tree after the
+build (``post_cts.tcl``), the HB delay cells released for the hold repair only,
+and a hold margin of 5 ps, since the ECO stage now repairs hold on the
+extracted layout. Trials of the tree stage on one placement gave the next
+table (``scripts/hold_buffers.tcl`` and ``scripts/clock_report.tcl`` at SS,
+placement parasitics).
+
+====================================  ========  ==========  =========  =========
+Tree stage                            Hold      Spread at   Setup WNS  TNS (ns)
+                                      buffers   SS (ps)     SS (ps)
+====================================  ========  ==========  =========  =========
+run6 (RTL 6834102)                    10,265    117.9       -15.4      -0.48
+trial C: fixes above                  1,278     174.0       -53.0      -6.54
+trial E: C and late gates raised      1,281     160.8       -33.9      -7.56
+trial F: E and gate slew fix          1,252     160.8       -33.4      -7.74
+====================================  ========  ==========  =========  =========
+
+The hold buffers fell by 88%, split in trial F into 200 on SRAM inputs, 759
+on register D pins (most on input-port paths, one HB4 each), 105 on scan-in
+pins and 400 ahead of logic gates. The spread rose, because the builder leaves
+each register gate at a branch point of the tree above it: the crossbar's 576
+registers came out 108 ps after the mean before repair, behind a 41 um run of
+gated clock from an ICGx1. ``clock_balance.tcl`` takes a gate more than 40 ps
+late one buffer up where its enable keeps 60 ps of slack, which took the worst
+setup from -53.0 to -33.9 ps, and ``post_cts.tcl`` moves a gate whose output
+slew exceeds 50 ps at SS to its loads (126 to 43 ps). The fill entry
+registers, 284 behind each of two gates spread along the north edge, still
+arrive up to 99 ps after the mean at this stage.
+
+1.2 Setup at SS
+~~~~~~~~~~~~~~~
+
+The read pointer of the fill skid buffer selected the whole 284-bit head,
+and its beat and tag-parity bits fed the fill arbitration of the issue queue.
+The beat and parity are now registered for the next head (runs/rtl_freeze.rst,
+section 3), and the bench, coverage and both mutant draws were rerun on it.
+The worst paths after the tree are now the crossbar to reduction paths, the
+reduction to the verdict, the queue count into the queue and two clock-gate
+enables, all at -17 to -34 ps in trial E.
+
+1.3 Bank routes and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south bank row is placed MX and R180, raised by four cell rows (1.08 um)
+so that its pins stay on the M4 tracks, which brings its read pins next to
+the band. A crossbar region of 48 x 40 um at the centroid of the bank channels
+moved the slot registers from (149.2, 101.4) to (127.7, 88.9) um, cut the
+placed TNS from 7.2 to 5.8 ns and the largest Manhattan read distance from
+203.8 to 169.9 um. Its global route then overflowed (section 2.1), so the
+region is off in the closure flow. The outer pair columns lie about 97 um
+east or west of the centroid, and their read pins reach 44 to 62 um from the
+band's centre line, so their shortest route to any common centre exceeds
+135 um.
+
+1.4 Power grid
+~~~~~~~~~~~~~~
+
+The M5 and M6 straps are on a 2.7 um pitch instead of 5.4 um. The own
+estimate at the floorplan, with every macro clocked every cycle (131 mW),
+went from 26.6 mV (VSS) and 23.7 mV (VDD) to 19.6 mV and 16.2 mV against
+21 mV. Tag memory straps of their own in a macro grid were tried first: with
+M5 alone the straps over two of the memories lost their connection to M6
+(PSM-0069), and with their own M6 straps the drop rose to 28.9 mV.
+
+1.5 Constraints
+~~~~~~~~~~~~~~~
+
+``constraints/func.sdc`` holds ``scan_en`` at 0 in every reader. The flow
+releases it for the placement design repair (``pre_resize.tcl`` and
+``post_resize.tcl``) and for the tree-stage repair and hold repair
+(``post_cts.tcl``), so that its net is buffered and the shift paths get their
+hold buffers. Every stage report now shows the functional view.
+
+1.6 Resets from a random state and mutant 18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs ``+test=start`` with every flip-flop and memory at a random
+value (Verilator's random reset with fixed seeds), then the core reset alone,
+the register-port reset alone, both, and both after a scan phase, each at its
+minimum length, with checked traffic and a second reset under traffic. All
+pass, and each fails when its reset is left out. ``+test=arrival`` fills the
+issue queue to eleven so that a new cluster meets the other tile of its pair,
+and kills general mutant 18 (30 of 30). The bench allows twelve runs, so
+related tests share runs.
+
+1.7 ECO stage
+~~~~~~~~~~~~~
+
+``make signoff`` runs ``make eco`` on the routed database. The stage reads the
+flow's own extraction, which is the one sign-off makes, and takes all its
+settings from ``flow/backend.mk``: hold margin 5 ps, setup margin 10 ps,
+slew limit 300 ps (found by query with ``scan_en`` free), and port registers
+more than 35 ps from their clock's mean arrival, found by query and moved to
+the leaf net of the same gate that arrives nearest the mean (at most 24).
+``flow/eco_clock_moves.txt`` can name further registers, each with its
+reason; it is empty. When nothing needs repair, the routed database passes
+through without detailed routing. On run6 the stage found the three
+scan-enable nets over the slew limit and took setup from -11.2 to +13.1 ps
+before routing.
+
+2. Closure attempts
+-------------------
+
+2.1 Attempt 1 (commit d3f27ce), stopped in global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 11:11 with the crossbar region on, it reached the tree stage as
+trial E and routed globally with 0 overflow after 16 extra iterations. The
+incremental route after the design repair then stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report of the last pass lists 37 horizontal overflows of one
+track, all in the column of gcells at x = 145.9 to 146.5 um, y = 73 to
+103 um, on the east edge of the region (99.2 to 147.2 um), on nets of the
+reduction slots. The region packs the reduction logic against its edge,
+where its outputs turn east towards the verdict unit. Attempt 2 runs with the
+region off.
