@@ -231,26 +231,47 @@ proc pin_edge {inst} {
 }
 
 # Rows: banks 0 to 7 (qy 0 and 1) in the north row, 8 to 15 in the south row.
+# The north row is flush with the core edge. The south row is mirrored about
+# x, so that the read pins face the band, and raised by the fewest cell rows
+# that put its pins on the M4 tracks (section 10.2 of the specification).
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set m4_tracks  [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_offset  [lindex $m4_tracks 0]
+set m4_pitch   [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set bank_master [[dict get $banks 0] getMaster]
+set read_pin   [[lindex [[$bank_master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set read_y     [expr {([$read_pin yMin] + [$read_pin yMax]) / 2}]
+set south_rows -1
+for {set rows 0} {$rows < 16} {incr rows} {
+  set y0 [expr {[$core yMin] + round($rows * $row_height * $dbu)}]
+  if {($y0 + [$bank_master getHeight] - $read_y - $m4_offset) % $m4_pitch == 0} {
+    set south_rows $rows
+    break
+  }
+}
+set south_planned [expr {$south_rows * $row_height}]
 set not_flush {}
 set north_gap 0.0
 set south_gap 0.0
 dict for {index inst} $banks {
   set box [$inst getBBox]
+  set read [[$inst findITerm {rd_out[0]}] getBBox]
+  set read_high [expr {([$read yMin] + [$read yMax]) / 2 > ([$box yMin] + [$box yMax]) / 2}]
   if {$index < 8} {
     set gap [microns [expr {[$core yMax] - [$box yMax]}]]
     set north_gap [expr {max($north_gap, $gap)}]
+    if {$gap < 0 || $gap >= $row_height} { lappend not_flush "bank $index [format %.3f $gap] um" }
+    if {$read_high} { lappend not_flush "bank $index read pins away from the band" }
   } else {
     set gap [microns [expr {[$box yMin] - [$core yMin]}]]
     set south_gap [expr {max($south_gap, $gap)}]
-  }
-  if {$gap < 0 || $gap >= $row_height} {
-    lappend not_flush "bank $index [format %.3f $gap] um"
+    if {$south_rows < 0 || abs($gap - $south_planned) > 0.0005} { lappend not_flush "bank $index [format %.3f $gap] um" }
+    if {!$read_high} { lappend not_flush "bank $index read pins away from the band" }
   }
 }
 judge bank_rows [expr {![llength $not_flush]}] \
-  [format "8 north and 8 south, largest gap to the core edge %.3f um north, %.3f um south (below one row, %.3f um)%s" \
-  $north_gap $south_gap $row_height [expr {[llength $not_flush] ? "; off: [join $not_flush {, }]" : ""}]]
+  [format "8 north and 8 south, read pins facing the band; gap to the core edge %.3f um north (below one row, %.3f um), %.3f um south (planned %d rows, %.3f um)%s" \
+  $north_gap $row_height $south_gap $south_rows $south_planned [expr {[llength $not_flush] ? "; off: [join $not_flush {, }]" : ""}]]
 
 # Pairs: bank b and bank b^4 hold quad column b%4 in one row, and their pin
 # edges face a shared channel between them.
