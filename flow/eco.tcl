@@ -362,6 +362,37 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
+# The incremental detailed route lost the pin access of an untouched
+# neighbour in the second closure attempt (DRT-1231 on the SE pin of a scan
+# flip-flop beside new hold buffers). Cells within a micrometre of a new,
+# moved or resized cell are therefore rerouted too.
+set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set reach    [$block getDbUnitsPerMicron]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+}
+set neighbours [dict create]
+foreach name [dict keys $moved] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins [list $bx $by]]} continue
+      foreach other [dict get $bins [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        dict set neighbours [$other getName] 1
+      }
+    }
+  }
+}
 set rerouted 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -370,7 +401,8 @@ foreach net [$block getNets] {
   set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set cell [[$iterm getInst] getName]
+      if {[dict exists $moved $cell] || [dict exists $neighbours $cell]} {
         set changed 1
         break
       }
@@ -384,7 +416,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "ECO: [dict size $moved] cells new, moved or resized; wires removed from $rerouted changed nets, $unrouted had none"
+puts "ECO: [dict size $moved] cells new, moved or resized, [dict size $neighbours] cells beside them; wires removed from $rerouted nets, $unrouted had none"
 
 #------------------------------------------------------------------------------
 # Routing, fill and supplies
