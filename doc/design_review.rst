@@ -28,8 +28,8 @@ budgets, SRAM hold at FF, and the cell estimate.
 ==========
 
 The findings are listed in the next table. The status gives the result of
-the covering test or run at commit 58ae2fa (bench, placed timing) or the run
-record named in the covering column. Bench runs are runs of the
+the covering bench run at commit b1b1c42, or of the run named in the status
+column. Bench runs are runs of the
 top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
 
 .. list-table::
@@ -83,8 +83,9 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - Each macro clock is gated on its accesses, the grid is sized for about
        130 mW, and each bump feeds several points on the straps beneath it.
      - Own IR estimate at the floorplan, ``signoff`` power and ir
-     - open: own estimate 23.7 mV on VDD and 26.6 mV on VSS against 21 mV
-       (run6 floorplan); sign-off 2.36% on the workload (ECO round 1)
+     - passes: own estimate 16.2 mV on VDD and 19.6 mV on VSS against 21 mV
+       at the floorplan, sign-off 1.84% on the workload (closure attempt 2,
+       runs/closure.rst)
    * - R5
      - medium
      - A completed tile stayed in progress. A refill of it with swapped depths
@@ -115,8 +116,9 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        needed about 809 ps against about 750 ps.
      - The reduction takes three cycles of two levels, with the compare in
        the third. The latency is 9 cycles, with one in reserve.
-     - Placed timing at SS, ``+test=latency,pair``
-     - latency 9 passes; placed WNS -40.8 ps
+     - Routed timing at SS, ``+test=latency,pair``
+     - latency 9 passes; routed setup -6.4 ps at SS on two reduction paths
+       (slot maximum to row maximum) before the ECO stage, closure attempt 2
    * - R8
      - medium
      - A fill beat takes a whole bank row, and the rate claim left fills out.
@@ -152,8 +154,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        to 90 ps, and had the SRAM figures of 218 and 240 ps swapped.
      - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
        the macro Liberty and 240 ps after the 10% derate.
-     - Placed timing at SS
-     - placed WNS -40.8 ps
+     - Routed timing at SS
+     - open: routed setup -6.4 ps at SS (closure attempt 2, runs/closure.rst)
    * - R12
      - high
      - After a sweep or reset cut a tile short, its remaining beats 2 and 3

@@ -150,3 +150,117 @@ track, all in the column of gcells at x = 145.9 to 146.5 um, y = 73 to
 reduction slots. The region packs the reduction logic against its edge,
 where its outputs turn east towards the verdict unit. Attempt 2 runs with the
 region off.
+
+2.2 Attempt 2 (commit bbaa37e), stopped in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 11:55 with the region off, it ran from synthesis to the routed
+and filled database without a stop and with 0 detailed-route violations.
+The figures of each stage follow.
+
+==================  =========  ========  =========  ========  ==========
+Stage               Setup WNS  TNS (ps)  Hold WNS   Hold      Spread at
+                    SS (ps)              FF (ps)    buffers   SS (ps)
+==================  =========  ========  =========  ========  ==========
+Clock tree          -36.2      -3,871    +0.7       1,656     not run
+Global route        -18.1      -160.7    +5.0       1,724     not run
+Routed (6_final)    -6.4       -7.3      -8.4       1,724     153.8
+==================  =========  ========  =========  ========  ==========
+
+The routed database missed setup by 6.4 ps on 2 endpoints before the ECO,
+and hold by 8.4 ps at FF. Against run6 it has 84% fewer hold buffers (1,724
+against 10,585), and its clock insertion at SS is 339.9 ps on average against
+358.6 ps, but its spread is 153.8 ps against 117.9 ps: the tree stage raised
+27 gates that were 40 to 141 ps late, most of them the 16-register gates of
+the reorder entries of the verdict unit, and the latest register is still a
+bank address register at 431.6 ps. The SRAM clocks arrive 1.7 ps before the mean
+register on average (338.2 ps), within the 0 to 60 ps of the plan, but they
+spread over 138.9 ps.
+
+The ECO stage then read the flow's extraction and repaired setup to -0.1 ps
+and hold to +5.1 ps with 228 new, moved or resized cells. It found 343 port
+registers more than 35 ps from the mean arrival, nearly all of them the
+cluster-in and fill entry registers, and moved none, because no leaf of
+their gate lay within 40 um. The incremental detailed route then stopped
+eleven minutes in::
+
+    [ERROR DRT-1231] Pin u_crossbar.quad\[428\]$_DFFE_PP_/SE does not have access point
+
+That pin's net had not changed, and ``make signoff`` did not reach the views
+or sign-off. The ECO stage now reroutes the nets of every cell within 1 um of
+a changed cell (commit c46a2b0), as the flow's notes on ECOs advise. Run by
+``make eco ECO_VARIANT=eco2`` on the same database, it removed the wires of
+5,104 nets (3,902 cells beside the 228 changed ones) and stopped on the same
+pin after 20 minutes, so the pin itself has no access point left beside the
+new cells, and rerouting its neighbours does not restore it. That remains
+open. Wall
+time and peak memory of each stage, from ``scripts/stage_times.py``:
+
+===========================  ==========  ============
+Stage                        Wall (min)    Peak (GiB)
+===========================  ==========  ============
+synthesis (3 steps)                 2.0          0.80
+floorplan (4 steps)                 1.8          0.94
+placement (5 steps)                10.4          1.64
+clock tree                          9.8          1.75
+global route                       11.5          2.70
+detailed route                     57.9         27.02
+fill, merge, final report           8.5          3.95
+ECO stage, to the stop             11.4         27.44
+===========================  ==========  ============
+
+The run took 126 minutes from its start to the stop.
+
+2.3 Sign-off of attempt 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of attempt 2, before the ECO stage, was judged with
+``make signoff-checks`` in its work area (19 minutes, 9.3 GB) and recorded
+with ``signoff run --record`` (runs/signoff.csv). The verdict was SIGNOFF
+FAIL with 25 checks passed and slack, clocks and record failed; the record
+failed only because runs/signoff.csv still held run6's figures, and the
+other two are the rows of signoff/pending.
+
+==========  ======  ===========================================================
+Check       Result  Figure
+==========  ======  ===========================================================
+slack       fail    setup -6.4 ps at SS on 2 endpoints (reduction slot maximum
+                    to row maximum); hold -8.4 ps at FF on 58 SRAM write-data
+                    pins, in func and shift
+clocks      fail    port skew 59.7 ps at SS against 44.45 ps, 178 of 983 port
+                    registers over, the cluster-in entry registers early; clock
+                    slew 50.8 ps, latency 317.3 ps, skew 149.1 ps
+ir          pass    12.9 mV (1.84%) on the workload
+power       pass    81.0 mW at TT on the workload, 51.9 mW of it in the macros
+drc, lvs    pass    0 DRC on the drawn windows, LVS of the routed GDS
+others      pass    function, equiv, gatesim, mutants (30 of 30, control 20 of
+                    20), electrical, grid, routing, corners, goals
+==========  ======  ===========================================================
+
+The own scripts on the same database: scan shift passes on all eight chains
+and fails on the netlist with a broken chain, the clock report passes at
+every corner and mode, no signal wire lies in the M7 stripes, the floorplan
+targets pass, the SLVT share is 6.1%, the four-state reset simulation passes,
+the IR estimate at the floorplan reads 19.6 mV on VSS and 16.2 mV on VDD
+against 21 mV, and the bank routes fail (204.0 um longest, six banks over,
+runs/floorplan_record.rst).
+
+3. Open after closure
+---------------------
+
+Three classes remain open after these attempts, each with its cause.
+
+* Port skew: the gates of the entry registers of the cluster-in and fill
+  ports each hold about 280 registers spread along a die edge, and the tree
+  behind them spreads by up to 130 ps. Moving single registers does not
+  reach that; the gates must be split by pin slice, so that each branch is
+  local.
+* The ECO stage's incremental detailed route loses the pin access of an SE
+  pin beside new hold cells (DRT-1231), with and without the neighbours
+  rerouted, so the repaired database of -0.1 ps setup and +5.1 ps hold was
+  not routed.
+* Bank routes: with the crossbar placed freely, six banks exceed 135 um; with
+  the region that centres it, global routing overflowed at the region's edge.
+
+No attempt reached a full ``make signoff`` with SIGNOFF PASS, so the block is
+not signed off.

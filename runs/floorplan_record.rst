@@ -2,9 +2,10 @@ Floorplan record
 ================
 
 The floorplan is the one of the specification (section 10): two rows of
-eight data banks flush with the north and south core edges, mirrored in
-pairs about 12 um channels, and the eight tag memories in the middle band
-west of the centre. The outline is the frozen one (runs/rtl_freeze.rst),
+eight data banks at the north and south core edges, mirrored in pairs about
+12 um channels, with the south row mirrored about x so that its read pins
+face the band, and the eight tag memories in the middle band west of the
+centre. The outline is the frozen one (runs/rtl_freeze.rst),
 246.402 x 176.040 um.
 
 1. Bank route lengths
@@ -12,43 +13,46 @@ west of the centre. The outline is the frozen one (runs/rtl_freeze.rst),
 
 The next table gives the routed length from each bank's read pins to the
 crossbar, measured by ``scripts/bank_routes.tcl`` on the routed database of
-work area ``run6`` (section 1 of runs/second_signoff.rst). For each read
-data net it follows the wire from the ``rd_out`` pin through repeaters to
-the slot registers of the crossbar, whose centre is at (140.871, 104.494)
-um. Quad column qx and row qy place the bank; rows 0 and 1 are north, rows 2
-and 3 south. The table was copied from the script's output.
+closure attempt 2 (commit bbaa37e, before its ECO stage; runs/closure.rst).
+For each read data net it sums the wire from the ``rd_out`` pin through
+repeaters to the slot registers of the crossbar, whose centre is at
+(149.154, 101.360) um. Quad column qx and row qy place the bank; rows 0 and 1
+are north, rows 2 and 3 south. The last column gives run6 (RTL 6834102),
+before the south row was mirrored.
 
-====  ==  ==  ==============  =============  =======
-Bank  qx  qy  Mean net (um)   Longest (um)   Verdict
-====  ==  ==  ==============  =============  =======
-0     0   0   137.0           151.4          over
-1     1   0   53.6            70.0           within
-2     2   0   36.9            45.8           within
-3     3   0   76.4            97.5           within
-4     0   1   123.8           139.1          over
-5     1   1   43.4            59.3           within
-6     2   1   44.4            56.8           within
-7     3   1   85.9            107.3          within
-8     0   2   202.7           220.7          over
-9     1   2   117.7           132.5          within
-10    2   2   102.9           118.6          within
-11    3   2   142.5           177.2          over
-12    0   3   189.9           203.6          over
-13    1   3   109.5           127.1          within
-14    2   3   108.9           125.5          within
-15    3   3   150.4           180.4          over
-====  ==  ==  ==============  =============  =======
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  run6 longest (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   145.8           160.6          over     151.4
+1     1   0   66.5            84.9           within   70.0
+2     2   0   41.6            58.4           within   45.8
+3     3   0   67.6            90.7           within   97.5
+4     0   1   129.5           145.7          over     139.1
+5     1   1   55.9            71.7           within   59.3
+6     2   1   44.4            67.0           within   56.8
+7     3   1   77.3            96.4           within   107.3
+8     0   2   176.5           204.0          over     220.7
+9     1   2   96.9            129.8          within   132.5
+10    2   2   72.3            92.9           within   118.6
+11    3   2   98.3            142.8          over     177.2
+12    0   3   161.3           199.5          over     203.6
+13    1   3   85.9            120.6          within   127.1
+14    2   3   75.4            101.0          within   125.5
+15    3   3   107.1           146.7          over     180.4
+====  ==  ==  ==============  =============  =======  ===================
 
 2. Against the plan
 -------------------
 
 The plan puts no bank channel farther than about 135 um from the crossbar
 centre, and the script holds the longest routed net of each bank to that
-figure. Six banks are over, all in the outer pair columns. The south row is
-worse than the north by 40 to 70 um, because its read pins lie at the south
-end of the west or east pin edge, the far side from the middle band.
-Mirroring the south row about the x axis would bring them to the band side,
-but puts the pins off the M4 tracks unless the row is moved by a fraction of
-a track. That change is not made, and the read stage still meets setup at
-sign-off, where the worst paths are in the issue queue and not in the bank
-reads.
+figure. Mirroring the south row shortened its longest nets by 3 to 35 um,
+but six banks are still over, all in the outer pair columns. Those columns
+lie about 97 um east or west of the centroid of the channels, and their read
+pins reach 44 to 62 um from the band's centre line, so no common centre is
+within 135 um of all their read pins. The placer also leaves the crossbar
+26 um east and 13 um north of that centroid. A region that held the slot and
+reduction registers at the centroid brought the largest Manhattan distance
+from 203.8 to 169.9 um at placement, but its global route overflowed
+(runs/closure.rst, section 2.1), so it is off. The read stage meets setup at
+sign-off; the worst paths are in the reduction, not in the bank reads.

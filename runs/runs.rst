@@ -3,29 +3,41 @@ Runs
 
 The next table lists every run that decided something, in order. Slacks are
 at SS for setup and FF for hold, in ps; TNS in ns; area is the standard-cell
-area in um2 (macros take another 11,940 um2).
+area in um2 (macros take another 11,940 um2). Hold buffers are counted by
+``scripts/hold_buffers.tcl`` and the insertion spread of the clk registers
+at SS by ``scripts/clock_report.tcl``.
 
-===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
-Run                  RTL       Stage     WNS      TNS     Hold       Overflow   DRC count   Notes
-===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
-first_synthesis      48d6aa1   synth     n/a      n/a     n/a        n/a        n/a         55,960 cells, 6,233 um2
-trial round 1        a3e3802   place     -119.6   -92.6   not run    not run    not run     no scan
-trial round 2        5d8be64   place     -85.2    -63.4   not run    not run    not run     no scan
-trial round 3        4869f3e   place     -85.0    -7.0    not run    not run    not run     no scan
-trial round 4        48d6aa1   place     -40.8    -5.7    not run    not run    not run     scan in, chains stitched
-trial round 5 (CI)   6834102   place     +4.3     0       -13.0      not run    not run     func view, scan_en at 0
-back end pass 1      48d6aa1   grt       -119.5   -47.9   +9.7       0          not run     late clock-gate enable
-first sign-off       48d6aa1   signoff   -83.9    -7.1    -4.3       0          0           SIGNOFF FAIL
-run6 clock tree      6834102   cts       -15.4    -0.48   +14.2      n/a        n/a         10,265 hold buffers
-run6 global route    6834102   grt       -13.0    -1.31   +15.0      0          n/a         resumed, scan_en held at 0
-run6 sign-off        6834102   signoff   -11.2    -0.33   -1.1       0          0           SIGNOFF FAIL, 5 checks
-run6 ECO round 1     6834102   signoff   -34.5    -0.43   +6.3       n/a        0           SIGNOFF FAIL, setup only
-run6 ECO round 2     6834102   signoff   -1.8     -0.002  +6.4       n/a        0           SIGNOFF OPEN, setup only
-===================  ========  ========  =======  ======  =========  =========  ==========  ==============================
+===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
+Run                  RTL       Stage     WNS      TNS     Hold       Overflow   DRC count   Hold      Spread    Notes
+                                                                                            buffers   at SS
+===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
+first_synthesis      48d6aa1   synth     n/a      n/a     n/a        n/a        n/a         n/a       n/a       55,960 cells, 6,233 um2
+trial round 1        a3e3802   place     -119.6   -92.6   not run    not run    not run     n/a       n/a       no scan
+trial round 2        5d8be64   place     -85.2    -63.4   not run    not run    not run     n/a       n/a       no scan
+trial round 3        4869f3e   place     -85.0    -7.0    not run    not run    not run     n/a       n/a       no scan
+trial round 4        48d6aa1   place     -40.8    -5.7    not run    not run    not run     n/a       n/a       scan in, chains stitched
+trial round 5 (CI)   6834102   place     +4.3     0       -13.0      not run    not run     n/a       n/a       func view, scan_en at 0
+back end pass 1      48d6aa1   grt       -119.5   -47.9   +9.7       0          not run     not run   not run   late clock-gate enable
+first sign-off       48d6aa1   signoff   -83.9    -7.1    -4.3       0          0           not run   not run   SIGNOFF FAIL
+run6 clock tree      6834102   cts       -15.4    -0.48   +14.2      n/a        n/a         10,265    117.9     BUFx2 only, margin 15 ps
+run6 global route    6834102   grt       -13.0    -1.31   +15.0      0          n/a         10,565    not run   resumed, scan_en held at 0
+run6 sign-off        6834102   signoff   -11.2    -0.33   -1.1       0          0           not run   not run   SIGNOFF FAIL, 5 checks
+run6 ECO round 1     6834102   signoff   -34.5    -0.43   +6.3       n/a        0           not run   not run   SIGNOFF FAIL, setup only
+run6 ECO round 2     6834102   signoff   -1.8     -0.002  +6.4       n/a        0           10,585    117.9     SIGNOFF OPEN, setup only
+tree trial C         c391129   cts       -53.0    -6.54   +2.6       n/a        n/a         1,278     174.0     crossbar region, see closure.rst
+tree trial E         c391129   cts       -33.9    -7.56   +2.5       n/a        n/a         1,281     160.8     late gates raised
+tree trial F         c391129   cts       -33.4    -7.74   +2.5       n/a        n/a         1,252     160.8     gate output slew fixed
+closure attempt 1    c391129   grt       n/a      n/a     n/a        GRT-0116   not run     1,281     160.8     stopped, region edge congested
+closure 2 tree       c391129   cts       -36.2    -3.87   +0.7       n/a        n/a         1,656     not run   region off, flow bbaa37e
+closure 2 route      c391129   grt       -18.1    -0.16   +5.0       0          n/a         1,724     not run   flow bbaa37e
+closure 2 sign-off   c391129   signoff   -6.4     -0.007  -8.4       0          0           1,724     153.8     SIGNOFF FAIL, ECO stopped (DRT-1231)
+closure 2 ECO        c391129   eco       -0.1     n/a     +5.1       n/a        not run     n/a       n/a       repaired, not routed (DRT-1231)
+===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
 and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_first_pass.rst``
 (clock tree and global route), ``first_signoff.rst`` (first full run),
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
-(run6), ``eco.rst`` (ECO rounds on run6), ``floorplan_record.rst`` (bank
-route lengths).
+(run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
+tree trials and the closure attempts), ``floorplan_record.rst`` (bank route
+lengths), ``views.rst`` (timing models against the block).
