@@ -215,11 +215,14 @@ The run took 126 minutes from its start to the stop.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed database of attempt 2, before the ECO stage, was judged with
-``make signoff-checks`` in its work area (19 minutes, 9.3 GB) and recorded
-with ``signoff run --record`` (runs/signoff.csv). The verdict was SIGNOFF
-FAIL with 25 checks passed and slack, clocks and record failed; the record
-failed only because runs/signoff.csv still held run6's figures, and the
-other two are the rows of signoff/pending.
+``make signoff-checks`` in its work area (19 minutes, 9.3 GB). The verdict was
+SIGNOFF FAIL with 25 checks passed and slack, clocks and record failed; the
+record failed only because runs/signoff.csv still held run6's figures. A
+second run with ``--record`` and the committed views wrote runs/signoff.csv
+from this database and read SIGNOFF FAIL with 27 checks passed (rebuilt
+among them) and slack and clocks failed, the rows now in signoff/pending; it
+read the pending list of run6, which the new rows replaced after it
+started.
 
 ==========  ======  ===========================================================
 Check       Result  Figure

@@ -4,16 +4,16 @@ occ,bench_cycles,5689
 occ,bench_latency_cycles,9
 occ,bench_window_end_ns,4805.49
 occ,bench_window_start_ns,1249.49
-occ,cell_area_um2,7909.11
+occ,cell_area_um2,7283.45
 occ,core_area_um2,41273.6
 occ,die_area_um2,43376.6
 occ,excepted_endpoints,740
 occ,exceptions,14
-occ,hold_slack_ns,0.006443
+occ,hold_slack_ns,-0.008354
 occ,max_delays_ns,0.889
 occ,period_ns,0.889
-occ,power_mw,82.3899
-occ,setup_slack_ns,-0.001836
-occ,synth_cells,52740
-occ,timed_endpoints,28340
-occ,wire_length_um,537226
+occ,power_mw,81.0305
+occ,setup_slack_ns,-0.00637
+occ,synth_cells,51705
+occ,timed_endpoints,28356
+occ,wire_length_um,506045
