@@ -30,8 +30,10 @@ ECO stage, whose incremental detailed route lost the access to one SE pin
 (DRT-1231). That routed database, before the ECO stage, was judged with
 `make signoff-checks`: SIGNOFF FAIL, 25 checks pass, and slack (setup -6.4 ps
 at SS on 2 endpoints, hold -8.4 ps at FF on 58 SRAM write-data pins), clocks
-(port skew 59.7 ps against 44.45 ps) and the own bank-route check fail. These
-are the rows of signoff/pending. The views in `views/` and `doc/pin_order.rst`
+(port skew 59.7 ps against 44.45 ps) and record fail. The record has since
+been renewed from this database (runs/signoff.csv). Of the own scripts, the
+bank-route check fails. The slack, clocks and bank-route misses are the rows
+of signoff/pending. The views in `views/` and `doc/pin_order.rst`
 come from the same database. Release 1.0 has not been taken, because no run
 has reached SIGNOFF PASS.
 
