@@ -4,7 +4,8 @@
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
 # ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT,
-# ECO_PORT_SKEW and ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
+# ECO_PORT_SKEW, ECO_PORT_MOVES and ECO_ROUTE_RETRIES; optional
+# ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -104,26 +105,7 @@ proc pin_arrival {pin} {
   return $arrival
 }
 
-# Clock port of a register, through buffers and clock gates
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL"} break
-    set cell [[$driver getMaster] getName]
-    if {[regexp {^BUF} $cell]} {
-      set net [[$driver findITerm A] getNet]
-    } elseif {[regexp {^ICG} $cell]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      break
-    }
-  }
-  return {}
-}
+source [file dirname [info script]]/port_registers.tcl
 
 set arrivals [dict create]
 foreach inst [$block getInsts] {
@@ -135,40 +117,6 @@ set clock_mean [dict map {port values} $arrivals {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }]
 
-# Registers behind each input and ahead of each output, through at most a
-# few levels of logic, as the ports are registered next to their pins
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-proc port_registers_of {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk rst_n reg_rst_n scan_en}} continue
-    set nets [list [list [$bterm getNet] 0]]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    while {[llength $nets]} {
-      set nets [lassign $nets item]
-      lassign $item net depth
-      if {$net eq "NULL" || $depth > 6} continue
-      foreach iterm [$net getITerms] {
-        if {$input != [$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} continue
-        if {[is_register $inst]} {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} continue
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend nets [list [$other getNet] [expr {$depth + 1}]]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
 set port_registers [dict create]
 foreach name [port_registers_of $block] {
   set inst [$block findInst $name]
@@ -426,10 +374,78 @@ puts "ECO: [dict size $moved] cells new, moved or resized, [dict size $neighbour
 # the detailed router, so it is allowed. With nothing changed, the routed
 # database passes through.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+# A detailed route on the routed database can still stop with DRT-1231 (a
+# pin without an access point) on a net that was not touched, since the
+# wires left in place around it block the access points that the first route
+# used. The nets of the failing cell and of every cell within a micrometre of
+# it then lose their wires too, and the route runs again, at most
+# ECO_ROUTE_RETRIES times; after that every signal wire is removed and the
+# route runs once more on the global route, which takes about an hour.
+# Any other error stops the stage.
+proc eco_failing_cell {text} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    return NULL
+  }
+  set block [ord::get_db_block]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  utl::error FLW 957 "DRT-1231 names pin $pin, whose cell is not in the database."
+}
+
+proc eco_unroute_around {inst reach} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set count 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 if {[dict size $moved] || $rerouted || $unrouted} {
-  detailed_route \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set inst [eco_failing_cell $route_log]
+    if {$inst eq "NULL"} {
+      utl::error FLW 958 "detailed_route stopped: $message"
+    }
+    if {$attempt > $::env(ECO_ROUTE_RETRIES)} {
+      utl::error FLW 959 "detailed_route stopped on DRT-1231 at [$inst getName] with every signal wire removed."
+    }
+    if {$attempt == $::env(ECO_ROUTE_RETRIES)} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+      utl::warn FLW 960 "DRT-1231 at [$inst getName] after $attempt retries: wires removed from all $count signal nets, detailed_route runs on the global route."
+      continue
+    }
+    set count [eco_unroute_around $inst $reach]
+    utl::warn FLW 956 "DRT-1231 at [$inst getName]: wires removed from $count more nets, detailed_route runs again."
+  }
 } else {
   puts "ECO: nothing to repair, detailed routing skipped"
 }
