@@ -104,11 +104,10 @@ ECO_REPORTS          = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
 ECO_LOGS             = $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
 ECO_CLOCK_MOVES_FILE = $(CURDIR)/flow/eco_clock_moves.txt
 ECO_SETUP_MARGIN     = 10
-ECO_HOLD_MARGIN      = 5
+ECO_HOLD_MARGIN      = 10
 ECO_SLEW_LIMIT       = 300
 ECO_PORT_SKEW        = 35
 ECO_PORT_MOVES       = 24
-ECO_ROUTE_RETRIES    = 4
 STAGE_TIME           = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.'
 
 eco:
@@ -119,7 +118,7 @@ eco:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(FLOW_VARS) PROJECT_SDC=$(CURDIR)/constraints/func.sdc \
 	ECO_DB_IN=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
-	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_MOVES=$(ECO_PORT_MOVES) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
+	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_MOVES=$(ECO_PORT_MOVES) \
 	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES_FILE) \
 	  $(STAGE_TIME) env $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(ECO_LOGS)/6_0_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -4,8 +4,7 @@
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
 # ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT,
-# ECO_PORT_SKEW, ECO_PORT_MOVES and ECO_ROUTE_RETRIES; optional
-# ECO_CLOCK_MOVES. Times in ps.
+# ECO_PORT_SKEW and ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -300,7 +299,7 @@ foreach inst $locked {
 check_placement -verbose
 
 #------------------------------------------------------------------------------
-# Wires of changed nets
+# Changed cells and nets
 #------------------------------------------------------------------------------
 set moved [dict create]
 foreach inst [$block getInsts] {
@@ -310,142 +309,57 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-# The incremental detailed route lost the pin access of an untouched
-# neighbour in the second closure attempt (DRT-1231 on the SE pin of a scan
-# flip-flop beside new hold buffers). Cells within a micrometre of a new,
-# moved or resized cell are therefore rerouted too.
-set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
-set reach    [$block getDbUnitsPerMicron]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
-}
-set neighbours [dict create]
-foreach name [dict keys $moved] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins [list $bx $by]]} continue
-      foreach other [dict get $bins [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        dict set neighbours [$other getName] 1
-      }
-    }
-  }
-}
-set rerouted 0
-set unrouted 0
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getName]
-      if {[dict exists $moved $cell] || [dict exists $neighbours $cell]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  } else {
-    incr unrouted
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]} {
+    incr changed_nets
   }
 }
-puts "ECO: [dict size $moved] cells new, moved or resized, [dict size $neighbours] cells beside them; wires removed from $rerouted nets, $unrouted had none"
+puts "ECO: [dict size $moved] cells new, moved or resized; $changed_nets nets new or changed"
 
 #------------------------------------------------------------------------------
 # Routing, fill and supplies
 #------------------------------------------------------------------------------
-# The incremental global route counts the detailed wires of the untouched
-# nets against its capacity and reports congestion where there is none for
-# the detailed router, so it is allowed. With nothing changed, the routed
-# database passes through.
+# The incremental global route gives the new and changed nets their guides.
+# It counts the detailed wires of the untouched nets against its capacity
+# and reports congestion where there is none for the detailed router, so it
+# is allowed.
+#
+# The detailed route then starts from the guides with every signal wire
+# removed. An incremental detailed route, with the wires of the untouched
+# nets kept, failed on attempt 2's database in two ways: it stopped with
+# DRT-1231 on an SE pin whose net had not changed, because the kept wires
+# blocked the access points that the first route had used, and, with the
+# wires of the failing cell's neighbours removed and the route run again, it
+# ended its 64 iterations with 2,508 violations against kept wires that it
+# did not rip up (shorts and end-of-line spacing, spread over the die). A
+# route from the guides is the flow's own detailed route of the same
+# guides, about an hour on 8 threads. Any violation left stops the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
-# A detailed route on the routed database can still stop with DRT-1231 (a
-# pin without an access point) on a net that was not touched, since the
-# wires left in place around it block the access points that the first route
-# used. The nets of the failing cell and of every cell within a micrometre of
-# it then lose their wires too, and the route runs again, at most
-# ECO_ROUTE_RETRIES times; after that every signal wire is removed and the
-# route runs once more on the global route, which takes about an hour.
-# Any other error stops the stage.
-proc eco_failing_cell {text} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    return NULL
+if {[dict size $moved] || $changed_nets} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
-  set block [ord::get_db_block]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} { return $inst }
+  puts "ECO: wires removed from $removed signal nets, detailed routing from the guides"
+  set drc_report $::env(ECO_REPORTS)/eco_route_drc.rpt
+  detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
   }
-  utl::error FLW 957 "DRT-1231 names pin $pin, whose cell is not in the database."
-}
-
-proc eco_unroute_around {inst reach} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set count 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+  if {$violations} {
+    utl::error FLW 958 "detailed routing left $violations violations ($drc_report)."
   }
-  return $count
-}
-
-if {[dict size $moved] || $rerouted || $unrouted} {
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set inst [eco_failing_cell $route_log]
-    if {$inst eq "NULL"} {
-      utl::error FLW 958 "detailed_route stopped: $message"
-    }
-    if {$attempt > $::env(ECO_ROUTE_RETRIES)} {
-      utl::error FLW 959 "detailed_route stopped on DRT-1231 at [$inst getName] with every signal wire removed."
-    }
-    if {$attempt == $::env(ECO_ROUTE_RETRIES)} {
-      set count 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-      utl::warn FLW 960 "DRT-1231 at [$inst getName] after $attempt retries: wires removed from all $count signal nets, detailed_route runs on the global route."
-      continue
-    }
-    set count [eco_unroute_around $inst $reach]
-    utl::warn FLW 956 "DRT-1231 at [$inst getName]: wires removed from $count more nets, detailed_route runs again."
-  }
+  puts "ECO: detailed routing left no violation"
 } else {
   puts "ECO: nothing to repair, detailed routing skipped"
 }
