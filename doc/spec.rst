@@ -400,7 +400,12 @@ around it, in the following order.
 4. A register gate whose registers arrive more than 40 ps after the mean at SS
    is taken one buffer up, provided its enable keeps 60 ps of slack, because
    the builder does not balance the branches behind the gates.
-5. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
+5. A register gate whose port registers arrive on average more than 20 ps
+   before the mean at SS gets up to four BUFx4 ahead of its clock pin, until
+   that average is within 20 ps. The builder clocked the gate of the low bits
+   of cluster-in entry 0 (182 port registers within 17 ps of each other)
+   58 ps early, so the whole group missed the port limit below.
+6. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
    more than 50 ps of slew at SS is upsized.
 
 The targets follow from the timing budget (section 11) and from hold. The budget
