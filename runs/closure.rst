@@ -61,6 +61,30 @@ slew exceeds 50 ps at SS to its loads (126 to 43 ps). The fill entry
 registers, 284 behind each of two gates spread along the north edge, still
 arrive up to 99 ps after the mean at this stage.
 
+Port skew was traced on attempt 2's routed database (sign-off's SS
+extraction, the port registers found by the query of ``flow/port_registers.tcl``,
+grouped by their clock gate). The misses were not a spread inside a gate's
+branch: the 182 port registers behind the gate of the low bits of cluster-in
+entry 0 arrived 54 ps before the mean of all ``clk`` registers (339.9 ps)
+and within 17 ps of each other, and the 177 behind the next gate 38 ps
+before it. At the tree stage, with placement parasitics, the same gates were
+58.2 and 42.1 ps early. ``clock_balance.tcl`` now puts up to four BUFx4 ahead
+of a gate whose port registers are more than 20 ps early on average (trial G
+on attempt 2's placement, commit 77d51c0):
+
+====================================  ===========  ==========  =========  ========
+Tree stage (placement parasitics)     Port regs    Worst from  Spread     Hold
+                                      over 44 ps   mean (ps)   SS (ps)    buffers
+====================================  ===========  ==========  =========  ========
+attempt 2                             137          54.7        129.0      1,656
+trial G: early port gates lowered     3            51.1        116.6      1,690
+====================================  ===========  ==========  =========  ========
+
+The gates took one, two and two buffers and came to within 14.2, 5.2 and
+3.5 ps of the mean, and setup after the tree stayed at -36.2 ps (TNS -3.09
+against -3.87 ns). The three left over are late fill entry registers, which
+the ECO stage's port-register moves serve.
+
 1.2 Setup at SS
 ~~~~~~~~~~~~~~~
 
@@ -122,13 +146,16 @@ related tests share runs.
 
 ``make signoff`` runs ``make eco`` on the routed database. The stage reads the
 flow's own extraction, which is the one sign-off makes, and takes all its
-settings from ``flow/backend.mk``: hold margin 5 ps, setup margin 10 ps,
+settings from ``flow/backend.mk``: hold margin 10 ps (5 ps before attempt
+3), setup margin 10 ps,
 slew limit 300 ps (found by query with ``scan_en`` free), and port registers
 more than 35 ps from their clock's mean arrival, found by query and moved to
 the leaf net of the same gate that arrives nearest the mean (at most 24).
 ``flow/eco_clock_moves.txt`` can name further registers, each with its
 reason; it is empty. When nothing needs repair, the routed database passes
-through without detailed routing. On run6 the stage found the three
+through without detailed routing; otherwise, from attempt 3 on, every
+signal wire is removed after the incremental global route and the detailed
+route starts from the guides (section 2.2). On run6 the stage found the three
 scan-enable nets over the slew limit and took setup from -11.2 to +13.1 ps
 before routing.
 
@@ -192,9 +219,26 @@ a changed cell (commit c46a2b0), as the flow's notes on ECOs advise. Run by
 ``make eco ECO_VARIANT=eco2`` on the same database, it removed the wires of
 5,104 nets (3,902 cells beside the 228 changed ones) and stopped on the same
 pin after 20 minutes, so the pin itself has no access point left beside the
-new cells, and rerouting its neighbours does not restore it. That remains
-open. Wall
-time and peak memory of each stage, from ``scripts/stage_times.py``:
+new cells, and rerouting its neighbours does not restore it.
+
+A third run on the same database, ``make eco ECO_VARIANT=eco3 NUM_CORES=8``
+at commit 0ba7842, caught DRT-1231, removed the wires of the 54 nets of the
+failing cell and its neighbours within 1 um, and ran ``detailed_route`` again
+in the same session. The stop recurred at the same pin at 8 threads, and the
+second route got past it, but it ended its 64 iterations with the 2,508
+violations that it had found at 30% of its first pass and never reduced
+(1,065 shorts, 977 end-of-line keep-outs, 320 metal spacings, 93 end-of-line
+spacings, 41 cut spacings, 12 cut shorts), between kept wires and rerouted
+ones all over the die (54 minutes, 30.3 GB). The first ECO run of attempt 2,
+which kept every wire of an unchanged net, had 355 violations at the same
+point. The incremental detailed route does not rip up the wires it finds,
+so the ECO stage now removes every signal wire after the incremental global
+route and routes in detail from the guides, as the flow's own detailed route
+does, and stops on any violation left (commit a78fc3f). The cost is the
+flow's detailed-route time, about an hour at 8 threads.
+
+Wall time and peak memory of each stage of attempt 2, from
+``scripts/stage_times.py``:
 
 ===========================  ==========  ============
 Stage                        Wall (min)    Peak (GiB)
