@@ -350,12 +350,12 @@ if {[dict size $moved] || $changed_nets} {
   detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc $drc_report -verbose 1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^violation type:} [read $file]]
-    close $file
+  if {![file readable $drc_report]} {
+    utl::error FLW 957 "detailed routing wrote no violation report ($drc_report)."
   }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
   if {$violations} {
     utl::error FLW 958 "detailed routing left $violations violations ($drc_report)."
   }
