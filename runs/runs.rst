@@ -32,6 +32,9 @@ closure 2 tree       c391129   cts       -36.2    -3.87   +0.7       n/a        
 closure 2 route      c391129   grt       -18.1    -0.16   +5.0       0          n/a         1,724     not run   flow bbaa37e
 closure 2 sign-off   c391129   signoff   -6.4     -0.007  -8.4       0          0           1,724     153.8     SIGNOFF FAIL, ECO stopped (DRT-1231)
 closure 2 ECO        c391129   eco       -0.1     n/a     +5.1       n/a        not run     n/a       n/a       repaired, not routed (DRT-1231)
+closure 2 ECO eco2   c391129   eco       -0.1     n/a     +5.1       n/a        not run     n/a       n/a       neighbours rerouted, DRT-1231
+closure 2 ECO eco3   c391129   eco       -0.1     n/a     +5.1       n/a        2,508       n/a       n/a       DRT-1231 retried, violations kept
+tree trial G         c391129   cts       -36.2    -3.09   +0.7       n/a        n/a         1,690     116.6     early port gates lowered (est.)
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
