@@ -74,7 +74,7 @@ SIGNOFF_OUT = build/signoff-run
 SIGNOFF_FLAGS =
 OPENROAD    = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: cts route final gds signoff signoff-checks eco
+.PHONY: cts route final gds signoff signoff-checks eco eco-final
 
 cts:
 	$(ORFS) cts
@@ -121,6 +121,12 @@ eco:
 	ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_MOVES=$(ECO_PORT_MOVES) \
 	ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES_FILE) \
 	  $(STAGE_TIME) env $(OPENROAD) flow/eco.tcl 2>&1 | grep -v 'STA-11[14]' | tee $(ECO_LOGS)/6_0_eco.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-final
+
+# Names are made unique before the final report, since the netlist that it
+# writes is read by Yosys in sign-off (flow/unique_names.tcl).
+eco-final:
+	UNIQUE_DB=$(ECO_RESULTS)/6_1_fill.odb $(STAGE_TIME) env $(OPENROAD) flow/unique_names.tcl 2>&1 | tee $(ECO_LOGS)/6_0_unique_names.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 #------------------------------------------------------------------------------

@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
     set micron [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins "[$inst getName]/CLK"] \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name clock_balance_delay -net_name clock_balance_delay
+      -buffer_name clock_balance_buffer -net_name clock_balance_net
     estimate_parasitics -placement
     incr added
     set mean [mean_arrival $port_sinks]
