@@ -292,6 +292,73 @@ the IR estimate at the floorplan reads 19.6 mV on VSS and 16.2 mV on VDD
 against 21 mV, and the bank routes fail (204.0 um longest, six banks over,
 runs/floorplan_record.rst).
 
+2.4 Attempt 3 (commits 0ba7842 to 2a7edf7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 3 is ``make signoff NUM_CORES=8`` in a clean clone of commit
+0ba7842, started at 16:27. Before its ECO stage began, the clone was moved
+forward to commit 58dc66f, which changes only the ECO stage's script and
+settings (routing from the guides, hold margin 10 ps, a failure on a
+missing violation report) and the documents, after the third ECO run on
+attempt 2's database showed that the incremental detailed route leaves its
+violations (section 2.2). The stages before the ECO read no file that those
+commits change, so the run is the one that 58dc66f makes, but it is not one
+uninterrupted run of one commit.
+
+==================  =========  ========  =========  ========  ==========
+Stage               Setup WNS  TNS (ps)  Hold WNS   Hold      Spread at
+                    SS (ps)              FF (ps)    buffers   SS (ps)
+==================  =========  ========  =========  ========  ==========
+Clock tree          -36.2      -3,094    +0.7       1,690     not run
+Global route        -8.8       -119.8    +5.0       not run   not run
+Routed (6_final)    -7.6       -19.0     -8.5       1,775     not run
+ECO stage, routed   +7.5       0         +8.3       2,316     138.2
+==================  =========  ========  =========  ========  ==========
+
+The tree stage was identical to trial G. The ECO stage found 2 port
+registers beyond 35 ps of the mean (against 343 in attempt 2) and 2 nets
+over the slew limit, which it split, repaired setup and hold to their
+margins (+10.0 ps and +10.0 ps), changed 586 cells and 1,066 nets, removed
+the wires of all 55,171 signal nets and routed them from the guides to 0
+violations in 59.6 minutes (30.8 GB). The final report of the ECO database
+reads +7.5 ps setup at SS and +8.3 ps hold at FF.
+
+Its sign-off read SIGNOFF FAIL with 17 checks passed. Slack and clocks
+failed only on the pending rows of attempt 2, under which nothing failed any
+more: setup +7.5 ps at SS (``u_fill.fill_row[0]`` to ``u_issue.queue``), hold
++8.3 ps at FF, port skew 33.7 ps at SS against 44.45 ps (0 of 983 port
+registers over), clock slew 50.6 ps. DRC (0), LVS, routing, grid, bench,
+coverage, mutants, electrical and the timing checks passed. Rebuilt and
+record failed as they must on a new database (the committed views and
+runs/signoff.csv are attempt 2's). Eight checks, and the own scan shift and
+four-state reset simulations, stopped because four of the tree's delay
+buffers had the names of nets: ``insert_buffer`` numbers the buffer and its
+net from one counter, so ``clock_balance_delay11236`` was a cell and a net,
+which Yosys and Verilator cannot read, and three nets had no parasitics at
+the extraction. The buffers now take distinct prefixes, and the ECO stage's
+new step ``eco-final`` renames any cell that shares a net's name before the
+final report (commit 2a7edf7). That step and the views were run on the same
+database in the same clone at commit 2a7edf7 (``make eco-final``, ``make
+views``); it renamed the four cells and changed nothing else.
+
+Wall time and peak memory of each stage of attempt 3, from
+``scripts/stage_times.py``:
+
+===========================  ==========  ============
+Stage                        Wall (min)    Peak (GiB)
+===========================  ==========  ============
+synthesis (3 steps)                 2.4          0.80
+floorplan (4 steps)                 1.6          0.94
+placement (5 steps)                10.6          1.64
+clock tree                          9.7          1.75
+global route                       15.1          2.71
+detailed route                     63.1         26.78
+fill, merge, final report           6.7          3.96
+ECO stage                          59.6         30.85
+ECO final report and GDS            5.3          3.97
+sign-off (checks, 8 jobs)          13.0          8.98
+===========================  ==========  ============
+
 3. Open after closure
 ---------------------
 
