@@ -35,6 +35,10 @@ closure 2 ECO        c391129   eco       -0.1     n/a     +5.1       n/a        
 closure 2 ECO eco2   c391129   eco       -0.1     n/a     +5.1       n/a        not run     n/a       n/a       neighbours rerouted, DRT-1231
 closure 2 ECO eco3   c391129   eco       -0.1     n/a     +5.1       n/a        2,508       n/a       n/a       DRT-1231 retried, violations kept
 tree trial G         c391129   cts       -36.2    -3.09   +0.7       n/a        n/a         1,690     116.6     early port gates lowered (est.)
+closure 3 tree       c391129   cts       -36.2    -3.09   +0.7       n/a        n/a         1,690     not run   as trial G, flow 0ba7842
+closure 3 route      c391129   grt       -8.8     -0.12   +5.0       0          n/a         not run   not run   flow 0ba7842
+closure 3 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   before the ECO stage
+closure 3 ECO        c391129   eco       +7.5     0       +8.3       n/a        0           2,316     138.2     rerouted from guides, flow 58dc66f
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
