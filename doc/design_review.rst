@@ -117,8 +117,9 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The reduction takes three cycles of two levels, with the compare in
        the third. The latency is 9 cycles, with one in reserve.
      - Routed timing at SS, ``+test=latency,pair``
-     - latency 9 passes; routed setup -6.4 ps at SS on two reduction paths
-       (slot maximum to row maximum) before the ECO stage, closure attempt 2
+     - latency 9 passes; routed setup +7.5 ps at SS after the ECO stage
+       (-7.6 ps before it, on the reduction), sign-off of closure attempt 3
+       (runs/closure.rst)
    * - R8
      - medium
      - A fill beat takes a whole bank row, and the rate claim left fills out.
@@ -155,7 +156,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
        the macro Liberty and 240 ps after the 10% derate.
      - Routed timing at SS
-     - open: routed setup -6.4 ps at SS (closure attempt 2, runs/closure.rst)
+     - passes: routed setup +7.5 ps at SS, sign-off of closure attempt 3
+       (runs/closure.rst)
    * - R12
      - high
      - After a sweep or reset cut a tile short, its remaining beats 2 and 3
