@@ -359,22 +359,52 @@ ECO final report and GDS            5.3          3.97
 sign-off (checks, 8 jobs)          13.0          8.98
 ===========================  ==========  ============
 
+2.5 Sign-off of attempt 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``eco-final`` and ``make views``, the views were committed (77189e7)
+and ``make signoff-checks SIGNOFF_FLAGS=--record`` ran in the same work
+area: SIGNOFF PASS, 28 checks passed, record not compared (15.3 minutes,
+9.8 GB). It wrote runs/signoff.csv (1307561). A plain ``make
+signoff-checks`` at commit 088a20a then read SIGNOFF PASS with 29 checks
+passed, the record among them.
+
+==========  ======  ===========================================================
+Check       Result  Figure
+==========  ======  ===========================================================
+slack       pass    setup +7.5 ps at SS (fill row register to the issue queue);
+                    hold +8.3 ps at FF, in func and shift
+clocks      pass    port skew 33.7 ps at SS against 44.45 ps, 0 of 983 port
+                    registers over; clock slew 50.6 ps, latency 321.5 ps,
+                    skew 133.0 ps
+ir          pass    12.9 mV (1.84%) on VSS, 8.3 mV (1.19%) on VDD
+power       pass    81.1 mW at TT on the workload, 51.9 mW of it in the macros
+drc, lvs    pass    0 DRC on the drawn windows, LVS of the routed GDS
+rebuilt     pass    5 of 5 committed views equal the rebuilt ones
+record      pass    20 of 20 figures against runs/signoff.csv (088a20a)
+others      pass    function, equiv, rtl, gatesim, crossings, mutants (30 of
+                    30, control 20 of 20), electrical, grid, routing, corners,
+                    parasitics, goals
+==========  ======  ===========================================================
+
+The own scripts on the same database: scan shift passes on all eight chains
+and fails on the netlist with a broken chain, the clock report passes at
+every corner and mode (insertion 344.4 ps mean at SS, spread 138.2 ps; FF
+205.4 ps, spread 81.1 ps), no signal wire lies in the M7 stripes, the
+floorplan targets pass, the SLVT share is 6.1%, the four-state reset
+simulation passes, the IR estimate at the floorplan reads 19.6 mV on VSS and
+16.2 mV on VDD against 21 mV, and the bank routes fail (204.9 um longest,
+six banks over, runs/floorplan_record.rst).
+
 3. Open after closure
 ---------------------
 
-Three classes remain open after these attempts, each with its cause.
-
-* Port skew: the gates of the entry registers of the cluster-in and fill
-  ports each hold about 280 registers spread along a die edge, and the tree
-  behind them spreads by up to 130 ps. Moving single registers does not
-  reach that; the gates must be split by pin slice, so that each branch is
-  local.
-* The ECO stage's incremental detailed route loses the pin access of an SE
-  pin beside new hold cells (DRT-1231), with and without the neighbours
-  rerouted, so the repaired database of -0.1 ps setup and +5.1 ps hold was
-  not routed.
-* Bank routes: with the crossbar placed freely, six banks exceed 135 um; with
-  the region that centres it, global routing overflowed at the region's edge.
-
-No attempt reached a full ``make signoff`` with SIGNOFF PASS, so the block is
-not signed off.
+* Bank routes: with the crossbar placed freely, six banks exceed 135 um
+  (204.9 um longest); with the region that centres it, global routing
+  overflowed at the region's edge. This is the one row of signoff/pending.
+* Clock spread: 138.2 ps at SS against the plan's 120 ps, and 81.1 ps at FF
+  against 75 ps. The latest registers are the bank address registers.
+* The signed-off database comes from attempt 3 with the clone moved forward
+  before its ECO stage and a rename step run after it (section 2.4), not from
+  one uninterrupted ``make signoff`` of one commit. Such a run of the
+  current commit, and release 1.0, are still to be taken.

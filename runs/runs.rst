@@ -39,6 +39,7 @@ closure 3 tree       c391129   cts       -36.2    -3.09   +0.7       n/a        
 closure 3 route      c391129   grt       -8.8     -0.12   +5.0       0          n/a         not run   not run   flow 0ba7842
 closure 3 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   before the ECO stage
 closure 3 ECO        c391129   eco       +7.5     0       +8.3       n/a        0           2,316     138.2     rerouted from guides, flow 58dc66f
+closure 3 sign-off   c391129   signoff   +7.5     0       +8.3       0          0           2,316     138.2     SIGNOFF PASS at 088a20a
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

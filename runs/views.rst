@@ -3,18 +3,24 @@ Hand-off views
 
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
-database, its GDS and the flow variables. The committed views and every
-figure of sections 1 and 3 are those of the routed database of closure
-attempt 2 (commit bbaa37e, before the ECO stage; runs/closure.rst), written
-in its work area with::
+database, its GDS and the flow variables. The committed views are those of
+the routed database of closure attempt 3 after its ECO stage (commits
+0ba7842 to 2a7edf7; runs/closure.rst, section 2.4), written in its work area
+by ``make views`` after ``make eco-final``. ``make views-compare`` on that
+database, run before ``eco-final`` renamed four clock buffers (names only),
+passed at every corner: 1,178 figures a corner, 0 over the tolerance. The
+arcs and figures of sections 1 and 3 are still those of closure attempt 2
+(commit bbaa37e, before its ECO stage), written with::
 
     make views views-compare NUM_CORES=4
+
+and have not been rewritten from attempt 3's reports.
 
 Sections 4 and 5 and the figures of section 6 are from the first trial of
 the scripts, on run6 after ECO round 2. The abstract, the three models and
 the pin order are committed as ``views/`` and ``doc/pin_order.rst``, and
 sign-off's rebuilt check compares them with a fresh build (5 of 5 passed on
-the closure attempt 2 database).
+the closure attempt 3 database, commit 77189e7).
 
 1. Views
 --------
