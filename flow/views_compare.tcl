@@ -221,6 +221,19 @@ foreach row $rows {
   }
 }
 
+# Every figure of both sides goes to a table of its own, from which
+# scripts/views_tables.py writes the tables of the views record.
+set file [open $reports/compared_$corner.tsv w]
+puts $file [join {group kind port derated nominal model diff} \t]
+dict for {group kinds} $compared {
+  dict for {kind names} $kinds {
+    dict for {name figures} $names {
+      puts $file [join [list $group $kind $name {*}[lmap figure $figures { format %.3f $figure }]] \t]
+    }
+  }
+}
+close $file
+
 # Each group is shown by its worst port, with the largest difference of
 # any of its ports.
 puts [format "%-6s %-14s %-9s %-18s %9s %9s %9s %8s %8s" corner group kind port derated nominal model diff largest]
