@@ -118,7 +118,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        the third. The latency is 9 cycles, with one in reserve.
      - Routed timing at SS, ``+test=latency,pair``
      - latency 9 passes; routed setup +7.5 ps at SS after the ECO stage
-       (-7.6 ps before it, on the reduction), sign-off of closure attempt 3
+       (-7.6 ps before it, on the reduction), sign-off of closure attempts 3 and 4
        (runs/closure.rst)
    * - R8
      - medium
@@ -156,7 +156,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
        the macro Liberty and 240 ps after the 10% derate.
      - Routed timing at SS
-     - passes: routed setup +7.5 ps at SS, sign-off of closure attempt 3
+     - passes: routed setup +7.5 ps at SS, sign-off of closure attempts 3 and 4
        (runs/closure.rst)
    * - R12
      - high

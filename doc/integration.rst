@@ -15,12 +15,12 @@ registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
 The measured figures in these notes come from the routed database of
-closure attempt 3 after its ECO stage (flow of commits 0ba7842 to 2a7edf7).
-Its sign-off, run with ``--record`` at commit 77189e7, ends SIGNOFF PASS,
-with 7.5 ps of setup slack at SS and 8.3 ps of hold slack at FF. The
-generated tables name the run in their own text, and every other figure
-from it is marked "closure attempt 3". Release 1.0 is not yet taken, so
-the figures are to be replaced by those of the release run (section 10).
+closure attempt 4 after its ECO stage: one clean ``make signoff
+NUM_CORES=8`` of commit 62f577f, whose views are committed. Its sign-off
+passed every check but the comparison with the views of the run before it
+(since replaced by its own), with 7.5 ps of setup slack at SS and 8.2 ps of
+hold slack at FF. The generated tables name the run in their own text, and
+every other figure from it is marked "closure attempt 4".
 
 1 Outline and placement
 =======================
@@ -58,7 +58,7 @@ The reserved stripes run over the whole height of the block, so a flip about
 the x axis leaves them in place. They are not symmetric about the centre line
 of the block. The first stripe starts 5.056 µm from the west edge and the last
 ends 5.858 µm from the east edge, so a flip about the y axis moves every
-stripe 0.802 µm east (section 6, closure attempt 3). That is 12.5 M7 pitches,
+stripe 0.802 µm east (section 6, closure attempt 4). That is 12.5 M7 pitches,
 so the stripes of a flipped copy lie neither on those of an unflipped copy
 nor on the same tracks. The copies of a column that carry the same
 vertical top-level buses must therefore keep one orientation about the y
@@ -107,7 +107,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-129.1 ps between SS and FF (closure attempt 3), so a tree balanced at one
+129.0 ps between SS and FF (closure attempt 4), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -204,11 +204,11 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +8.3 ps (closure
-attempt 3), from a fill entry register to an issue write-data register; the
+block timed alone. The block's own worst hold at FF is +8.2 ps (closure
+attempt 4), from a fill entry register to an issue write-data register; the
 hold of the paths into the SRAM pins rests on the typical-only SRAM view
 (section 9). The ECO stage repairs hold to a 10 ps margin on the block's
-own extraction, and sign-off reads 8.3 ps, which is the margin left for the
+own extraction, and sign-off reads 8.2 ps, which is the margin left for the
 difference of flat timing. The timing models hold no path inside
 the block, so the chip must time the eight copies flat at FF, from the
 block's netlist and its parasitics, to see hold inside them.
@@ -258,12 +258,12 @@ In a hierarchy the drops of the levels add, so the 3% bound of each rail
 (21 mV at 0.70 V) is divided between the block and the chip. Sign-off measures
 the block's own static drop with ideal supplies at the feed points, at the
 power of the workload run at TT, which includes the stated macro powers. The
-next table gives the drop of closure attempt 3 and of run6 after ECO round 2,
+next table gives the drop of closure attempt 4 and of run6 after ECO round 2,
 which had the M5 and M6 straps on a 5.4 µm pitch.
 
 =====  ==========  ==============================  ================  ==================
 Rail   Bound       Block's drop,                   Block's drop,     Left to the chip,
-                   closure attempt 3               run6 ECO round 2  closure attempt 3
+                   closure attempt 4               run6 ECO round 2  closure attempt 4
 =====  ==========  ==============================  ================  ==================
 VDD    3%, 21 mV   1.19%, 8.3 mV                   1.70%, 11.9 mV    1.81%, 12.7 mV
 VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 mV
@@ -271,7 +271,7 @@ VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 
 
 The chip's bumps and grid down to the feed points of each copy may drop at
 most the bound less the block's drop in this table. The power of closure
-attempt 3 on the workload was 81.1 mW at TT, against about 128 mW with every
+attempt 4 on the workload was 81.1 mW at TT, against about 128 mW with every
 macro clocked every cycle (section 9), so the drop at full rate is larger
 than in the table. The own estimate at full rate reads 19.6 mV on VSS and
 16.2 mV on VDD at the floorplan.
@@ -318,7 +318,7 @@ Total                                                         about 128 mW
 =======================================  ===================  =============
 
 Eight copies therefore take about 1.0 W at full rate. On the workload,
-closure attempt 3 drew 81.1 mW at TT, of which 51.9 mW were in the macros, or
+closure attempt 4 drew 81.1 mW at TT, of which 51.9 mW were in the macros, or
 about 0.65 W for eight copies.
 
 The figures that rest on the typical-only SRAM views are estimates. They are
@@ -360,5 +360,5 @@ The three sessions take about three minutes together. The script fails when
 a database, SPEF or constraint file cannot be read, when the SPEF leaves a
 loaded net without parasitics, when the chain report disagrees with the
 chains traced in the database, or when a table would be empty. Figures
-quoted in the text of these notes and marked closure attempt 3 are then
+quoted in the text of these notes and marked with their run are then
 replaced by hand, as is the final drop of section 7.3.

@@ -396,15 +396,110 @@ simulation passes, the IR estimate at the floorplan reads 19.6 mV on VSS and
 16.2 mV on VDD against 21 mV, and the bank routes fail (204.9 um longest,
 six banks over, runs/floorplan_record.rst).
 
+2.6 Attempt 4 (commit 62f577f), one uninterrupted run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 4 is ``make signoff NUM_CORES=8`` in a clean clone of commit
+62f577f, started at 21:12 and left alone to its end: 3 h 10 min 56 s of
+wall time, a peak of 28.59 GiB in one process (``/usr/bin/time -v``, the
+ECO stage's detailed route) and 29.9 GB in use on the machine at most
+(``free`` every 30 s, with a CI trial run beside it for 18 minutes). It ran
+every stage from synthesis to the own scripts without a stop or a resume.
+
+The stages before the ECO repeated attempt 3: the same wire length after
+detailed placement (430,178.3 um), the same tree stage log apart from the
+renamed balance buffers (1,690 hold buffers), the same global route
+(602,999 um) and the same routed database figures (setup -7.61 ps at SS,
+0 violations after detailed routing). The ECO stage then found the same
+2 port registers and 2 slew nets, repaired setup and hold to +10.0 ps and
++10.0 ps, changed 588 cells and 1,069 nets, and routed all 55,170 signal
+nets from the guides to 0 violations in 61.1 minutes (28.59 GiB). Its
+result differs slightly from attempt 3's, whose ECO stage ran at commit
+58dc66f on buffers of the older names: 2,318 hold buffers against 2,316,
+and bank 8's longest read net 205.6 um against 204.9 um.
+
+==================  =========  ========  =========  ========  ==========
+Stage               Setup WNS  TNS (ps)  Hold WNS   Hold      Spread at
+                    SS (ps)              FF (ps)    buffers   SS (ps)
+==================  =========  ========  =========  ========  ==========
+Clock tree          -36.2      -3,094    +0.7       1,690     not run
+Routed (6_final)    -7.6       -19.0     -8.5       1,775     not run
+ECO stage, routed   +7.5       0         +8.2       2,318     138.1
+==================  =========  ========  =========  ========  ==========
+
+Its sign-off read **SIGNOFF FAIL** with 28 checks passed and one failed:
+rebuilt. The committed views were attempt 3's, and this database's differ:
+the LEF (its M7 to M9 wires), and 726, 632 and 622 entries of the SS, TT and
+FF models, such as the setup constraint of ``fill_valid`` at SS (-11.93 ps
+committed against -13.24 ps built); the pin order was equal. Every other
+check passed, the record among them (20 of 20 figures within 2% of attempt
+3's runs/signoff.csv):
+
+==========  ======  ===========================================================
+Check       Result  Figure
+==========  ======  ===========================================================
+slack       pass    setup +7.5 ps at SS (``cin_valid[0]`` to a clock gate's
+                    enable); hold +8.2 ps at FF, in func and shift
+clocks      pass    port skew 34.5 ps at SS against 44.45 ps, 0 of 983 port
+                    registers over; clock slew 50.5 ps, latency 321.6 ps,
+                    skew 132.8 ps
+ir          pass    12.9 mV (1.84%)
+power       pass    81.1 mW at TT on the workload, 51.9 mW of it in the macros
+drc, lvs    pass    0 DRC, LVS of the routed GDS
+rebuilt     fail    1 of 5: the committed LEF and models are attempt 3's
+record      pass    20 of 20 figures against runs/signoff.csv (attempt 3)
+others      pass    design, bench, coverage, mutants, gatesim, size, equiv,
+                    rtl, structure, crossings, placement, macros, grid,
+                    routing, power, corners, parasitics, electrical, sdc,
+                    constrained, exceptions, goals
+==========  ======  ===========================================================
+
+The own scripts: scan shift passes on all eight chains and fails on the
+broken chain, the clock report passes at every corner and mode (insertion
+344.5 ps mean at SS, spread 138.1 ps; FF 205.5 ps, spread 81.1 ps), no
+signal wire lies in the M7 stripes, the floorplan targets pass, the SLVT
+share is 6.1% (3,362 of 54,971 cells), the four-state reset simulation
+passes, the IR estimate reads 19.6 mV on VSS and 16.2 mV on VDD against
+21 mV, and the bank routes fail (205.6 um longest, the same six banks over).
+``make signoff`` therefore ended with status 2.
+
+Wall time and peak memory of each stage of attempt 4, from
+``scripts/stage_times.py`` and the files' times for the views:
+
+===========================  ==========  ============
+Stage                        Wall (min)    Peak (GiB)
+===========================  ==========  ============
+synthesis (3 steps)                 1.6          0.80
+floorplan (4 steps)                 1.5          0.94
+placement (5 steps)                 8.4          1.64
+clock tree                          7.8          1.75
+global route                       10.7          2.70
+detailed route                     54.8         26.78
+fill, merge, final report           6.2          3.96
+ECO stage                          61.1         28.59
+ECO names, report, GDS              5.9          3.96
+views                               5.1      not read
+sign-off (checks, 8 jobs)          17.4         11.64
+own scripts                        10.0      not read
+===========================  ==========  ============
+
+The views of this run were committed (3ae55bf), with ``runs/views.rst``,
+``runs/floorplan_record.rst`` and ``doc/integration_figures.rst`` from the
+same database. At 8 threads the flow repeated attempt 3 stage for stage up
+to the ECO stage, so a clean run of 3ae55bf, whose flow is that of 62f577f,
+is expected to rebuild these views exactly; that run is attempt 5.
+
 3. Open after closure
 ---------------------
 
 * Bank routes: with the crossbar placed freely, six banks exceed 135 um
-  (204.9 um longest); with the region that centres it, global routing
-  overflowed at the region's edge. This is the one row of signoff/pending.
-* Clock spread: 138.2 ps at SS against the plan's 120 ps, and 81.1 ps at FF
-  against 75 ps. The latest registers are the bank address registers.
-* The signed-off database comes from attempt 3 with the clone moved forward
-  before its ECO stage and a rename step run after it (section 2.4), not from
-  one uninterrupted ``make signoff`` of one commit. Such a run of the
-  current commit, and release 1.0, are still to be taken.
+  (205.6 um longest in attempt 4); with the region that centres it, global
+  routing overflowed at the region's edge. This is the one row of
+  signoff/pending.
+* Clock spread: 138.1 ps at SS against the plan's 120 ps, and 81.1 ps at FF
+  against 75 ps (attempt 4). The latest registers are the bank address
+  registers.
+* Attempt 4 is one uninterrupted ``make signoff`` of one commit, but its
+  sign-off failed on the rebuilt check, since the committed views were
+  attempt 3's. The run that closes this, a clean ``make signoff`` of the
+  commit that holds attempt 4's views, is attempt 5.

@@ -13,34 +13,35 @@ centre. The outline is the frozen one (runs/rtl_freeze.rst),
 
 The next table gives the routed length from each bank's read pins to the
 crossbar, measured by ``scripts/bank_routes.tcl`` on the routed database of
-closure attempt 3 (commits 0ba7842 to 2a7edf7, after its ECO stage;
-runs/closure.rst, section 2.4), from the own checks of its sign-off.
-For each read data net it sums the wire from the ``rd_out`` pin through
-repeaters to the slot registers of the crossbar, whose centre is at
+closure attempt 4 (the clean ``make signoff NUM_CORES=8`` of commit 62f577f,
+after its ECO stage; runs/closure.rst, section 2.6), from the own checks of
+that run. For each read data net it sums the wire from the ``rd_out`` pin
+through repeaters to the slot registers of the crossbar, whose centre is at
 (149.154, 101.360) um. Quad column qx and row qy place the bank; rows 0 and 1
 are north, rows 2 and 3 south. The last two columns give the longest net of
-closure attempt 2 (commit bbaa37e, before its ECO stage) and of run6 (RTL
-6834102), before the south row was mirrored.
+closure attempt 3 (commits 0ba7842 to 2a7edf7, after its ECO stage) and of
+run6 (RTL 6834102), before the south row was mirrored. The placement is the
+same in attempts 3 and 4; the nets differ by the ECO stage's routing.
 
 ====  ==  ==  ==============  =============  =======  ==================  ===================
-Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  attempt 2 (um)      run6 longest (um)
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  attempt 3 (um)      run6 longest (um)
 ====  ==  ==  ==============  =============  =======  ==================  ===================
-0     0   0   146.2           171.5          over     160.6               151.4
+0     0   0   146.1           171.5          over     171.5               151.4
 1     1   0   66.5            84.9           within   84.9                70.0
-2     2   0   41.6            58.9           within   58.4                45.8
-3     3   0   67.5            91.0           within   90.7                97.5
-4     0   1   129.9           156.5          over     145.7               139.1
-5     1   1   55.8            72.5           within   71.7                59.3
-6     2   1   44.4            67.4           within   67.0                56.8
-7     3   1   77.3            97.7           within   96.4                107.3
-8     0   2   176.7           204.9          over     204.0               220.7
-9     1   2   96.9            128.8          within   129.8               132.5
-10    2   2   72.3            92.8           within   92.9                118.6
-11    3   2   98.5            143.9          over     142.8               177.2
-12    0   3   161.4           195.6          over     199.5               203.6
-13    1   3   85.6            119.5          within   120.6               127.1
-14    2   3   75.3            104.8          within   101.0               125.5
-15    3   3   107.2           146.9          over     146.7               180.4
+2     2   0   41.6            58.4           within   58.9                45.8
+3     3   0   67.6            90.5           within   91.0                97.5
+4     0   1   129.8           155.7          over     156.5               139.1
+5     1   1   55.8            72.5           within   72.5                59.3
+6     2   1   44.4            68.1           within   67.4                56.8
+7     3   1   77.3            97.8           within   97.7                107.3
+8     0   2   176.7           205.6          over     204.9               220.7
+9     1   2   96.9            128.7          within   128.8               132.5
+10    2   2   72.3            92.4           within   92.8                118.6
+11    3   2   98.4            143.5          over     143.9               177.2
+12    0   3   161.3           195.6          over     195.6               203.6
+13    1   3   85.7            119.5          within   119.5               127.1
+14    2   3   75.3            104.6          within   104.8               125.5
+15    3   3   107.2           146.5          over     146.9               180.4
 ====  ==  ==  ==============  =============  =======  ==================  ===================
 
 2. Against the plan
@@ -49,7 +50,8 @@ Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  attempt 2 (um)      run6 l
 The plan puts no bank channel farther than about 135 um from the crossbar
 centre, and the script holds the longest routed net of each bank to that
 figure. Mirroring the south row shortened its longest nets by 3 to 35 um,
-but six banks are still over, all in the outer pair columns. Those columns
+but six banks are still over, all in the outer pair columns (205.6 um
+longest, bank 8). Those columns
 lie about 97 um east or west of the centroid of the channels, and their read
 pins reach 44 to 62 um from the band's centre line, so no common centre is
 within 135 um of all their read pins. The placer also leaves the crossbar
@@ -57,4 +59,5 @@ within 135 um of all their read pins. The placer also leaves the crossbar
 reduction registers at the centroid brought the largest Manhattan distance
 from 203.8 to 169.9 um at placement, but its global route overflowed
 (runs/closure.rst, section 2.1), so it is off. The read stage meets setup at
-sign-off; the worst paths are in the reduction, not in the bank reads.
+sign-off, as every path does: the worst setup slack at SS in attempt 4 is
++7.5 ps, from ``cin_valid[0]`` to a clock gate's enable, not a bank read.

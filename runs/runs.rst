@@ -40,6 +40,8 @@ closure 3 route      c391129   grt       -8.8     -0.12   +5.0       0          
 closure 3 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   before the ECO stage
 closure 3 ECO        c391129   eco       +7.5     0       +8.3       n/a        0           2,316     138.2     rerouted from guides, flow 58dc66f
 closure 3 sign-off   c391129   signoff   +7.5     0       +8.3       0          0           2,316     138.2     SIGNOFF PASS at 088a20a
+closure 4 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   clean run of 62f577f, as 3
+closure 4 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF FAIL, rebuilt only
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

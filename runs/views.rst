@@ -4,23 +4,23 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-the routed database of closure attempt 3 after its ECO stage (commits
-0ba7842 to 2a7edf7; runs/closure.rst, section 2.4), written in its work area
-by ``make views`` after ``make eco-final``. ``make views-compare`` on that
-database, run before ``eco-final`` renamed four clock buffers (names only),
-passed at every corner: 1,178 figures a corner, 0 over the tolerance. The
-arcs and figures of sections 1 and 3 are still those of closure attempt 2
-(commit bbaa37e, before its ECO stage), written with::
+closure attempt 4, the clean ``make signoff NUM_CORES=8`` of commit 62f577f
+(runs/closure.rst, section 2.6), from its routed database after the ECO
+stage, committed in 3ae55bf. The tables of section 3 come from ``make
+views-compare`` on that database, run in the same work area after the
+run with the comparison of commit b0516c7, which writes every compared
+figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them
+into ``runs/views_tables.rst``::
 
-    make views views-compare NUM_CORES=4
+    make views-compare NUM_CORES=3 RESULTS=build/flow/results/asap7/occ/eco
+    python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
 
-and have not been rewritten from attempt 3's reports.
+It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
 
-Sections 4 and 5 and the figures of section 6 are from the first trial of
-the scripts, on run6 after ECO round 2. The abstract, the three models and
+Sections 4 and 5 are from the first trial of the scripts, on run6 after ECO
+round 2, and have not been rerun since. The abstract, the three models and
 the pin order are committed as ``views/`` and ``doc/pin_order.rst``, and
-sign-off's rebuilt check compares them with a fresh build (5 of 5 passed on
-the closure attempt 3 database, commit 77189e7).
+sign-off's rebuilt check compares them with a fresh build.
 
 1. Views
 --------
@@ -72,7 +72,7 @@ orientation about the y axis.
 Each model is written in an OpenROAD session of its own, with only that
 corner's Liberty (typical for the SRAMs), its own extraction, and a copy of
 ``func.sdc`` without ``set_driving_cell``. The clock-to-output of
-``cin_ready`` is 489.5 ps at SS and 280.0 ps at FF in the models, so no
+``cin_ready`` is 489.0 ps at SS and 279.7 ps at FF in the models, so no
 corner took another's. No path from an input or to an output
 passes through an SRAM, so the typical-only SRAM views enter no arc.
 ``write_timing_model`` gives the two timing groups of ``rst_n``, one for
@@ -83,42 +83,21 @@ pin's timing groups, and two runs gave the same file.
 ``make views-compare`` times each model in a wrapper netlist as the chip
 will, with 5 fF on every output, and the block at the same corner, both
 from the clock edge at the port with no driving cell, no uncertainty and
-zero port delays. Setup, hold and latency agree within 0.01 ps on all 1,178
-figures at each corner. A model with the driving cell left in failed the
-comparison on 829 figures at TT (up to 8 ps on input setup and 5 ps on
-latency), and the SS model judged at FF failed on 1,104.
+zero port delays. Setup, hold and latency agree within 0.002 ps on all 1,178
+figures at each corner (attempt 4). A model with the driving cell left in
+failed the comparison on 829 figures at TT (up to 8 ps on input setup and
+5 ps on latency), and the SS model judged at FF failed on 1,104 (both in
+the first trial).
 
-The next table gives the worst port of each group, in ps. *Signed off* is
-the block with sign-off's derates, *nominal* the block without them.
+The next tables give the worst port of each group at each corner, in ps.
+*Signed off* is the block with sign-off's derates, *nominal* the block
+without them. Setup and hold are the arcs' constraints, latest and earliest
+the clock-to-output. ``scan_en`` and ``scan_out`` have no arcs, because
+functional mode holds ``scan_en`` at 0, and the scan groups have no output
+arcs for the same reason. The last table is the one that section 6 refers
+to.
 
-========================  =================  =============  ==========  ========  =============  ==========  ========
-Item                      Port               SS signed off  SS nominal  SS model  FF signed off  FF nominal  FF model
-========================  =================  =============  ==========  ========  =============  ==========  ========
-Setup, cluster in         ``cin_valid[0]``   110.3          95.3        95.3      49.2           39.7        39.7
-Hold, cluster in          ``cin_valid[0]``   248.5          228.2       228.2     154.2          141.9       141.9
-Setup, tile fill          ``fill_valid``     12.8           1.8         1.8       -4.5           -12.0       -12.0
-Hold, tile fill           ``fill_valid``     271.9          253.8       253.8     165.0          153.9       153.9
-Setup, verdict out        ``vout_ready``     47.9           18.5        18.5      29.4           11.5        11.5
-Hold, verdict out         ``vout_ready``     224.7          200.6       200.6     141.0          126.4       126.4
-Setup, register port      ``reg_req``        86.0           80.7        80.7      35.8           32.8        32.8
-Hold, register port       ``reg_req``        86.2           78.2        78.2      54.8           50.1        50.1
-Latest, cluster in        ``cin_ready``      500.6          476.8       489.5     287.9          274.2       280.0
-Earliest, cluster in      ``cin_ready``      428.7          451.3       476.6     251.9          265.2       278.5
-Latest, tile fill         ``fill_ready``     505.6          481.6       494.3     290.3          276.5       282.3
-Earliest, tile fill       ``fill_ready``     427.1          449.6       478.7     251.7          264.9       280.8
-Latest, verdict out       ``vout_valid[1]``  607.9          578.9       593.0     350.9          334.2       340.6
-Earliest, verdict out     ``vout_data[8]``   407.7          429.2       458.4     241.7          254.4       269.5
-Latest, register port     ``reg_rdata[9]``   263.0          250.5       264.1     141.9          135.1       141.4
-Earliest, register port   ``reg_ack``        208.8          219.8       237.8     115.8          121.9       133.2
-Latency min, ``clk``      registers          222.4          234.1       234.1     135.7          142.9       142.9
-Latency max, ``clk``      registers          410.7          391.2       391.2     248.1          236.2       236.2
-Latency min, ``reg_clk``  registers          108.0          113.7       113.7     64.5           67.8        67.8
-Latency max, ``reg_clk``  registers          133.3          127.0       127.0     76.6           73.0        73.0
-========================  =================  =============  ==========  ========  =============  ==========  ========
-
-Setup and hold are the arcs' constraints, latest and earliest the
-clock-to-output. The scan inputs agree in the same way. ``scan_en`` and
-``scan_out`` have no arcs, because functional mode holds ``scan_en`` at 0.
+.. include:: views_tables.rst
 
 4. Stand-alone constraints
 --------------------------
@@ -159,27 +138,17 @@ corner session took about a minute and 1.7 GB. ``make views-compare`` took
 -------------
 
 The models carry no on-chip-variation derates. ``write_timing_model`` times
-the block without them, so each model gives the nominal figures. The next
-table gives how far the models read better than the signed-off block, over
-all ports, in ps.
-
-========================  ====  ====  ====
-Figure                    SS    TT    FF
-========================  ====  ====  ====
-Input setup               31.3  23.4  19.8
-Input hold                30.4  22.8  18.0
-Latest clock-to-output    16.7  12.7  10.6
-Earliest clock-to-output  55.7  40.2  30.1
-========================  ====  ====  ====
-
-The worst ports are ``vout_ready`` at SS and ``cin_valid[0]`` at TT and FF
-for setup, ``fill_data[65]`` for hold, ``vout_data[34]`` for the latest and
-``vout_data[1]`` for the earliest clock-to-output. The clock-to-output also
-has one table for early and late, and carries the wire from each output
-buffer to its port as pin capacitance. Even against the nominal block it
-reads 6 to 15 ps late for the latest and 10 to 30 ps late for the earliest.
-The chip must allow for these figures on its paths to and from the block,
-or hold at the block's outputs will look better than it is.
+the block without them, so each model gives the nominal figures. The last
+table of section 3 gives how far the models read better than the signed-off
+block over all ports, with the port where they do so most: 31.8 ps of
+input setup, 26.6 ps of input hold, 15.0 ps of latest and 55.6 ps of
+earliest clock-to-output at SS. The clock-to-output also has one table for
+early and late, and carries the wire from each output buffer to its port as
+pin capacitance, so even against the nominal block it reads up to 14.8 ps
+late for the latest and 30.4 ps late for the earliest at SS (6.6 and
+16.3 ps at FF). The chip
+must allow for these figures on its paths to and from the block, or hold at
+the block's outputs will look better than it is.
 
 Not checked: the abstract in a top-level route (there is no top yet), pin
 access with M4 and M5 blocked over the outline, and LVS of ``occ_pg.v``.

@@ -21,57 +21,55 @@ the chip [doc/integration.rst](doc/integration.rst), the pin order
 
 ## Status
 
-The routed database of closure attempt 3 is **signed off**: `make
-signoff-checks` on it at commit 088a20a reads SIGNOFF PASS (29 checks passed,
-record and rebuilt among them; lock, frozen, antenna, levels and faults not
-applicable), and every own script passes except the bank-route check, which
-is the one row of `signoff/pending`. The block is **not yet
-released**: release 1.0, one clean-checkout `make signoff` of the release
-commit followed by `signoff run --release`, has not been taken, and
-`--release` needs an empty pending list.
+Closure attempt 4 is one clean, uninterrupted `make signoff NUM_CORES=8`
+of commit 62f577f (runs/closure.rst, section 2.6): synthesis to the routed
+database, the ECO stage, the views, sign-off and the own scripts, in 3 h
+11 min with a peak of 28.6 GiB. Its sign-off read **SIGNOFF FAIL** with 28
+checks passed and one failed, rebuilt: the committed views were those of
+attempt 3, whose ECO stage ran an earlier commit and gave a slightly
+different database. The record check passed against attempt 3's
+runs/signoff.csv, and every own script passed except the bank-route check,
+which is the one row of `signoff/pending`. The views of attempt 4 are now
+committed (3ae55bf), so a clean run of that commit, attempt 5, is the run
+that can read SIGNOFF PASS; this commit records no result of it.
+
+The routed database of closure attempt 3 (commits 0ba7842 to 2a7edf7,
+section 2.4) read SIGNOFF PASS with its own views at commit 088a20a, but it
+did not come from one uninterrupted run of one commit. The block is **not
+released**: release 1.0 is one clean `make signoff` of the release commit
+followed by `signoff run --release`, which needs an empty pending list.
 
 The RTL is frozen at commit 6834102 with one later change in `occ_fill`
-(commit c391129, runs/rtl_freeze.rst). Closure attempt 3 (runs/closure.rst,
-section 2.4) is `make signoff NUM_CORES=8` in a clean clone of commit
-0ba7842, which ran from synthesis to the routed database without a stop.
-Before its ECO stage began, the clone was moved to commit 58dc66f, which
-changes only the ECO stage (detailed routing from the guides). Its first
-sign-off stopped on cell names that the tree's delay buffers shared with
-nets; the rename step `eco-final` (commit 2a7edf7) and `make views` were then
-run on the same database, the views committed (77189e7), and
-`make signoff-checks SIGNOFF_FLAGS=--record` read SIGNOFF PASS and wrote
-runs/signoff.csv (committed in 1307561), which the sign-off at 088a20a
-compared. So the signed-off database did not come from one
-uninterrupted `make signoff` of one commit, which closure asks for; the next
-clean run of the current commit does that. Unless a row says otherwise,
-the figures below come from that database and that sign-off.
+(commit c391129, runs/rtl_freeze.rst). Unless a row says otherwise, the
+figures below come from attempt 4's routed database after its ECO stage and
+its sign-off.
 
 ## Targets and results
 
 The next table gives each target of the specification against the measured
-figure, on the routed database of closure attempt 3 after its ECO stage
-(flow of commits 0ba7842 to 2a7edf7), judged by `signoff` at commits 77189e7
-(recording) and 088a20a and by the own scripts.
+figure, on the routed database of closure attempt 4 after its ECO stage
+(clean `make signoff` of commit 62f577f), judged by its own `signoff` run
+and own scripts.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | Core clock at SS | 889 ps, setup slack at least 0 | +7.5 ps at SS in func (-7.6 ps before the ECO stage) | signoff `slack`, runs/closure.rst |
-| Hold, every corner and mode | at least 0 ps | +8.3 ps at FF in func and shift | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF in func and shift | signoff `slack` |
 | Latency, every bank | at most 10 cycles | 9 cycles | bench `+test=latency,pair` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench `+test=workload`, runs/model.rst |
 | Resets from a random state | each alone, both, after scan | pass, two seeds each | bench `+test=start` |
-| Cell count | about 50,000 | 51,705 at synthesis, 54,969 routed with scan, tree and repair | signoff `size`, `scripts/slvt_share.tcl` |
+| Cell count | about 50,000 | 51,705 at synthesis, 54,971 routed with scan, tree and repair | signoff `size`, `scripts/slvt_share.tcl` |
 | Outline | 1.4:1, 46% starting utilization | 246.402 x 176.040 um (1.3997), 45.99% planned | runs/rtl_freeze.rst |
 | M7 reservation | a third of the tracks | 33.2% (1,248 of 3,756 tracks in 39 stripes), no signal wire in them | `scripts/check_floorplan.tcl`, `scripts/m7_reservation_wires.tcl` |
 | SLVT share | at most 32% of cells | 6.1% | `scripts/slvt_share.tcl` |
-| Clock-pin slew | 60 ps at TT | 50.6 ps | signoff `clocks` |
-| Port skew | 5% of the period (44.45 ps) | 33.7 ps at SS, 0 of 983 port registers over (59.7 ps in attempt 2) | signoff `clocks` |
-| Clock tree | plan of section 10.5 | 2,316 hold buffers (1,775 before the ECO stage; 10,585 in run6); insertion 344.4 ps mean at SS, spread 138.2 ps (plan 120 ps) | `scripts/hold_buffers.tcl`, `scripts/clock_report.tcl` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | signoff `clocks` |
+| Port skew | 5% of the period (44.45 ps) | 34.5 ps at SS, 0 of 983 port registers over (59.7 ps in attempt 2) | signoff `clocks` |
+| Clock tree | plan of section 10.5 | 2,318 hold buffers (1,775 before the ECO stage; 10,585 in run6); insertion 344.5 ps mean at SS, spread 138.1 ps (plan 120 ps) | `scripts/hold_buffers.tcl`, `scripts/clock_report.tcl` |
 | Static IR drop | 3% per rail (21 mV) | 12.9 mV (1.84%) at sign-off on the workload; own estimate at the floorplan 19.6 mV (VSS) and 16.2 mV (VDD) with every macro clocked every cycle | signoff `ir`, `scripts/ir_estimate.tcl` |
 | Power | (recorded) | 81.1 mW at TT on the workload, 51.9 mW in the macros | signoff `power` |
 | DRC, LVS | clean | 0 DRC, LVS passes | signoff `drc`, `lvs` |
 | Mutants | every mutant caught or proven equivalent | 30 of 30 general, 20 of 20 control | signoff `mutants` |
-| Bank route to the crossbar | about 135 um | 204.9 um longest (bank 8), six banks over | runs/floorplan_record.rst |
+| Bank route to the crossbar | about 135 um | 205.6 um longest (bank 8), six banks over | runs/floorplan_record.rst |
 | Timing models | agree with the block | 1,178 figures a corner within tolerance at SS, TT and FF | runs/views.rst |
 
 ## Closed and open
@@ -85,10 +83,10 @@ Closed:
 * Setup and hold: the routed database misses setup by 7.6 ps and hold by
   8.5 ps before the ECO stage, which repairs both on the flow's extraction
   and routes the whole block again from the guides to 0 violations; sign-off
-  reads +7.5 ps and +8.3 ps.
+  reads +7.5 ps and +8.2 ps (attempt 4).
 * Port skew: the cluster-in entry gates, which the tree builder clocked
   54 ps early as a group, are lowered by buffers after the tree (section
-  10.5 of the specification); 33.7 ps against 44.45 ps.
+  10.5 of the specification); 34.5 ps against 44.45 ps.
 * Constraints: `func.sdc` holds `scan_en` at 0 for every reader, and the
   flow releases it only where it must; every stage report shows the
   functional view.
@@ -101,26 +99,29 @@ Closed:
 * ECO stage inside `make signoff`, with its settings in `flow/backend.mk`,
   its port-register moves found by query, routing from the guides, and a
   failure on any violation it leaves.
-* Hand-off views from `make views`, committed from the signed-off database
-  and matched by sign-off's rebuilt check (5 of 5); timing-model record
-  (runs/views.rst), pin order (doc/pin_order.rst) and integration notes
-  (doc/integration.rst) with figures from the same database.
-* Own scripts on that database: scan shift (and its failure on a broken
+* Hand-off views from `make views`, committed from attempt 4's database
+  (3ae55bf); timing-model record (runs/views.rst, all 1,178 figures a
+  corner within tolerance), pin order (doc/pin_order.rst), floorplan record
+  and integration notes (doc/integration.rst) with figures from the same
+  database. Sign-off's rebuilt check has not yet compared these views with
+  a fresh build of them.
+* Own scripts on attempt 4's database: scan shift (and its failure on a broken
   chain), clock report at every corner and mode, M7 wires, floorplan
   targets, SLVT share, four-state reset and the IR estimate pass.
 
 Open:
 
-* Bank routes: six banks over 135 um (204.9 um longest); the outer pair
+* Bank routes: six banks over 135 um (205.6 um longest); the outer pair
   columns lie too far from any common crossbar centre, and the crossbar
   region that centres it overflowed global routing at its edge
   (runs/floorplan_record.rst, runs/closure.rst). It is the one row of
   `signoff/pending`.
-* Clock spread 138.2 ps at SS against the plan's 120 ps (81.1 ps at FF
+* Clock spread 138.1 ps at SS against the plan's 120 ps (81.1 ps at FF
   against 75 ps).
-* One uninterrupted `make signoff` of one commit ending in SIGNOFF PASS, and
-  release 1.0 (that run of the release commit and `signoff run --release`),
-  are not taken.
+* One uninterrupted `make signoff` of one commit ending in SIGNOFF PASS:
+  attempt 4 was uninterrupted but failed the rebuilt check; attempt 5, of
+  3ae55bf, has no recorded result here. Release 1.0 (that run of the
+  release commit and `signoff run --release`) is not taken.
 * CI's partial runs leave out the record check.
 
 ## Repository
@@ -159,6 +160,6 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 | `make signoff` | clean rebuild to GDS, the ECO stage, the views, then `signoff run signoff/occ.toml` and the project's own scripts |
 | `make signoff-checks` | the same checks on the layout in `RESULTS`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
-`make signoff NUM_CORES=8` takes about 3.5 hours: 109 minutes of stages to the routed database, 60 minutes of ECO stage (most of it the detailed route from the guides), then the views and about 20 minutes of sign-off (attempt 3), with up to 31 GB of memory.
+`make signoff NUM_CORES=8` takes about 3.2 hours: 91 minutes of stages to the routed database, 67 minutes of ECO stage with its final report (most of it the detailed route from the guides), 5 minutes of views, 17 minutes of sign-off and 10 of own scripts (attempt 4), with up to 28.6 GiB in one process.
 `build/` is not part of the repository; every result is rebuilt from the
 committed files.
