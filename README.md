@@ -12,6 +12,9 @@ eight copies, one per geometry engine.
 
 <img src="runs/occ_routed.png" alt="Routed occ" width="420">
 
+The picture is the routed block of closure attempt 4 after its ECO stage,
+drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`.
+
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 datasheet [doc/interface.rst](doc/interface.rst), the integration notes for
 the chip [doc/integration.rst](doc/integration.rst), the pin order
