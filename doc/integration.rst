@@ -19,7 +19,9 @@ closure attempt 4 after its ECO stage: one clean ``make signoff
 NUM_CORES=8`` of commit 62f577f, whose views are committed. Its sign-off
 passed every check but the comparison with the views of the run before it
 (since replaced by its own), with 7.5 ps of setup slack at SS and 8.2 ps of
-hold slack at FF. The generated tables name the run in their own text, and
+hold slack at FF. Release 1.0 (commit 3ae55bf) holds those views; its
+clean run, closure attempt 5, repeated attempt 4 with the same figures and
+read SIGNOFF PASS. The generated tables name the run in their own text, and
 every other figure from it is marked "closure attempt 4".
 
 1 Outline and placement

@@ -489,17 +489,28 @@ same database. At 8 threads the flow repeated attempt 3 stage for stage up
 to the ECO stage, so a clean run of 3ae55bf, whose flow is that of 62f577f,
 is expected to rebuild these views exactly; that run is attempt 5.
 
+2.7 Attempt 5 (commit 3ae55bf), release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 5 is ``make signoff NUM_CORES=8`` in a clean clone of commit
+3ae55bf, which is 62f577f with attempt 4's views, started at 00:23 on
+26 December and left alone to its end (3 h 32 min, 29.69 GiB in one
+process). It repeated attempt 4 stage for stage: the same placed and tree
+databases, the same routing and ECO logs, the same views and netlist byte
+for byte, and the same sign-off figures. Its sign-off read **SIGNOFF PASS**
+with 29 checks passed, rebuilt and record among them, and every own script
+passed except the bank routes (205.6 um, the same table). It is the one
+uninterrupted ``make signoff`` of one commit that closure asks for, and the
+run of release 1.0, with ``signoff run --release`` after it
+(runs/release_1_0.rst).
+
 3. Open after closure
 ---------------------
 
 * Bank routes: with the crossbar placed freely, six banks exceed 135 um
-  (205.6 um longest in attempt 4); with the region that centres it, global
+  (205.6 um longest in attempts 4 and 5); with the region that centres it, global
   routing overflowed at the region's edge. This is the one row of
   signoff/pending.
 * Clock spread: 138.1 ps at SS against the plan's 120 ps, and 81.1 ps at FF
-  against 75 ps (attempt 4). The latest registers are the bank address
+  against 75 ps (attempts 4 and 5). The latest registers are the bank address
   registers.
-* Attempt 4 is one uninterrupted ``make signoff`` of one commit, but its
-  sign-off failed on the rebuilt check, since the committed views were
-  attempt 3's. The run that closes this, a clean ``make signoff`` of the
-  commit that holds attempt 4's views, is attempt 5.

@@ -42,6 +42,7 @@ closure 3 ECO        c391129   eco       +7.5     0       +8.3       n/a        
 closure 3 sign-off   c391129   signoff   +7.5     0       +8.3       0          0           2,316     138.2     SIGNOFF PASS at 088a20a
 closure 4 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   clean run of 62f577f, as 3
 closure 4 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF FAIL, rebuilt only
+closure 5 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF PASS, release 1.0
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -49,5 +50,6 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 (clock tree and global route), ``first_signoff.rst`` (first full run),
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
-tree trials and the closure attempts), ``floorplan_record.rst`` (bank route
+tree trials and the closure attempts), ``release_1_0.rst`` (the release
+runs), ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).
