@@ -28,9 +28,11 @@ budgets, SRAM hold at FF, and the cell estimate.
 ==========
 
 The findings are listed in the next table. The status gives the result of
-the covering bench run at commit b1b1c42, or of the run named in the status
-column. Bench runs are runs of the
-top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
+the covering bench run in the sign-off of the release run (closure attempt 5,
+the clean ``make signoff`` of commit 3ae55bf, runs/release_1_0.rst), whose
+RTL and bench are those of commit b1b1c42, or of the run named in the status
+column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
+named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +86,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        130 mW, and each bump feeds several points on the straps beneath it.
      - Own IR estimate at the floorplan, ``signoff`` power and ir
      - passes: own estimate 16.2 mV on VDD and 19.6 mV on VSS against 21 mV
-       at the floorplan, sign-off 1.84% on the workload (closure attempt 2,
-       runs/closure.rst)
+       at the floorplan, sign-off 12.9 mV (1.84%) on the workload (closure
+       attempt 5, the release run, runs/release_1_0.rst)
    * - R5
      - medium
      - A completed tile stayed in progress. A refill of it with swapped depths
@@ -118,8 +120,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        the third. The latency is 9 cycles, with one in reserve.
      - Routed timing at SS, ``+test=latency,pair``
      - latency 9 passes; routed setup +7.5 ps at SS after the ECO stage
-       (-7.6 ps before it, on the reduction), sign-off of closure attempts 3 and 4
-       (runs/closure.rst)
+       (-7.6 ps before it, on the reduction), sign-off of closure attempt 5,
+       the release run (runs/release_1_0.rst)
    * - R8
      - medium
      - A fill beat takes a whole bank row, and the rate claim left fills out.
@@ -156,8 +158,8 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
      - The budget is restated with 70 ps (737 ps per stage), with 218 ps in
        the macro Liberty and 240 ps after the 10% derate.
      - Routed timing at SS
-     - passes: routed setup +7.5 ps at SS, sign-off of closure attempts 3 and 4
-       (runs/closure.rst)
+     - passes: routed setup +7.5 ps at SS, sign-off of closure attempt 5,
+       the release run (runs/release_1_0.rst)
    * - R12
      - high
      - After a sweep or reset cut a tile short, its remaining beats 2 and 3
@@ -200,7 +202,7 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        memory from a random state, as a random scan state leaves them at RTL,
        then both resets); ``+test=start`` with each reset alone and both
        together
-     - passes (bench runs of commit b1b1c42); the random scan state is that of
+     - passes (release run, seed 571 for ``+first=scan``); the random scan state is that of
        the RTL, where the scan ports are tied, and the gate-level chains are
        flushed by the own scan shift simulation
    * - Mutant 18
@@ -213,4 +215,4 @@ top-level testbench (``tb/occ_tb.sv``), named by their ``+test`` argument.
        their bank row so that each one enters next to the other tile of its
        pair.
      - ``+test=arrival``
-     - caught (general draw 30 of 30 at commit b1b1c42)
+     - caught (general draw 30 of 30 in the release run)

@@ -18,7 +18,7 @@ VIEWS = $(VIEWS_DIR)/occ.gds $(VIEWS_DIR)/occ.lef $(VIEWS_DIR)/occ.v $(VIEWS_DIR
         $(VIEWS_MODES:%=$(VIEWS_DIR)/occ_%.sdc) $(VIEWS_MODES:%=$(VIEWS_DIR)/%.sdc) \
         $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/pin_order.rst
 
-.PHONY: views views-commit views-compare pin-order
+.PHONY: views views-commit views-compare pin-order views-sdc-readback
 
 views: $(VIEWS)
 
@@ -96,3 +96,14 @@ views-commit: views-compare $(VIEWS_COMMITTED:%=$(VIEWS_DIR)/%) $(VIEWS_DIR)/pin
 	mkdir -p $(VIEWS_COMMIT)
 	cp $(VIEWS_COMMITTED:%=$(VIEWS_DIR)/%) $(VIEWS_COMMIT)/
 	cp $(VIEWS_DIR)/pin_order.rst $(PIN_ORDER_DOC)
+
+# The stand-alone constraints read back without the helper, for the views
+# record: worst setup and hold of each mode at each corner.
+views-sdc-readback: $(VIEWS_MODES:%=$(VIEWS_DIR)/occ_%.sdc) | $(FLOW_VARS)
+	mkdir -p $(VIEWS_DIR)/reports
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	  $(VIEWS_ENV) MODE=$$mode $(OPENROAD) scripts/views_sdc_readback.tcl 2>&1 | grep -v 'STA-11[14]' \
+	    | tee $(VIEWS_DIR)/reports/sdc_readback_$$mode.txt || status=1; \
+	done; \
+	exit $$status

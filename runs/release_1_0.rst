@@ -120,3 +120,16 @@ signed off in full. The sign-off command reads SIGNOFF PASS, also with
   ``signoff/pending``. The read stage meets setup at SS.
 * Clock spread: 138.1 ps at SS against the plan's 120 ps, and 81.1 ps at FF
   against 75 ps. No sign-off check fails on it.
+
+5. Figures recorded from the release run
+----------------------------------------
+
+``runs/signoff.csv`` was written again from the release run's database,
+after the release, by ``signoff run signoff/occ.toml --record`` with
+``-D results=`` the ECO variant's results and ``-j 4``, in a clean checkout
+of 3ae55bf beside the lock folder on that run's build folder. It read
+**SIGNOFF PASS** with 29 checks passed, the lock among them, and wrote 18
+figures (record not applicable in a recording run), in 31 min 46 s with a
+largest resident set of 11.29 GiB. The figures differ from the earlier
+record, attempt 3's, by at most 0.033 ps of setup slack, 0.075 ps of hold
+slack, 0.2 um2 of cell area, 31 um of wire and 0.001 mW.

@@ -17,10 +17,13 @@ into ``runs/views_tables.rst``::
 
 It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
 
-Sections 4 and 5 are from the first trial of the scripts, on run6 after ECO
-round 2, and have not been rerun since. The abstract, the three models and
-the pin order are committed as ``views/`` and ``doc/pin_order.rst``, and
-sign-off's rebuilt check compares them with a fresh build.
+Section 4 reads the stand-alone constraints of the release run (closure
+attempt 5, the clean ``make signoff NUM_CORES=8`` of 3ae55bf, whose views
+equal attempt 4's byte for byte) back with ``make views-sdc-readback``
+(``scripts/views_sdc_readback.tcl``), and section 5 gives that run's times.
+The abstract, the three models and the pin order are committed as ``views/``
+and ``doc/pin_order.rst``, and sign-off's rebuilt check compares them with a
+fresh build.
 
 1. Views
 --------
@@ -106,33 +109,43 @@ The mode files source ``/opt/signoff/sdc.tcl`` for their port delays, which
 name the register nearest the mean clock arrival as reference pin. A chip
 team has no such helper, so ``flow/views_sdc.tcl`` sources each mode on
 the routed database with all three corners loaded and writes the timer's
-own copy, in ps and fF. Read back without the helper, the copies give the
-next figures.
+own copy, in ps and fF. ``make views-sdc-readback`` reads each copy back
+without the helper, with the kit's Liberty at each corner (typical SRAM
+views, the kit's clock-gate view) and the views' SPEF, and prints the worst
+setup and hold slack; it fails on a copy that sources another file, which
+it did on a copy of ``func.sdc``. On the release run's database it gave the
+next figures, beside sign-off's of the same run (``slack`` items), in ps.
 
-==================  =============  ==========
-Item                ``occ_*.sdc``  Sign-off
-==================  =============  ==========
-func, setup at SS   -1.84 ps       -1.836 ps
-func, hold at SS    +13.64 ps      +13.64 ps
-func, setup at FF   +167.34 ps     +168.12 ps
-func, hold at FF    +6.44 ps       +6.443 ps
-shift, setup at SS  +311.11 ps     +311.11 ps
-shift, hold at SS   +13.64 ps      +13.64 ps
-==================  =============  ==========
+=================  =================  ===============
+Mode and corner    ``occ_*.sdc``      Sign-off
+                   setup / hold       setup / hold
+=================  =================  ===============
+func, SS           +7.85 / +22.12     +7.53 / +22.12
+func, TT           +121.25 / +14.11   +119.07 / +14.11
+func, FF           +177.59 / +8.20    +175.61 / +8.20
+shift, SS          +739.04 / +27.95   +302.21 / +22.12
+shift, TT          +788.61 / +15.79   +479.52 / +14.11
+shift, FF          +814.83 / +8.73    +577.15 / +8.20
+=================  =================  ===============
 
-The FF setup differs because one reference register serves all three
-corners, where sign-off picks one at each. The shift figures need the
-clock-gate views that sign-off uses, whose CLK to GCLK arc has no ``when``
-condition. With the kit's ICG Liberty, ``scan_en`` at 1 stops the clock in
-the gates, and the same file gave +766.6 ps and +37.1 ps.
+In func the hold figures agree, and setup reads 0.3 to 2.2 ps better from
+the copy, because one reference register serves all three corners in it,
+where sign-off picks one at each. In shift the copy reads better because
+the kit's clock-gate Liberty has a ``when`` condition on its CLK to GCLK
+arc, so ``scan_en`` at 1 stops the clock in the gates and the gated
+registers have no shift paths; sign-off uses clock-gate views without that
+condition. A chip team that times shift mode from the copy should use the
+same clock-gate views as its own sign-off. The first trial on run6 (before
+closure) gave the same pattern (-1.84 against -1.836 ps at SS in func).
 
 5. Run time
 -----------
 
-``make views`` took 7 min 12 s at 4 threads from an empty folder, with a
-peak of 3.2 GB in the constraint sessions, which hold three corners. Each
-corner session took about a minute and 1.7 GB. ``make views-compare`` took
-2 min 19 s and 1.6 GB.
+In the release run, ``make views`` took 5.3 minutes at 8 threads
+(runs/release_1_0.rst). On attempt 4's database ``make views-compare``
+took 1 min 53 s for the three corners; the ``views_sdc_readback.tcl``
+session of func, which loads all three corners, took 1 min 39 s and
+2.9 GiB at 2 threads on the release run's database.
 
 6. Open items
 -------------
