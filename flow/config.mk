@@ -63,8 +63,10 @@ export PDN_TCL                  = $(PROJECT_ROOT)/flow/pdn.tcl
 # The crossbar region of floorplan.tcl is off: at 48 x 40 um the global
 # route after the repair overflowed along its east edge.
 export CROSSBAR_REGION        ?= 0
-export CROSSBAR_REGION_WIDTH   = 48
-export CROSSBAR_REGION_HEIGHT  = 40
+export CROSSBAR_REGION_WIDTH  ?= 48
+export CROSSBAR_REGION_HEIGHT  ?= 40
+# Empty: the bank pairs spread over the core width (floorplan.tcl).
+export BANK_CENTRE_GAP        ?=
 export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 export MIN_ROUTING_LAYER        = M2

@@ -40,7 +40,21 @@ set bank_width   [microns [$bank_master getWidth]]
 set bank_height  [microns [$bank_master getHeight]]
 set bank_channel [expr {ceil(($bank_width + 12.0) / $site_width) * $site_width - $bank_width}]
 set pair_width   [expr {2 * $bank_width + $bank_channel}]
-set pair_pitch   [expr {floor(($core_w - $pair_width) / 3 / $site_width + 1e-6) * $site_width}]
+# By default the four pairs of a row spread evenly over the core width. With
+# BANK_CENTRE_GAP set, pairs 0 and 1 abut (to the next site), as do pairs 2
+# and 3, and the two halves stand that far apart about the core's centre
+# line, which brings the outer channels closer to the crossbar. pair_x gives
+# the west edge of pair j.
+if {[info exists ::env(BANK_CENTRE_GAP)] && $::env(BANK_CENTRE_GAP) ne ""} {
+  set centre_gap [expr {ceil($::env(BANK_CENTRE_GAP) / $site_width - 1e-6) * $site_width}]
+  set pair_step  [expr {ceil($pair_width / $site_width - 1e-6) * $site_width}]
+  set half_x0    [expr {$core_x0 + [snap [expr {($core_w - 3 * $pair_step - $pair_width - $centre_gap) / 2}] $site_width]}]
+  set pair_x     [list $half_x0 [expr {$half_x0 + $pair_step}] \
+                       [expr {$half_x0 + 2 * $pair_step + $centre_gap}] [expr {$half_x0 + 3 * $pair_step + $centre_gap}]]
+} else {
+  set pair_pitch [expr {floor(($core_w - $pair_width) / 3 / $site_width + 1e-6) * $site_width}]
+  set pair_x     [lmap j {0 1 2 3} { expr {$core_x0 + $j * $pair_pitch} }]
+}
 set north_y      [expr {$core_y0 + floor(($core_h - $bank_height) / $macro_grid + 1e-6) * $macro_grid}]
 
 # Mirrored about x, a pin that sat on an M4 track sits between two unless
@@ -66,7 +80,7 @@ foreach inst $banks {
   regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
   set qx [expr {$index % 4}]
   set qy [expr {$index / 4}]
-  set x [expr {$core_x0 + $qx * $pair_pitch}]
+  set x [expr {[lindex $pair_x $qx]}]
   set east [expr {$qy % 2}]
   if {$east} {
     set x [expr {$x + $bank_width + $bank_channel}]
@@ -123,7 +137,7 @@ foreach inst $tags {
 if {$::env(CROSSBAR_REGION)} {
   set channel_x 0.0
   for {set j 0} {$j < 4} {incr j} {
-    set channel_x [expr {$channel_x + $core_x0 + $j * $pair_pitch + $bank_width + $bank_channel / 2}]
+    set channel_x [expr {$channel_x + [lindex $pair_x $j] + $bank_width + $bank_channel / 2}]
   }
   set centroid_x [expr {$channel_x / 4}]
   set centroid_y [expr {($south_y + $bank_height + $north_y) / 2}]
@@ -244,17 +258,19 @@ place_edge_pins [concat [lrange $vout_data 0 17] [port_bits vout_valid*] vout_re
 # between pairs 0 and 1 near the tag memories
 set fill_data [port_bits fill_data*]
 for {set j 0} {$j < 4} {incr j} {
-  set channel_x0 [expr {$core_x0 + $j * $pair_pitch + $bank_width + $row_halo}]
+  set channel_x0 [expr {[lindex $pair_x $j] + $bank_width + $row_halo}]
   set channel_x1 [expr {$channel_x0 + $bank_channel - 2 * $row_halo}]
   place_edge_pins [lrange $fill_data [expr {64 * $j}] [expr {64 * $j + 63}]] north $channel_x0 $channel_x1
 }
-set gap_x0 [expr {$core_x0 + $pair_width + $row_halo}]
-set gap_x1 [expr {$core_x0 + $pair_pitch - $row_halo}]
+# (above the centre gap instead when the pairs of each half abut)
+set fill_gap [expr {[info exists centre_gap] ? 1 : 0}]
+set gap_x0 [expr {[lindex $pair_x $fill_gap] + $pair_width + $row_halo}]
+set gap_x1 [expr {[lindex $pair_x [expr {$fill_gap + 1}]] - $row_halo}]
 place_edge_pins [concat fill_valid fill_ready [port_bits fill_beat*] [port_bits fill_addr*]] north $gap_x0 $gap_x1
 
 # register port, clocks, resets and scan in the gap between pairs 1 and 2
-set gap_x0 [expr {$core_x0 + $pair_pitch + $pair_width + $row_halo}]
-set gap_x1 [expr {$core_x0 + 2 * $pair_pitch - $row_halo}]
+set gap_x0 [expr {[lindex $pair_x 1] + $pair_width + $row_halo}]
+set gap_x1 [expr {[lindex $pair_x 2] - $row_halo}]
 place_edge_pins [concat [port_bits scan_in*] scan_en [port_bits reg_addr*] [port_bits reg_wdata*] \
   reg_req reg_we rst_n clk reg_clk reg_rst_n reg_ack [port_bits reg_rdata*] [port_bits scan_out*]] \
   south $gap_x0 $gap_x1
