@@ -110,6 +110,17 @@ east or west of the centroid, and their read pins reach 44 to 62 um from the
 band's centre line, so their shortest route to any common centre exceeds
 135 um.
 
+A third attempt packed the pairs of each row into two halves about the
+centre line (``BANK_CENTRE_GAP``, section 2.8), which takes 21 um off the
+east-west reach of the outer columns. ``scripts/bank_pin_bound.tcl`` gives
+the least distance that any common centre can reach from every read pin:
+164.9 um for the pairs spread over the core width and 143.7 um for the
+packed rows with a 16 um centre gap, which the 96 south pins need. Without
+any gap it would be 135.7 um. No floorplan of the specification's bank
+arrangement therefore brings every read pin within 135 um of one crossbar
+centre, and the routed nets, which run to the crossbar's first gates, are
+longer than that distance.
+
 1.4 Power grid
 ~~~~~~~~~~~~~~
 
@@ -503,6 +514,52 @@ passed except the bank routes (205.6 um, the same table). It is the one
 uninterrupted ``make signoff`` of one commit that closure asks for, and the
 run of release 1.0, with ``signoff run --release`` after it
 (runs/release_1_0.rst).
+
+2.8 Third bank-route attempt: packed pairs (trials 3a and 3b, attempt 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank routes were the one class open after attempt 5. Their cause is the
+distance of the outer pair columns from the crossbar: with the pairs spread
+evenly over the core width, their channels lie 97.4 um east and west of
+the centre line. Commit fbd04a4 adds ``BANK_CENTRE_GAP``: set, pairs 0 and
+1 abut, as do pairs 2 and 3, and the two halves stand that gap apart about
+the centre line, so the outer channels lie 76.2 um out for a 16 um gap. The
+register-port, clock, reset and scan pins (96 on the south edge) stay in
+the centre gap, and the fill control pins move above it. Unset, the
+floorplan is that of release 1.0: the floorplan DEF of a run with the
+option unset equals the release run's.
+
+Two trials ran from synthesis to global routing at 4 threads, in clones of
+the option's working tree, each beside the other: 3a with a 16 um gap and
+the crossbar placed freely, 3b with the same gap and the 48 x 40 um
+crossbar region. The floorplan checks passed on both. The next table sets
+them beside the closure flow of the release run (attempt 5, 8 threads).
+The placed figures are ``scripts/stage_report.tcl`` on each placed
+database, the tree figures the tree stage's own line, and the global route
+figures the flow's global-route report, with global-route parasitics. Runs at different thread counts
+place differently, so the comparison gives sizes, not exact differences.
+
+===============================  ===============  ===============  ===============
+Figure                           Spread (release  3a, packed       3b, packed and
+                                 run)                              region
+===============================  ===============  ===============  ===============
+Crossbar centre (um)             (149.2, 101.4)   (147.7, 100.2)   (126.6, 89.2)
+Longest read pin to centre (um)  203.7            179.8            147.8
+Banks over 135 um at placement   7                4                5
+Placed WNS / TNS (ps / ns)       -52.9 / -7.21    -25.8 / -1.06    -95.2 / -6.26
+Tree WNS / TNS (ps / ns)         -36.2 / -3.09    -5.9 / -0.008    -20.0 / -0.48
+Global route demand              19.65%           19.31%           22.98%
+Global route overflow            0                0                0
+Global route WNS / TNS (ps)      -8.75 / -119.8   -5.99 / -7.4     -75.5 / -12,610
+Global route hold at FF (ps)     +5.0             +4.8             -7.9
+===============================  ===============  ===============  ===============
+
+The region again pulls the crossbar to the centroid but costs timing and
+routing demand, as in attempt 1. The packed rows with a free crossbar
+shorten the longest pin-to-centre distance by 23.9 um and give much better
+placed and tree timing, but they cannot reach 135 um (the bound above is
+143.7 um), and the routed nets are longer than that distance. Attempt 6
+runs the packed floorplan through the whole flow (below).
 
 3. Open after closure
 ---------------------

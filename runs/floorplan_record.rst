@@ -61,3 +61,32 @@ from 203.8 to 169.9 um at placement, but its global route overflowed
 (runs/closure.rst, section 2.1), so it is off. The read stage meets setup at
 sign-off, as every path does: the worst setup slack at SS in attempt 4 is
 +7.5 ps, from ``cin_valid[0]`` to a clock gate's enable, not a bank read.
+
+3. Least reach of a common centre
+---------------------------------
+
+``scripts/bank_pin_bound.tcl`` reads the 1,024 read pins of a database and
+gives the least value, over every point of the block, of the largest
+Manhattan distance from that point to a read pin. A route from every read
+pin to one crossbar centre cannot be shorter. On the floorplan databases it
+reads:
+
+==============================================  ===========================  ==========
+Floorplan                                       Read pins (um)               Bound (um)
+==============================================  ===========================  ==========
+Pairs spread over the core width (release 1.0)  x 19.7 to 226.7, y 27.0      164.9
+                                                to 150.0
+Pairs packed, 16 um centre gap (trial 3a)       x 41.0 to 205.4, y 27.0      143.7
+                                                to 150.0
+==============================================  ===========================  ==========
+
+The best centre is (123.2, 88.5) um in both, the centroid of the channels.
+The y span of the read pins, 123 um, is fixed by the two bank rows at the
+core edges and the 18 um over which each bank's 64 read pins spread along
+its pin edge. Closing the centre gap entirely would take the bound to
+135.7 um, and the gap carries the 96 south pins. So no floorplan of the
+specification's bank arrangement (two rows of eight at the north and south
+core edges, pin edges facing 12 um channels) meets the plan's 135 um, and a
+routed net, which also reaches the crossbar's first gates spread around
+that centre, is longer than the bound. Runs of the packed floorplan are in
+runs/closure.rst, section 2.8.

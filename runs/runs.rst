@@ -43,6 +43,8 @@ closure 3 sign-off   c391129   signoff   +7.5     0       +8.3       0          
 closure 4 routed     c391129   route     -7.6     -0.019  -8.5       0          0           1,775     not run   clean run of 62f577f, as 3
 closure 4 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF FAIL, rebuilt only
 closure 5 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF PASS, release 1.0
+trial 3a             c391129   grt       -6.0     -0.007  +4.8       0          n/a         not run   not run   pairs packed, 16 um gap
+trial 3b             c391129   grt       -75.5    -12.6   -7.9       0          n/a         not run   not run   packed, crossbar region
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

@@ -12,8 +12,10 @@ eight copies, one per geometry engine.
 
 <img src="runs/occ_routed.png" alt="Routed occ" width="420">
 
-The picture is the routed block of closure attempt 4 after its ECO stage,
-drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`.
+The picture is the routed block of the release run (closure attempt 5,
+commit 3ae55bf) after its ECO stage, drawn by `scripts/layout_image.tcl`
+with `SHOW_ROUTING=1`; the same script gives the same file from attempt 4's
+database.
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
 datasheet [doc/interface.rst](doc/interface.rst), the integration notes for
@@ -36,7 +38,13 @@ them. The run took 3 h 32 min with a peak of 29.7 GiB in one process.
 **The block is not signed off in full.** The specification's floorplan
 plan keeps every bank channel within about 135 um of the crossbar centre.
 Six banks are over, 205.6 um at the longest (bank 8), because the outer pair
-columns lie too far from any common centre. The project's own
+columns lie too far from any common centre. Three attempts were made at the
+cause: the south row mirrored (kept), a crossbar region at the centroid
+(global route overflowed, then timing lost), and the pairs packed about the
+centre line (trials 3a and 3b, attempt 6). None of them can meet 135 um. No
+common centre comes nearer than 143.7 um to every read pin even with the
+pairs packed, and 164.9 um with them spread (`scripts/bank_pin_bound.tcl`,
+runs/floorplan_record.rst, section 3). The project's own
 `scripts/bank_routes.tcl` fails, so `make signoff` ends with status 2. The
 item is the one row of `signoff/pending`, which the sign-off command does
 not judge, so `--release` found nothing of its own open. The clock spread
@@ -76,7 +84,7 @@ equal database.
 | Power | (recorded) | 81.1 mW at TT on the workload, 51.9 mW in the macros | signoff `power` |
 | DRC, LVS | clean | 0 DRC, LVS passes | signoff `drc`, `lvs` |
 | Mutants | every mutant caught or proven equivalent | 30 of 30 general, 20 of 20 control | signoff `mutants` |
-| Bank route to the crossbar | about 135 um | 205.6 um longest (bank 8), six banks over | runs/floorplan_record.rst |
+| Bank route to the crossbar | about 135 um | 205.6 um longest (bank 8), six banks over; no common centre nearer than 164.9 um to every read pin | `scripts/bank_routes.tcl`, `scripts/bank_pin_bound.tcl`, runs/floorplan_record.rst |
 | Timing models | agree with the block | 1,178 figures a corner within tolerance at SS, TT and FF | runs/views.rst |
 
 ## Closed and open
