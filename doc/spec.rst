@@ -330,9 +330,14 @@ tracks again. A row is 8 × 16.72 + 4 × 12 = 182 µm wide. The band between the
 end and issue logic in the west with the 8 tag memories beside them, the
 crossbar and both reduction units bit-sliced at the centre, and the reorder
 buffer and verdict registers in the east. The register port sits at the south
-centre. No bank channel is farther than about 135 µm from the crossbar centre,
-and the floorplan record gives the measured route length of every bank. Gaps
-beside macros narrower than the tap rule allows are blocked for placement.
+centre. The plan keeps every bank channel within about 135 µm of the crossbar
+centre, and the floorplan record gives the measured route length of every
+bank. The built floorplan does not meet that figure: with the pairs spread
+over the core width, no common centre is nearer than 164.9 µm (Manhattan)
+to every read pin, and with the pairs of each half packed about a 16 µm
+centre gap (``BANK_CENTRE_GAP``) no nearer than 143.7 µm (floorplan record,
+section 3). Gaps beside macros narrower than the tap rule allows are blocked
+for placement.
 
 The flow can hold the crossbar slot registers and the registers of both
 reduction units in an inclusive region centred on the centroid of the eight
