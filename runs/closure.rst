@@ -536,8 +536,9 @@ crossbar region. The floorplan checks passed on both. The next table sets
 them beside the closure flow of the release run (attempt 5, 8 threads).
 The placed figures are ``scripts/stage_report.tcl`` on each placed
 database, the tree figures the tree stage's own line, and the global route
-figures the flow's global-route report, with global-route parasitics. Runs at different thread counts
-place differently, so the comparison gives sizes, not exact differences.
+figures the flow's global-route report, with global-route parasitics.
+Attempt 6, at 8 threads, gave trial 3a's figures to the global route
+exactly.
 
 ===============================  ===============  ===============  ===============
 Figure                           Spread (release  3a, packed       3b, packed and

@@ -148,7 +148,7 @@ Open:
 | tests/ | model tests (pytest), generated vectors in `tests/cases/`, the four-state reset bench |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | ORFS configuration and hooks: synthesis, outline, macros and pins, taps, power grid, scan, clock tree and balance, routing, ECO stage, hand-off views |
-| scripts/ | the project's own checks (stage reports, floorplan targets, SLVT share, scan shift and its broken-chain input, reset X simulation, IR estimate, bank routes, clock report, M7 reservation, hold buffers by class), the pin order and integration figures, the stage times, and the generator of the bump feed points |
+| scripts/ | the project's own checks (stage reports, floorplan targets, SLVT share, scan shift and its broken-chain input, reset X simulation, IR estimate, bank routes, clock report, M7 reservation, hold buffers by class), the least reach of a common crossbar centre, the stand-alone SDC read-back, the pin order and integration figures, the stage times, and the generator of the bump feed points |
 | signoff/ | sign-off configuration, the locked limits, and the pending list |
 | views/ | the committed abstract (LEF) and timing models (Liberty at SS, TT and FF), written by `make views` |
 | runs/ | run table, run records and pictures |
@@ -171,6 +171,7 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 | `make cts`, `make route`, `make final`, `make gds` | back-end stages |
 | `make eco` | the ECO stage: timing, slew and port-skew repair on the routed database, detailed routing from the guides, then `eco-final` (unique cell names, final report and GDS of the flow variant `eco`) |
 | `make views` | GDS, abstract, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC and pin order under `build/views/` |
+| `make views-compare`, `make views-sdc-readback` | each timing model timed against the block at its corner; the stand-alone SDC of each mode read back without the constraint helper (runs/views.rst) |
 | `make signoff` | clean rebuild to GDS, the ECO stage, the views, then `signoff run signoff/occ.toml` and the project's own scripts |
 | `make signoff-checks` | the same checks on the layout in `RESULTS`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
