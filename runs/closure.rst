@@ -560,15 +560,83 @@ routing demand, as in attempt 1. The packed rows with a free crossbar
 shorten the longest pin-to-centre distance by 23.9 um and give much better
 placed and tree timing, but they cannot reach 135 um (the bound above is
 143.7 um), and the routed nets are longer than that distance. Attempt 6
-runs the packed floorplan through the whole flow (below).
+runs the packed floorplan through the whole flow.
+
+Attempt 6 is ``BANK_CENTRE_GAP=16 make signoff NUM_CORES=8`` in a clean
+clone of fbd04a4, started at 05:33 on 26 December and left alone to its end,
+3 h 23 min later, with a peak of 28.0 GiB in one process (the ECO stage).
+It is a trial of the floorplan, not a release run: its views are its own,
+so sign-off's rebuilt check fails by design. Its figures beside the release
+run's:
+
+==================================  ====================  ====================
+Figure                              Release run (spread)  Attempt 6 (packed)
+==================================  ====================  ====================
+Routed, before ECO: WNS / TNS (SS)  -7.6 ps / -19.0 ps    -6.9 ps / -7.9 ps
+Routed, before ECO: hold (FF)       -8.5 ps               -10.8 ps
+Detailed route violations           0                     0
+Sign-off setup at SS                +7.5 ps               -25.8 ps, 155
+                                                          endpoints
+Sign-off hold at FF                 +8.2 ps               -0.7 ps, 1 endpoint
+Port skew at SS                     34.5 ps               48.0 ps
+                                                          (``vout_valid[0]``)
+Hold buffers                        2,318                 2,321
+Clock spread at SS / FF             138.1 / 81.1 ps       127.1 / 75.0 ps
+Clock-pin slew at TT (own report)   pass                  3 pins over 60 ps
+                                                          (61.3 ps)
+Bank routes, longest                205.6 um (bank 8)     178.4 um (bank 8)
+Banks over 135 um                   6                     3 (0, 8, 12)
+IR estimate, VSS / VDD              19.6 / 16.2 mV        19.5 / 16.2 mV
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF FAIL: slack,
+                                                          clocks, rebuilt,
+                                                          record
+==================================  ====================  ====================
+
+Packing the pairs brings the routes, the clock spread and the tree timing
+closer to the plan, but the run as it stands misses sign-off. Its ECO stage
+read +6.2 ps of setup and +10.0 ps of hold on its estimate, and the routed
+result missed by 25.8 ps, from ``fill_addr[14]`` to ``u_fill.in_sequence``
+and from ``u_fill.count[1]`` to the issue queue: the fill control pins now
+enter above the centre gap, about 50 um east of the fill logic beside the
+tag memories, and the nets that the ECO stage rerouted came out longer than
+its estimate, as in run6's first ECO round. The other checks and own
+scripts passed, among them DRC, LVS, IR, power, the mutants and the scan
+shift. The floorplan is therefore not adopted: the release keeps the spread
+pairs, and the option stays unset. A later release that packs the pairs has
+to place the fill control pins next to the fill logic and run the ECO
+stage's loop until the routed database meets its margins. Even then the
+bank routes stay over 135 um (bound 143.7 um). ``runs/occ_packed_routed.png``
+is attempt 6's routed block (``scripts/layout_image.tcl``, ``SHOW_ROUTING=1``).
+
+Wall time and peak memory of each stage of attempt 6, from
+``scripts/stage_times.py``; the last row is the rest of the run's wall
+time (``/usr/bin/time``):
+
+===========================  ==========  ============
+Stage                        Wall (min)    Peak (GiB)
+===========================  ==========  ============
+synthesis (3 steps)                 2.0          0.80
+floorplan (4 steps)                 1.7          0.94
+placement (5 steps)                 8.8          1.59
+clock tree                          7.0          1.72
+global route                        8.6          2.87
+detailed route                     58.5         26.15
+fill, merge, final report           7.1          4.06
+ECO stage                          69.2         28.02
+ECO names, report, GDS              6.2          3.91
+views, checks, own scripts         33.5      not read
+===========================  ==========  ============
 
 3. Open after closure
 ---------------------
 
 * Bank routes: with the crossbar placed freely, six banks exceed 135 um
-  (205.6 um longest in attempts 4 and 5); with the region that centres it, global
-  routing overflowed at the region's edge. This is the one row of
-  signoff/pending.
+  (205.6 um longest in attempts 4 and 5); with the region that centres it,
+  global routing overflowed at the region's edge; with the pairs packed
+  (attempt 6), three banks exceed it (178.4 um longest), and the run missed
+  sign-off on setup. No common centre comes within 135 um of every read pin
+  in this bank arrangement (164.9 um spread, 143.7 um packed). This is the
+  one row of signoff/pending.
 * Clock spread: 138.1 ps at SS against the plan's 120 ps, and 81.1 ps at FF
   against 75 ps (attempts 4 and 5). The latest registers are the bank address
   registers.

@@ -90,3 +90,36 @@ core edges, pin edges facing 12 um channels) meets the plan's 135 um, and a
 routed net, which also reaches the crossbar's first gates spread around
 that centre, is longer than the bound. Runs of the packed floorplan are in
 runs/closure.rst, section 2.8.
+
+4. Packed pairs (attempt 6)
+---------------------------
+
+Closure attempt 6 ran the packed floorplan (``BANK_CENTRE_GAP=16``, commit
+fbd04a4) through the whole flow. It missed sign-off on setup and is not
+adopted (runs/closure.rst, section 2.8), but its routed database after the
+ECO stage gives the route lengths that the packing reaches, by
+``scripts/bank_routes.tcl`` with the crossbar centre at (147.666, 100.156) um:
+
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Release run (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   131.8           155.0          over     171.5
+1     1   0   60.1            84.8           within   84.9
+2     2   0   42.7            58.6           within   58.4
+3     3   0   61.0            88.3           within   90.5
+4     0   1   112.6           128.4          within   155.7
+5     1   1   50.5            73.5           within   72.5
+6     2   1   46.5            65.8           within   68.1
+7     3   1   71.5            100.9          within   97.8
+8     0   2   159.2           178.4          over     205.6
+9     1   2   87.9            115.7          within   128.7
+10    2   2   70.6            92.5           within   92.4
+11    3   2   89.0            123.3          within   143.5
+12    0   3   140.2           164.4          over     195.6
+13    1   3   77.4            105.9          within   119.5
+14    2   3   74.5            91.8           within   104.6
+15    3   3   99.2            131.6          within   146.5
+====  ==  ==  ==============  =============  =======  ===================
+
+The placer again leaves the crossbar east of the centroid, so the west
+column (banks 0, 4, 8, 12) keeps the longest nets.

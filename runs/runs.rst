@@ -45,6 +45,8 @@ closure 4 sign-off   c391129   signoff   +7.5     0       +8.2       0          
 closure 5 sign-off   c391129   signoff   +7.5     0       +8.2       0          0           2,318     138.1     SIGNOFF PASS, release 1.0
 trial 3a             c391129   grt       -6.0     -0.007  +4.8       0          n/a         not run   not run   pairs packed, 16 um gap
 trial 3b             c391129   grt       -75.5    -12.6   -7.9       0          n/a         not run   not run   packed, crossbar region
+closure 6 routed     c391129   route     -6.9     -0.008  -10.8      0          0           not run   not run   packed, before the ECO stage
+closure 6 sign-off   c391129   signoff   -25.8    -0.92   -0.7       0          0           2,321     127.1     SIGNOFF FAIL, not adopted
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

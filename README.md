@@ -41,7 +41,11 @@ Six banks are over, 205.6 um at the longest (bank 8), because the outer pair
 columns lie too far from any common centre. Three attempts were made at the
 cause: the south row mirrored (kept), a crossbar region at the centroid
 (global route overflowed, then timing lost), and the pairs packed about the
-centre line (trials 3a and 3b, attempt 6). None of them can meet 135 um. No
+centre line. The packed rows (closure attempt 6, a whole `make signoff`
+with `BANK_CENTRE_GAP=16`) brought the longest net to 178.4 um with three
+banks over, but that run missed sign-off on setup (-25.8 ps at SS), so the
+release keeps the spread rows (runs/closure.rst, section 2.8). None of the
+attempts can meet 135 um. No
 common centre comes nearer than 143.7 um to every read pin even with the
 pairs packed, and 164.9 um with them spread (`scripts/bank_pin_bound.tcl`,
 runs/floorplan_record.rst, section 3). The project's own
@@ -125,15 +129,25 @@ Closed:
 * Own scripts on the release run's database: scan shift (and its failure on a broken
   chain), clock report at every corner and mode, M7 wires, floorplan
   targets, SLVT share, four-state reset and the IR estimate pass.
+* `runs/signoff.csv` recorded from the release run's database (`signoff
+  run --record`, SIGNOFF PASS); the stand-alone SDC of each mode read back
+  on the same database (runs/views.rst, section 4).
 
 Open:
 
 * Bank routes (the block is not signed off in full on their account): six
-  banks over 135 um (205.6 um longest); the outer pair
-  columns lie too far from any common crossbar centre, and the crossbar
-  region that centres it overflowed global routing at its edge
-  (runs/floorplan_record.rst, runs/closure.rst). It is the one row of
-  `signoff/pending`.
+  banks over 135 um (205.6 um longest); the outer pair columns lie too far
+  from any common crossbar centre. After three attempts at the cause (south
+  row mirrored, crossbar region, pairs packed) the item stays with its
+  figure and cause: no common centre is nearer than 164.9 um to every read
+  pin in the release floorplan, nor than 143.7 um with the pairs packed
+  (runs/floorplan_record.rst, runs/closure.rst, section 2.8). It is the one
+  row of `signoff/pending`.
+* Packed bank rows (attempt 6) are not adopted: 178.4 um of bank route,
+  127.1 ps of clock spread, but -25.8 ps of setup at SS on the fill control
+  inputs, which now enter above the centre gap, and 48.0 ps of port skew.
+  A later release that packs the rows has to move those pins back beside
+  the fill logic.
 * Clock spread 138.1 ps at SS against the plan's 120 ps (81.1 ps at FF
   against 75 ps).
 * CI's partial runs leave out the record check.
