@@ -597,11 +597,15 @@ closer to the plan, but the run as it stands misses sign-off. Its ECO stage
 read +6.2 ps of setup and +10.0 ps of hold on its estimate, and the routed
 result missed by 25.8 ps, from ``fill_addr[14]`` to ``u_fill.in_sequence``
 and from ``u_fill.count[1]`` to the issue queue: the fill control pins now
-enter above the centre gap, about 50 um east of the fill logic beside the
-tag memories, and the nets that the ECO stage rerouted came out longer than
-its estimate, as in run6's first ECO round. The other checks and own
-scripts passed, among them DRC, LVS, IR, power, the mutants and the scan
-shift. The floorplan is therefore not adopted: the release keeps the spread
+enter above the centre gap, ``fill_addr[14]`` at x = 124.6 um, 57 um east of
+``u_fill.in_sequence`` beside the tag memories (60.0 um in the release
+run). The ECO stage's own figure read 32 ps better than sign-off's
+extraction of the rerouted result; that gap was not traced in this run.
+The other sign-off checks passed, among them DRC, LVS, IR, power and the
+mutants. Of the own scripts, the clock report failed on 3 clock pins at
+61.3 ps at TT and the bank routes failed; the scan shift (with its failure
+on a broken chain), M7 wires, floorplan targets, SLVT share, four-state
+reset and IR estimate passed. The floorplan is therefore not adopted: the release keeps the spread
 pairs, and the option stays unset. A later release that packs the pairs has
 to place the fill control pins next to the fill logic and run the ECO
 stage's loop until the routed database meets its margins. Even then the
