@@ -45,10 +45,9 @@ centre line. The packed rows (closure attempt 6, a whole `make signoff`
 with `BANK_CENTRE_GAP=16`) brought the longest net to 178.4 um with three
 banks over, but that run missed sign-off on setup (-25.8 ps at SS), so the
 release keeps the spread rows (runs/closure.rst, section 2.8). None of the
-attempts can meet 135 um. No
-common centre comes nearer than 143.7 um to every read pin even with the
-pairs packed, and 164.9 um with them spread (`scripts/bank_pin_bound.tcl`,
-runs/floorplan_record.rst, section 3). The project's own
+attempts can meet 135 um: no common centre comes nearer than 143.7 um to
+every read pin even with the pairs packed, and 164.9 um with them spread
+(`scripts/bank_pin_bound.tcl`, runs/floorplan_record.rst, section 3). The project's own
 `scripts/bank_routes.tcl` fails, so `make signoff` ends with status 2. The
 item is the one row of `signoff/pending`, which the sign-off command does
 not judge, so `--release` found nothing of its own open. The clock spread
@@ -60,7 +59,12 @@ The RTL is frozen at commit 6834102 with one later change in `occ_fill`
 62f577f, made the committed views; attempt 5 repeated it stage for stage,
 and the two runs' sign-off figures are the same. Unless a row says
 otherwise, the figures below come from the release run, closure attempt 5,
-and equal attempt 4's.
+and equal attempt 4's. The commits after 3ae55bf add records, record
+scripts (`scripts/bank_pin_bound.tcl`, `scripts/views_sdc_readback.tcl`)
+and the floorplan option `BANK_CENTRE_GAP`, which is unset, so the flow
+builds the release floorplan (a floorplan run with it unset gave the
+release run's floorplan DEF). No clean `make signoff` of a commit after
+3ae55bf was made with the option unset.
 
 ## Targets and results
 
