@@ -123,3 +123,19 @@ Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Release run (um)
 
 The placer again leaves the crossbar east of the centroid, so the west
 column (banks 0, 4, 8, 12) keeps the longest nets.
+
+5. The 165 um bound
+-------------------
+
+The plan now puts the longest routed read net at about 165 um, the least
+reach of the packed arrangement (143.7 um, section 3) plus about 20 um for
+the crossbar's own extent about its centre, and ``scripts/bank_routes.tcl``
+holds every bank to that figure. Run on the release 1.0 database (closure
+attempt 5, after the ECO stage), the check fails as it should:
+
+.. code-block:: text
+
+   bank_routes: crossbar centre (149.154, 101.360) um from 1152 slot registers
+   bank_routes FAIL  longest 205.6 um (bank 8), limit 165 um, over on banks 0, 8, 12
+
+Attempt 6's longest net (178.4 um, bank 8, section 4) is also over it.

@@ -3,7 +3,7 @@
 #==============================================================================
 # usage: STAGE_DB=FILE.odb [ROUTE_TABLE=FILE.txt] openroad -exit -no_init scripts/bank_routes.tcl
 
-set limit_um 135.0
+set limit_um 165.0
 
 proc fail {message} {
   puts [format "%-10s FAIL  %s" bank_routes $message]
