@@ -15,7 +15,11 @@ was reviewed before design work by reviewers who had no part in it and had
 only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show. The plan
 was fixed for findings R1 to R11. A second review of the plan found R12 to R15,
-each of which held for the plan and is fixed in this design.
+each of which held for the plan and is fixed in this design. A third review,
+after release 1.0, covered the floorplan change of the plan (bank pairs packed
+in two halves, fill control pins beside the fill logic, crossbar slot
+registers at the centroid of the bank channels and a longest read net of
+165 µm) and found R16 to R20.
 
 The reviewers checked the following and found them sound: distinct banks and
 tag memories for one footprint, tile and tag widths, the level range at the
@@ -32,7 +36,9 @@ the covering bench run in the sign-off of the release run (closure attempt 5,
 the clean ``make signoff`` of commit 3ae55bf, runs/release_1_0.rst), whose
 RTL and bench are those of commit b1b1c42, or of the run named in the status
 column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
-named by their ``+test`` argument.
+named by their ``+test`` argument. R16 to R20 concern the floorplan of
+release 1.1 and stay open until its run, so their status names what will be
+read there.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +211,69 @@ named by their ``+test`` argument.
      - passes (release run, seed 571 for ``+first=scan``); the random scan state is that of
        the RTL, where the scan ports are tied, and the gate-level chains are
        flushed by the own scan shift simulation
+   * - R16
+     - high
+     - The first bank reach of about 135 µm lies below the least reach of a
+       common centre for this bank arrangement (164.9 µm with the pairs
+       spread, 143.7 µm with them packed about a 16 µm gap), so no placement
+       can meet it. The own bank-route check failed on release 1.0.
+     - The pairs are packed in two halves about a 16 µm centre gap, the slot
+       registers are placed at the centroid of the bank channels, and the
+       longest read net is set at 165 µm, derived in the Yoakum-OCC
+       Specification, section 10.2. The read stage budget is restated at
+       that length (section 11).
+     - ``scripts/bank_routes.tcl`` at 165 µm
+     - open: to be read on the release 1.1 run. The check fails on the
+       release 1.0 database (205.6 µm at bank 8, banks 0, 8 and 12 over,
+       floorplan record, section 5).
+   * - R17
+     - medium
+     - The 64 bit slices of the crossbar cannot all sit at the centroid. A
+       square crossbar of 1,400 to 2,000 µm² puts its far slice 26 to 32 µm
+       from the centre, which takes the corner bank to about 200 µm. The
+       least reach of 143.7 µm also holds only with a centre gap near 16 µm.
+     - Partly accepted. The derivation now names the allowance for the
+       extent of the crossbar and the centre gap, which raises the least
+       reach by half of any added width. The figure stays at 165 µm, because
+       in the packed trial, with the crossbar centre at (147.7, 100.2) µm,
+       the longest routed net of the farthest bank (178.4 µm) was within
+       2 µm of the distance from its farthest read pin to that centre
+       (179.8 µm). The slices that the far banks feed therefore lie near the
+       centre.
+     - Crossbar centre and bank routes in the floorplan record
+     - open: to be read from the floorplan record of the release 1.1 run
+   * - R18
+     - medium
+     - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
+       average of about 3.3 W/mm², which would give about 28 mV of drop over
+       the rows.
+     - No change. With every macro clocked every cycle, the own IR estimate
+       read 19.5 mV on VSS for the packed floorplan (closure attempt 6)
+       against 19.6 mV spread, both within 21 mV. Sign-off read 12.9 mV on
+       the workload in release 1.0.
+     - Own IR estimate at the floorplan, ``signoff`` ir
+     - open: to be read from the own IR estimate and the sign-off drop of
+       the release 1.1 run
+   * - R19
+     - low
+     - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
+       at 0.63 V, where 3% is 18.9 mV.
+     - No change. Sign-off judges the drop at the supply of the power
+       corner. Dynamic current scales with the supply, so the drop as a share
+       of the supply changes little between the two voltages.
+     - ``signoff`` ir
+     - open: to be read from sign-off ir on the release 1.1 run
+   * - R20
+     - low
+     - The last reduction cycle holds two compare levels and the depth
+       compare, which leaves about 75 ps for the verdict write.
+     - No change for this floorplan. The built design meets setup at SS
+       (+7.5 ps worst in release 1.0, on a port path). The reduction units
+       move with the crossbar, so their last cycle is read again on the
+       release 1.1 run.
+     - Routed setup at SS, reduction paths
+     - open: to be read from setup at SS on the release 1.1 run, on the
+       paths of the reduction stages
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10

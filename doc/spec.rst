@@ -326,34 +326,67 @@ of the pin edge in R0, so the north row is placed R0 and MY and the south row
 MX and R180, which puts the read pins of both rows next to the band. Mirrored
 about x, the pins would sit half an M4 track off the tracks at the core edge,
 so the south row is raised by four cell rows (1.08 µm), where they are on the
-tracks again. A row is 8 × 16.72 + 4 × 12 = 182 µm wide. The band between the rows, 169 − 2 × 42 = 85 µm high, holds the front
-end and issue logic in the west with the 8 tag memories beside them, the
-crossbar and both reduction units bit-sliced at the centre, and the reorder
-buffer and verdict registers in the east. The register port sits at the south
-centre. The plan keeps every bank channel within about 135 µm of the crossbar
-centre, and the floorplan record gives the measured route length of every
-bank. The built floorplan does not meet that figure: with the pairs spread
-over the core width, no common centre is nearer than 164.9 µm (Manhattan)
-to every read pin, and with the pairs of each half packed about a 16 µm
-centre gap (``BANK_CENTRE_GAP``) no nearer than 143.7 µm (floorplan record,
-section 3). Gaps beside macros narrower than the tap rule allows are blocked
+tracks again.
+
+The pairs of each row are packed in two halves. Pairs 0 and 1 abut in the
+west and pairs 2 and 3 in the east, on either side of a centre gap of 16 µm
+that carries the 96 south-edge pins of the register port, clocks, resets and
+scan. A half is 2 × (2 × 16.72 + 12) = 91 µm wide, so a row spans
+2 × 91 + 16 = 198 µm, centred on the core. The band between the rows,
+169 − 2 × 42 = 85 µm high, holds the front end and issue logic in the west
+with the 8 tag memories beside them, the crossbar and both reduction units
+bit-sliced at the centre, and the reorder buffer and verdict registers in the
+east. The register port sits at the south centre. The fill control pins
+(``fill_valid``, ``fill_ready``, ``fill_beat[1:0]`` and ``fill_addr[25:0]``)
+stay on the north edge beside the fill logic, which lies near the tag
+memories in the west. They must not be moved above the centre gap, because
+from there, far east of the fill sequence register, the fill inputs missed
+setup at SS by 25.8 ps in a packed trial. Gaps beside macros narrower than the tap rule allows are blocked
 for placement.
 
-The flow can hold the crossbar slot registers and the registers of both
-reduction units in an inclusive region centred on the centroid of the eight
-bank channels, (123.2, 88.5) µm (``CROSSBAR_REGION``). Left free, the placer
-puts the slot registers about 26 µm east and 13 µm north of the centroid. A
-region of 48 × 40 µm brought them to the centroid and cut the placed TNS from
-7.2 to 5.8 ns, but the global route after the repair overflowed along its east
-edge, so the region is off and the crossbar is placed freely.
+The crossbar slot registers sit at the centroid of the eight bank channels,
+(123.2, 88.5) µm, which is also the centre of least reach below. The slot
+registers are held at the centroid by the floorplan script, and the floorplan
+record gives their measured centre. Left free, the placer
+puts them 24 to 26 µm east and 12 to 13 µm north of it. An inclusive region
+of 48 × 40 µm (``CROSSBAR_REGION``) brought them to the centroid but lost
+setup slack at placement and, with the pairs spread, overflowed the global
+route along its east edge.
+
+The longest routed read net, from a bank's read pin through its repeaters to
+the slot registers, must be at most 165 µm. The floorplan record gives the
+measured length for every bank, and ``scripts/bank_routes.tcl`` fails on any
+bank over the figure. The figure starts from the least reach of the packed
+rows, the smallest distance (Manhattan) within which one common centre can
+reach every read pin, as ``scripts/bank_pin_bound.tcl`` computes it
+(floorplan record, section 3). The read pins span 123 µm in y, fixed by the
+two bank rows at the core edges, and 164.4 µm in x with a 16 µm centre gap,
+so the least reach is 61.5 + 82.2 = 143.7 µm. A wider centre gap raises it by
+half the added width. The 64 bit slices of the crossbar spread about its
+centre, and about 20 µm is allowed for that extent, which gives
+143.7 + 20 ≈ 165 µm. With the pairs spread evenly over the core width the
+least reach is already 164.9 µm, which leaves nothing for the crossbar. The
+first figure of 135 µm lay below the least reach of any placement of this
+bank arrangement (135.7 µm even with no centre gap), so no floorplan could
+meet it.
+
+The packed rows are the floorplan of release 1.1, selected by
+``BANK_CENTRE_GAP = 16`` in ``flow/config.mk``. With the option unset the
+flow builds the spread rows of release 1.0, whose longest read net was
+205.6 µm. Release 1.0 is built from its own commit, 3ae55bf.
 
 10.3 Pins
 ---------
 
 Pins are placed by interface as in the next table. Fill slice j
 (``fill_data[64*j+63:64*j]``) enters on the north edge above north channel j
-and runs straight down to south channel j. Every ready output comes from a
-flip-flop, and every input is registered within a few micrometres of its pin.
+and runs straight down to south channel j. With the pairs packed, the 30 fill
+control pins enter with slice 1, west of it, in the north channel of pair 1
+above the tag memories, so that channel carries 94 pins at a pitch of
+0.085 µm on M5, against 0.125 µm in the other three channels. With the pairs
+spread, they enter above the gap between pairs 0 and 1. Every ready output
+comes from a flip-flop, and every input is registered within a few
+micrometres of its pin.
 
 =====  =======================================  ====
 Edge   Interface                                Pins
@@ -448,7 +481,7 @@ the derate.
 =============================  =========================================  =========  ========  ======  =============
 Stage                          Path                                       Available  Estimate  Margin  After derate
 =============================  =========================================  =========  ========  ======  =============
-SRAM read (edges 4 to 5)       240 macro + 90 wire + 150 crossbar         807        480       327     315
+SRAM read (edges 4 to 5)       240 macro + 110 wire + 150 crossbar        807        500       307     294
 Issue (edges 2 to 3)           Priority select, 300-bit select per lane   737        450       287     264
 Reduction (edges 6, 7)         Two compare-and-select levels of 210       737        420       317     296
 Reduction (edge 8)             Two levels and the depth compare           737        ≤ 630     ≥ 107   ≥ 75
@@ -456,13 +489,15 @@ Reduction (edge 8)             Two levels and the depth compare           737   
 
 The SRAM read path starts at the macro clock, so the macro read takes the
 place of the clock to Q, and 889 − 27 − 30 − 25 = 807 ps are available. The
-macro takes 218 ps in its Liberty, 240 ps with the 10% derate, and the
-135 µm of buffered wire and the crossbar selection and fanout take the 5%
-derate, so 240 + 1.05 × (90 + 150) = 492 ps leaves 315 ps. Counted against the
-737 ps of a flip-flop launch, the stage would still keep 257 ps. The depth
-compare in the last reduction cycle is a 16-bit magnitude compare without a
-select, so it is bounded here by a third level. The texel mask in the first
-reduction cycle is one gate ahead of the first level.
+macro takes 218 ps in its Liberty, 240 ps with the 10% derate. The 165 µm
+longest read net (section 10.2) takes about 110 ps as buffered wire, and the
+crossbar selection and fanout about 150 ps. These take the 5% derate, so
+240 + 1.05 × (110 + 150) = 513 ps leaves 294 ps. Counted against the 737 ps
+of a flip-flop launch, the stage would still keep 737 − 500 = 237 ps before
+the derate and 224 ps after it. The depth compare in the last reduction
+cycle is a 16-bit magnitude compare without a select, so it is bounded here
+by a third level. The texel mask in the first reduction cycle is one gate
+ahead of the first level.
 
 The port budgets count from the mean clock arrival at the port registers and
 leave the times in the next table inside the block. In ``shift`` mode every
