@@ -254,19 +254,27 @@ set vout_data [port_bits vout_data*]
 place_edge_pins [concat [lrange $vout_data 0 17] [port_bits vout_valid*] vout_ready [lrange $vout_data 18 end]] \
   east $band_y0 $band_y1
 
-# fill slice j above the channel of bank pair j, fill control above the gap
-# between pairs 0 and 1 near the tag memories
-set fill_data [port_bits fill_data*]
+# fill slice j above the channel of bank pair j, fill control beside the
+# fill logic at the tag memories: above the gap between pairs 0 and 1, or,
+# when the pairs of each half abut, west of slice 1 in the channel of pair 1
+set fill_data    [port_bits fill_data*]
+set fill_control [concat fill_valid fill_ready [port_bits fill_beat*] [port_bits fill_addr*]]
 for {set j 0} {$j < 4} {incr j} {
   set channel_x0 [expr {[lindex $pair_x $j] + $bank_width + $row_halo}]
   set channel_x1 [expr {$channel_x0 + $bank_channel - 2 * $row_halo}]
-  place_edge_pins [lrange $fill_data [expr {64 * $j}] [expr {64 * $j + 63}]] north $channel_x0 $channel_x1
+  set names [lrange $fill_data [expr {64 * $j}] [expr {64 * $j + 63}]]
+  if {$j == 1 && [info exists centre_gap]} {
+    set names [concat $fill_control $names]
+  }
+  place_edge_pins $names north $channel_x0 $channel_x1
+  puts [format "Floorplan: %d north pins over %.3f um from x %.3f um, pitch %.3f um" \
+    [llength $names] [expr {$channel_x1 - $channel_x0}] $channel_x0 [expr {($channel_x1 - $channel_x0) / [llength $names]}]]
 }
-# (above the centre gap instead when the pairs of each half abut)
-set fill_gap [expr {[info exists centre_gap] ? 1 : 0}]
-set gap_x0 [expr {[lindex $pair_x $fill_gap] + $pair_width + $row_halo}]
-set gap_x1 [expr {[lindex $pair_x [expr {$fill_gap + 1}]] - $row_halo}]
-place_edge_pins [concat fill_valid fill_ready [port_bits fill_beat*] [port_bits fill_addr*]] north $gap_x0 $gap_x1
+if {![info exists centre_gap]} {
+  set gap_x0 [expr {[lindex $pair_x 0] + $pair_width + $row_halo}]
+  set gap_x1 [expr {[lindex $pair_x 1] - $row_halo}]
+  place_edge_pins $fill_control north $gap_x0 $gap_x1
+}
 
 # register port, clocks, resets and scan in the gap between pairs 1 and 2
 set gap_x0 [expr {[lindex $pair_x 1] + $pair_width + $row_halo}]

@@ -500,6 +500,39 @@ judge fill_slices [expr {![llength $astray] && $stacked == 4}] \
   $above \
   [expr {[llength $astray] ? ", first off: [lindex $astray 0]" : ""}] $stacked]
 
+# Fill control pins enter beside the fill logic at the tag memories, within
+# 30 um in x of the channel between the two tag columns and over no bank.
+# Placed above the centre gap, 50 um east of it, a fill input missed setup.
+set tag_x0 [tcl::mathfunc::min {*}[lmap inst [dict values $tags] {[$inst getBBox] xMin}]]
+set tag_x1 [tcl::mathfunc::max {*}[lmap inst [dict values $tags] {[$inst getBBox] xMax}]]
+set tag_centre [expr {($tag_x0 + $tag_x1) / 2}]
+set control_reach [expr {30.0 * $dbu}]
+set control_pins 0
+set control_far {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match fill_* $name] || [string match fill_data* $name]} continue
+  incr control_pins
+  if {[$term getFirstPinPlacementStatus] eq "NONE" || ![llength [$term getBPins]]} {
+    lappend control_far "$name unplaced"
+    continue
+  }
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set over_bank 0
+  dict for {index inst} $banks {
+    set bank_box [$inst getBBox]
+    if {$x > [$bank_box xMin] && $x < [$bank_box xMax]} { set over_bank 1 }
+  }
+  if {[$box yMax] < [$die yMax] || abs($x - $tag_centre) > $control_reach || $over_bank} {
+    lappend control_far "$name at [format %.3f [microns $x]] um"
+  }
+}
+judge fill_control [expr {$control_pins > 0 && ![llength $control_far]}] \
+  [format "%d of %d fill control pins on the north edge within %.0f um of the tag channel (x %.3f um) and over no bank%s" \
+  [expr {$control_pins - [llength $control_far]}] $control_pins [microns $control_reach] [microns $tag_centre] \
+  [expr {[llength $control_far] ? ", first off: [lindex $control_far 0]" : ""}]]
+
 #------------------------------------------------------------------------------
 # Routing layers
 #------------------------------------------------------------------------------
