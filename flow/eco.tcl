@@ -3,8 +3,9 @@
 #==============================================================================
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
-# ECO_DB_OUT, ECO_REPORTS, ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT,
-# ECO_PORT_SKEW and ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
+# ECO_DB_OUT (its extraction is written beside it as .spef), ECO_REPORTS,
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT, ECO_PORT_SKEW and
+# ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -12,7 +13,34 @@ source $::env(FLOW_VARS)
 source $::env(PLATFORM_TCL)
 
 #------------------------------------------------------------------------------
-# Design, constraints and parasitics
+# Final timing of one corner
+#------------------------------------------------------------------------------
+# The stage runs this script again for each corner once the new layout is
+# extracted, with ECO_CORNER and ECO_FINAL_SPEF set. Sign-off loads one
+# corner a session and picks the register that sets the port budgets from
+# that corner's arrivals, which a session holding both corners does not.
+if {[info exists ::env(ECO_CORNER)]} {
+  set corner $::env(ECO_CORNER)
+  foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_DB_OUT)
+  read_spef $::env(ECO_FINAL_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ECO_FINAL_SPEF)
+
+  # Checks that sign-off adds
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  puts [format "ECO corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max] [worst_slack -min]]
+  exit
+}
+
+#------------------------------------------------------------------------------
+# Design, parasitics and constraints
 #------------------------------------------------------------------------------
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -20,11 +48,18 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(ECO_DB_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The SDC picks the register that sets the port budgets from the clock
+# arrivals as it is read, so the parasitics of each corner are read first.
+# Read after it, they let the budgets count from a register 18 ps ahead of
+# the mean at the slow corner, which hid 20 ps of a fill input's miss.
+proc read_parasitics {} {
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+}
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -83,8 +118,19 @@ proc odb_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Only leaves that clock registers are candidates. A leaf of the gate tree
+# feeds ICG clock pins, whose arrival is that of the gate inputs and not of
+# any register: in the sixth closure attempt vout_valid[0] went from 34 to
+# 48 ps ahead of the mean on clknet_leaf_17_clk.
 set leaves [lmap net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} continue
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} continue
   set net
 }]
 set moves {}
@@ -188,6 +234,12 @@ foreach name $moves {
     utl::warn FLW 952 "No leaf net of [$root getName] within reach for $name; left in place."
     continue
   }
+  # A move must bring the register nearer the mean than it is now.
+  set own [expr {abs([pin_arrival [get_pins "[$inst getName]/CLK"]] - [dict get $clock_mean [clock_port $inst]])}]
+  if {$best_offset >= $own} {
+    utl::warn FLW 953 [format "No leaf nearer the mean for %s (%.1f ps off, best leaf %.1f ps); left in place." $name $own $best_offset]
+    continue
+  }
   $pin disconnect
   $pin connect $best
   puts [format "ECO: %s moved from %s to %s, %.1f um from its driver" $name [$net getName] \
@@ -279,7 +331,20 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# The repair times the nets of each cell that it changes without their
+# wires (EST-0027, wire load models, which the platform lacks). In closure
+# attempt 6 it read +6.2 ps of setup, and -4.4 ps once the same SPEF was
+# read again. Setup is therefore repaired in two passes, each starting from
+# the SPEF read again, and judged on it. The SPEF still names the loads
+# that hold buffers have taken over (STA-1651).
+suppress_message STA 1651
+foreach pass {1 2} {
+  read_parasitics
+  report_slack "setup pass $pass"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
+read_parasitics
 report_slack "repaired"
 
 # Only new and resized cells move.
@@ -369,3 +434,34 @@ check_placement -verbose
 
 write_db $::env(ECO_DB_OUT)
 puts "ECO: written [file tail $::env(ECO_DB_OUT)]"
+
+#------------------------------------------------------------------------------
+# Extraction and final timing
+#------------------------------------------------------------------------------
+# The rules and via resistances are those of the flow's final report, whose
+# SPEF of the closure attempt 6 layout equalled sign-off's byte for byte.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set final_spef [file rootname $::env(ECO_DB_OUT)].spef
+write_spef $final_spef
+
+set script [file normalize [info script]]
+foreach corner {slow fast} {
+  set log $::env(ECO_REPORTS)/eco_final_$corner.log
+  set status [catch {
+    exec env ECO_CORNER=$corner ECO_FINAL_SPEF=$final_spef \
+      [info nameofexecutable] -no_init -exit -threads 1 $script >& $log
+  }]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$status || ![regexp "ECO corner $corner: setup WNS (\\S+) ps, hold WNS (\\S+) ps" $text -> \
+      setup($corner) hold($corner)]} {
+    utl::error FLW 959 "the final timing of the $corner corner failed ($log)."
+  }
+}
+puts [format "ECO final: setup WNS %.1f ps (slow), %.1f ps (fast), hold WNS %.1f ps (fast), %.1f ps (slow)" \
+  $setup(slow) $setup(fast) $hold(fast) $hold(slow)]
+if {min($setup(slow), $setup(fast), $hold(fast), $hold(slow)) < 0} {
+  utl::warn FLW 960 "the routed result misses timing at its own extraction."
+}
