@@ -124,8 +124,56 @@ proc tree_buffers {block} {
   return $buffers
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# At the top of the ladder a buffer's net is split instead: a copy of the
+# buffer on the same input takes the loads on the far side, so that every
+# sink keeps its depth. The balance raised the verdict slot gates onto one
+# BUFx24 net with 16 ICGx1 clock pins 23 um away, at 61.3 ps at TT after
+# routing in closure attempt 6. No copy is made below a gate or the clock
+# port, since it would load the gate's output.
+proc split_tree_net {block driver} {
+  set net [[$driver findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm $x $y
+  }]
+  if {[llength $loads] < 2} { return 0 }
+  set box  [$net getTermBBox]
+  set axis [expr {[$box xMax] - [$box xMin] >= [$box yMax] - [$box yMin] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  set low    [lrange $sorted 0 [expr {$half - 1}]]
+  set high   [lrange $sorted $half end]
+  lassign [$driver getLocation] dx dy
+  set driver_side [expr {$axis == 1 ? $dx : $dy}]
+  set low_centre  [expr {[tcl::mathop::+ {*}[lmap load $low { lindex $load $axis }]] / [llength $low]}]
+  set high_centre [expr {[tcl::mathop::+ {*}[lmap load $high { lindex $load $axis }]] / [llength $high]}]
+  set far [expr {abs($high_centre - $driver_side) >= abs($low_centre - $driver_side) ? $high : $low}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+
+  set index 0
+  while {[$block findInst "[$driver getName]_split$index"] ne "NULL"} { incr index }
+  set name "[$driver getName]_split$index"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts "Clock slew: [$net getName] split, [llength $far] of [llength $loads] loads on $name"
+  return 1
+}
+
+for {set round 1} {$round <= 4} {incr round} {
   set upsized 0
+  set split 0
   foreach inst [tree_buffers $block] {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
@@ -135,14 +183,18 @@ for {set round 1} {$round <= 3} {incr round} {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
-    if {$worst > $slew_target && $step >= 0 && $step < [llength $ladder] - 1} {
+    if {$worst <= $slew_target} continue
+    set step  [lsearch -exact $ladder [[$inst getMaster] getName]]
+    set above [[[$inst findITerm A] getNet] getFirstDriverInst]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
       incr upsized
+    } elseif {$step >= 0 && $above ne "NULL" && [regexp {^BUF} [[$above getMaster] getName]]} {
+      incr split [split_tree_net $block $inst]
     }
   }
-  puts "Clock slew: round $round, $upsized tree buffers upsized"
-  if {!$upsized} break
+  puts "Clock slew: round $round, $upsized tree buffers upsized, $split nets split"
+  if {!$upsized && !$split} break
   estimate_parasitics -placement
 }
 
