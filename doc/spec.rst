@@ -346,12 +346,17 @@ for placement.
 
 The crossbar slot registers sit at the centroid of the eight bank channels,
 (123.2, 88.5) µm, which is also the centre of least reach below. The slot
-registers are held at the centroid by the floorplan script, and the floorplan
-record gives their measured centre. Left free, the placer
-puts them 24 to 26 µm east and 12 to 13 µm north of it. An inclusive region
-of 48 × 40 µm (``CROSSBAR_REGION``) brought them to the centroid but lost
-setup slack at placement and, with the pairs spread, overflowed the global
-route along its east edge.
+registers alone are held in an inclusive region of 36 × 32 µm centred on the
+centroid (``CROSSBAR_REGION_CELLS``), and the floorplan record gives their
+measured centre. Left free, the placer puts them 24 to 26 µm east and 12 to
+13 µm north of it. The read nets do not pull them to the centroid, because
+the two bank rows are symmetric and the total length of the 1,024 read nets
+is the same (108,420 µm) anywhere between the inner channels, so the
+reduction stages and the verdict unit in the east decide where the block
+lands. A region of 48 × 40 µm that also held the reduction registers pulled
+them to the centroid as well, but lost 70 ps of setup slack at global route.
+The slot registers alone (1,152 flip-flops, 378 µm²) are too many for
+32 × 28 µm, since the placer counts 585 µm² of fixed area in any region.
 
 The longest routed read net, from a bank's read pin through its repeaters to
 the slot registers, must be at most 165 µm. The floorplan record gives the

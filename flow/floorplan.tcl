@@ -128,12 +128,12 @@ foreach inst $tags {
 #------------------------------------------------------------------------------
 # Crossbar region
 #------------------------------------------------------------------------------
-# The crossbar slot registers and the reduction registers of both lanes are
-# kept in a region centred on the centroid of the eight bank channels, so
-# that every bank's read nets run to the middle of the band. Without it the
-# placer left them east and north of the centroid. The region is inclusive:
-# other logic may share it. Its edges are on the row and site grid, or the
-# legalizer leaves cells across them.
+# The cells that match CROSSBAR_REGION_CELLS (the crossbar slot registers)
+# are kept in a region centred on the centroid of the eight bank channels,
+# so that every bank's read nets run to the middle of the band. Without it
+# the placer left them east and north of the centroid. The region is
+# inclusive: other logic may share it. Its edges are on the row and site
+# grid, or the legalizer leaves cells across them.
 if {$::env(CROSSBAR_REGION)} {
   set channel_x 0.0
   for {set j 0} {$j < 4} {incr j} {
@@ -156,11 +156,15 @@ if {$::env(CROSSBAR_REGION)} {
   set group [odb::dbGroup_create $region crossbar]
   set members 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(u_crossbar|gen_lane\\?\[\d\\?\]\.u_reduce)\.} [$inst getName]]} continue
-    $group addInst $inst
-    incr members
+    foreach pattern $::env(CROSSBAR_REGION_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
   }
-  puts [format "Floorplan: crossbar region %.1f x %.1f um at (%.1f, %.1f) um, %d registers" \
+  puts [format "Floorplan: crossbar region %.1f x %.1f um at (%.1f, %.1f) um, %d cells" \
     $region_w $region_h $centroid_x $centroid_y $members]
 }
 
