@@ -47,6 +47,10 @@ trial 3a             c391129   grt       -6.0     -0.007  +4.8       0          
 trial 3b             c391129   grt       -75.5    -12.6   -7.9       0          n/a         not run   not run   packed, crossbar region
 closure 6 routed     c391129   route     -6.9     -0.008  -10.8      0          0           not run   not run   packed, before the ECO stage
 closure 6 sign-off   c391129   signoff   -25.8    -0.92   -0.7       0          0           2,321     127.1     SIGNOFF FAIL, not adopted
+trial 1.1a           c391129   grt       -20.1    -0.24   not read   0          n/a         not run   not run   packed, fill pins by the logic
+xbar trial A         c391129   grt       -21.5    -0.035  not read   0          n/a         818       not run   slot registers in 36 x 32 um
+xbar trial B         c391129   grt       -35.3    -0.15   not read   0          n/a         1,679     not run   slots and first reduction
+tree rework trial    c391129   cts       -42.1    -0.077  -0.5       n/a        n/a         216       89.3      from attempt 6, not adopted
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -55,5 +59,6 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
 tree trials and the closure attempts), ``release_1_0.rst`` (the release
-runs), ``floorplan_record.rst`` (bank route
+runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+of release 1.1), ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -1,0 +1,221 @@
+Closure of release 1.1
+======================
+
+Release 1.1 builds the corrected floorplan of the specification (section
+10.2) on the frozen RTL: the bank pairs packed in two halves about a 16 um
+centre gap, the fill control pins on the north edge beside the fill logic,
+and the crossbar slot registers at the centroid of the eight bank channels,
+(123.2, 88.5) um. Closure attempt 6 (runs/closure.rst, section 2.8) had run
+the packed rows through the whole flow and missed sign-off on setup, hold,
+port skew and clock-pin slew, and its ECO stage had read 32 ps better than
+sign-off. This record gives the cause and the change for each of those, with
+the trials that decided them, then the release run. Trials ran at 4 threads
+to global route with ``BANK_CENTRE_GAP=16``; a trial's figures are the
+flow's own, not sign-off's.
+
+1. Fill control pins
+--------------------
+
+In attempt 6 the 30 fill control pins entered above the centre gap
+(``fill_addr[14]`` at x = 124.6 um), 57 um east of ``u_fill.in_sequence``,
+and the fill inputs missed setup at SS by 25.8 ps on 155 endpoints. The
+fill control registers lie beside the tag memories, at x = 68 to 90 um in
+attempt 6's placement. With the pairs packed there is no gap between pairs
+0 and 1, so the pins now enter west of fill slice 1 in the north channel of
+pair 1 (x = 88.4 to 96.4 um), above the east tag column. That channel
+carries 94 pins at a pitch of 0.085 um on M5, against 0.125 um in the other
+three channels, as the floorplan log gives:
+
+.. code-block:: text
+
+   Floorplan: 64 north pins over 8.008 um from x 42.966 um, pitch 0.125 um
+   Floorplan: 94 north pins over 8.008 um from x 88.434 um, pitch 0.085 um
+   Floorplan: 64 north pins over 8.008 um from x 149.940 um, pitch 0.125 um
+   Floorplan: 64 north pins over 8.008 um from x 195.408 um, pitch 0.125 um
+
+The floorplan check gained the item ``fill_control``: every fill control pin
+on the north edge, within 30 um in x of the channel between the tag columns
+and over no bank. It fails on attempt 6's placement and passes on release
+1.0's and on the new floorplan:
+
+.. code-block:: text
+
+   attempt 6    fill_control  FAIL  0 of 30 fill control pins on the north edge within 30 um of the tag channel (x 75.139 um) and over no bank, first off: fill_addr[0] at 118.956 um
+   release 1.0  fill_control  PASS  30 of 30 fill control pins on the north edge within 30 um of the tag channel (x 75.139 um) and over no bank
+   trial 1.1a   fill_control  PASS  30 of 30 fill control pins on the north edge within 30 um of the tag channel (x 75.139 um) and over no bank
+
+Trial 1.1a (new pins, crossbar free) placed the crossbar at (146.8, 98.8) um
+with a longest reach of 177.6 um, and its global route read -20.1 ps, from
+``fill_valid`` to the enable of the fill entry clock gate ``_93375_``. The
+fill address path no longer limits.
+
+2. Crossbar at the centroid
+---------------------------
+
+The placer left the slot registers 24.5 um east and 11.7 um north of the
+centroid in trial 3a. The pull was read on trial 3a's global placement, as
+the centre of each group of cells or pins that the 1,152 slot registers
+connect to (the placement after legalization agrees within 0.2 um):
+
+===============================================  ============  ===============
+Group                                            Count         Centre (um)
+===============================================  ============  ===============
+Slot registers                                   1,152         147.7, 100.2
+Bank read pins (fan-in)                          1,024         123.2, 88.5
+Selection mux tree (fan-in cone)                 13,251 cells  140.7, 101.9
+Slot select registers ``u_crossbar.held``        8             98.3, 79.3
+First reduction stage (fan-out)                  293 pins      150.6, 99.2
+Second reduction stage, lane 0 / lane 1          48 / 48       143.2, 73.9 / 127.2, 129.8
+Reorder buffer                                   512           181.8, 69.7
+===============================================  ============  ===============
+
+The read nets do not pull the registers to the centroid. The two bank rows
+are symmetric, so the total Manhattan length to all 1,024 read pins is the
+same, 108,420 um, at the centroid, at (147.7, 100.2) um and anywhere between
+the inner channels; only the longest reach changes (143.7 um at the
+centroid, 179.9 um at trial 3a's centre). The placer minimizes the total, so
+the crossbar and the first reduction stage, one block of about 2,600 um2,
+land where their other nets (second stage, reorder buffer) and the density
+take them: the west half of the band holds about 3,000 um2 of issue, level
+select, input and fill logic beside the tag memories, the east half only the
+verdict unit. No net weight makes the placer prefer the point of least
+reach, so a placement constraint is the fix. Scan stitching plays no part:
+before it every slot register's scan input is tied to its own output.
+
+The region of trial 3b also held every reduction register, and the second
+reduction stage then limited (-95 ps placed). The trials below hold the
+slot registers alone, in an inclusive region at the centroid
+(``CROSSBAR_REGION_CELLS``):
+
+=====  ==================  ============  =====  ================  ==============  ======  ===============
+Trial  Region              Slot centre   Reach  Placed WNS/TNS    Tree WNS/TNS    GRT     GRT WNS/TNS
+                           (um)          (um)   (ps)              (ps)            demand  (ps)
+=====  ==================  ============  =====  ================  ==============  ======  ===============
+3a     none                147.7, 100.2  179.8  -25.8 / -1,056    -5.9 / -8.1     19.31%  -6.0 / -7.4
+3b     48 x 40, slots and  126.6, 89.2   147.8  -95.2 / -6,260    -20.0 / -476    22.98%  -75.5 / -12,610
+       reduction
+A0     32 x 28, slots      stopped       n/a    n/a               n/a             n/a     n/a
+A      36 x 32, slots      123.9, 88.7   144.6  -24.0 / -1,466    -18.2 / -1,179  20.25%  -21.5 / -34.9
+B      36 x 32, slots and  123.7, 88.6   144.3  -111.6 / -43,541  -67.4 / -2,398  21.06%  -35.3 / -153.8
+       first stage
+C      A, net weight 5     as A          as A   as A              stopped         n/a     n/a
+=====  ==================  ============  =====  ================  ==============  ======  ===============
+
+Reach is the longest Manhattan distance from a read pin to the slot
+centre at placement (``scripts/bank_routes.tcl``), and every global route
+had no overflow. A0 was stopped by the global placer (GPL-0301, region at
+120%), and the net weight of C left the placement exactly as in A.
+
+The global placer counts 585 um2 of fixed area in any region, whatever its
+size, so 32 x 28 um stopped it, and the slot registers were placed at
+36 x 32 um. Trial A brings the slot centre within 0.8 um of the centroid
+and the longest reach to 144.6 um, against a least reach of 143.7 um, with
+no overflow. Its global route misses the target of trial 3a (-6.0 ps) by
+15.5 ps, but not on a crossbar net: the worst path is again ``fill_valid``
+to the enable of ``_93375_``, as in trial 1.1a without the region. That
+path counts from the mean clock arrival of the registers, which was 401.0 ps
+in trial A and 372.8 ps in trial 3a, while the gate's own clock arrives
+ahead of its 287 registers, which span the width of the band. Trial A is
+the floorplan of release 1.1 (``CROSSBAR_REGION=1``, 36 x 32 um, slot
+registers only).
+
+3. Clock tree on the packed floorplan
+-------------------------------------
+
+Attempt 6 missed four clock figures. Each was read in the tree's own lines
+and the sign-off reports of that run:
+
+* Clock-pin slew, three pins at 61.3 ps at TT: the clock balance raised 16
+  verdict slot gates (61 to 84 ps late) onto one net, ``delaynet_16_clk``,
+  16 ICGx1 clock pins 23 um from their driver. The slew step had already
+  upsized that driver to BUFx24, the top of its ladder, and could do no
+  more. The slew step now splits the net of a buffer at the top of the
+  ladder: a copy on the same input takes the far half of the loads, so every
+  sink keeps its depth (``flow/post_cts.tcl``).
+* Port skew, 48.0 ps at ``vout_valid[0]``: the register was 24.3 ps early
+  after the tree and 33.7 ps routed, in the ungated tree. The ECO stage
+  moved it to ``clknet_leaf_17_clk``, a leaf whose loads are three gate
+  clock pins at 301.9 ps against a mean of 362.1 ps, because it took the
+  best leaf within 40 um even when that was worse than staying. The stage now
+  takes only leaves whose loads are all registers, and moves a register
+  only to a leaf nearer the mean than its own (warning FLW 953 otherwise).
+* Hold, -0.7 ps at FF, ``u_fill.read_pointer`` to the scan input of
+  ``u_fill.count[0]``: the two shared a leaf until the ECO stage moved
+  ``count[0]`` 24 um to another (launch at 170.3 ps, capture at 223.4 ps),
+  and the stage repaired hold on a SPEF that had no wire for the moved pin.
+  The move rule above and the new timing of the ECO stage (section 4) cover
+  it, and the hold margin is 20 ps.
+* Spread, 127.1 ps at SS: the latest registers are the fill entries under
+  the gates ``_93375_`` and ``_93376_``, behind the repeaters that
+  ``repair_clock_nets`` placed on branch nets after the balance, and the
+  earliest are in the ungated tree, which arrived 18 ps ahead of the mean.
+
+A rework of the tree scripts for the spread (slew repair before the
+balance, no repeaters on branch nets, early registers moved to a leaf of
+their own branch, the early-port step over every group) was tried from
+attempt 6's placement, up to the tree:
+
+==========================================  ================  ==============
+Figure after the tree (one corner a         Attempt 6         Tree rework
+session, estimated wires)                                     trial
+==========================================  ================  ==============
+Spread at SS / FF                           117.1 / 71.6 ps   89.3 / 61.6 ps
+Port registers at SS, earliest / latest     -40.4 / +40.2 ps  -16.0 / +16.7 ps
+Worst clock-pin slew at TT                  56.5 ps           43.6 ps
+Setup WNS at SS (flow)                      -5.9 ps           -42.1 ps
+Hold WNS at FF (flow)                       +2.6 ps           -0.5 ps
+==========================================  ================  ==============
+
+It met every clock figure but lost 36 ps of setup on ``fill_valid`` to the
+enable of ``_93375_``: in attempt 6 the repeaters had delayed that gate's
+clock by about 35 ps, which hid the path. The rework is not taken into
+release 1.1, so the spread keeps its old cause; the slew split and the new
+move rule are taken.
+
+4. ECO stage against sign-off
+-----------------------------
+
+In attempt 6 the ECO stage read +6.2 ps of setup at SS and +10.0 ps of hold
+at FF after its repair, and sign-off of its result read -25.8 ps and
+-0.7 ps. The gap was traced in sessions on attempt 6's databases, starting
+from sign-off's figures, which they reproduced exactly, and changing one
+factor at a time:
+
+================================================  =========  ==========  ==========
+Factor                                            Setup WNS  Fill path   Hold at FF
+                                                  (ps)       (ps)        (ps)
+================================================  =========  ==========  ==========
+Repair's own figure against the same SPEF read    -10.6      -10.6       0.0
+again (EST-0027)
+Pre-ECO SPEF against the rerouted extraction      -15.2      -1.0        -10.7
+Port reference chosen before the SPEF is read     -6.7       -20.9       0.0
+Both corners in one session                       +0.5       +0.5        0.0
+Libraries, added checks, derates, extraction      0.0        0.0         0.0
+Total, +6.2 to -25.8 ps                           -32.0      -32.0       -10.7
+================================================  =========  ==========  ==========
+
+The fill path is ``fill_addr[14]`` to ``u_fill.in_sequence``. EST-0027 is
+the repair timing the nets of the cells that it changed without their
+wires. Sign-off's SPEF equals the flow's OpenRCX extraction of the same
+layout, apart from its date lines.
+
+The SDC picks the register that sets the port budgets (``at_mean_arrival``,
+the register nearest the mean clock arrival at every corner) when it is
+read. The ECO stage read it before the SPEF, so it chose
+``u_level_select.leveled[74]``, whose late arrival at SS is 341.8 ps;
+sign-off, with the SPEF read first, chose ``u_input.entry[0][37]`` at
+362.2 ps, and the fill input lost those 20.9 ps. The stage now reads each
+corner's SPEF before the SDC, repairs setup in two passes that each start
+from the SPEF read again, extracts the new layout after its detailed route
+with the flow's rules, and times it one corner a session as sign-off does.
+It prints the result as ``ECO final``; on attempt 6's result that part gave
+
+.. code-block:: text
+
+   ECO final: setup WNS -25.8 ps (slow), 127.5 ps (fast), hold WNS -0.7 ps (fast), 14.5 ps (slow)
+
+which equals sign-off's figures. The cost of the reroute itself (15.2 ps of
+setup and 10.7 ps of hold in attempt 6) is still not known to the repair,
+so both margins are now 20 ps. The flow's final report
+(``6_corner_timing.rpt``) still reads the SDC before the SPEF and read
+-19.6 ps on attempt 6; the records quote the ``ECO final`` line instead.
