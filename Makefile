@@ -14,7 +14,7 @@ REPORTS     := $(WORK_HOME)/reports/asap7/occ/base
 
 # The platform overwrites a list set in config.mk, so the whole list is
 # given on the command line. DFFHQx4 has no scan equivalent, and RVT cells
-# serve only as the ICGx1_ASAP7_75t_R clock gates. The scan flip-flops stay
+# serve only as the ICGx1_ASAP7_75t_R clock gates of the wrapper. The scan flip-flops stay
 # usable, so that the resizer can size them once the swap has run.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 

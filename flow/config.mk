@@ -24,8 +24,8 @@ export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/keep_sdc.tcl
 #------------------------------------------------------------------------------
 # Libraries and corners
 #------------------------------------------------------------------------------
-# RVT is loaded for the ICGx1_ASAP7_75t_R clock gates alone; the make
-# command line puts every other RVT cell in DONT_USE_CELLS.
+# RVT is loaded for the ICGx1_ASAP7_75t_R clock gates of the wrapper alone;
+# the make command line puts every other RVT cell in DONT_USE_CELLS.
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast

@@ -28,12 +28,15 @@ opt -purge
 #------------------------------------------------------------------------------
 # Clock gates
 #------------------------------------------------------------------------------
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
+# Inferred gates are SLVT. Their enable setup time at SS is about 34 ps
+# against 57 ps for the RVT gate of the wrapper, and the enables of the
+# fill entry, input and verdict gates were the worst paths at global route.
+clockgate -pos ICGx1_ASAP7_75t_SL ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Every gate, inferred or instantiated, takes its test enable from scan_en.
 yosys cd $::env(DESIGN_NAME)
-foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
+foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_*] {
   connect -port [lindex [split $gate /] end] SE scan_en
 }
 yosys cd ..
@@ -76,7 +79,7 @@ insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 # Checks and netlist
 #------------------------------------------------------------------------------
 yosys cd $::env(DESIGN_NAME)
-set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
+set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_*]
 foreach gate $gates {
   connect -assert -port [lindex [split $gate /] end] SE scan_en
 }
