@@ -224,8 +224,10 @@ both         shift    10 ns       27 ps, 8 ps
 ===========  =======  ==========  ====================================
 
 Setup is checked at SS and hold at both SS and FF. Clock gates are ``ICGx1``
-cells behind the wrapper ``occ_clock_gate``, with the test enable on
-``scan_en``. Each macro clock is gated on the accesses of that macro (section
+cells, with the test enable on ``scan_en``: RVT behind the wrapper
+``occ_clock_gate``, and SLVT where synthesis infers them from register
+enables, because the SLVT gate's enable setup time at SS is about 23 ps
+shorter. Each macro clock is gated on the accesses of that macro (section
 12).
 
 7 Resets

@@ -219,3 +219,38 @@ setup and 10.7 ps of hold in attempt 6) is still not known to the repair,
 so both margins are now 20 ps. The flow's final report
 (``6_corner_timing.rpt``) still reads the SDC before the SPEF and read
 -19.6 ps on attempt 6; the records quote the ``ECO final`` line instead.
+
+5. Clock gate enables
+---------------------
+
+In trial 1.1a and trial A the worst path at global route was ``fill_valid``
+to the enable of ``_93375_``, one of the two clock gates of the fill
+entries (287 registers each, across the width of the band), and the next
+were the enables of the input and verdict gates. Timed at SS on trial
+1.1a's global route, with its own parasitics estimate:
+
+.. code-block:: text
+
+   490.0  865.5 ^ input external delay
+    30.4  895.9 ^ fill_valid (in)
+    22.3  918.2 ^ input543/Y (BUFx12f_ASAP7_75t_SL)
+    10.5  928.8 v _87070_/Y (NAND2x2_ASAP7_75t_SL)
+    29.6  958.4 ^ _88281_/Y (NOR2x2_ASAP7_75t_SL)
+    18.8  977.2 ^ _93375_/ENA (ICGx1_ASAP7_75t_R)
+         1074.8 ^ _93375_/CLK (ICGx1_ASAP7_75t_R)
+   -27.0 1047.8   clock uncertainty
+   -80.5  967.4   library setup time
+           -9.8   slack (VIOLATED)
+
+The enable logic lies beside the fill control registers at (79, 115) um,
+while the slew step of the tree had moved the gate to its loads at
+(123, 139) um, so the NOR2x2 drives 69 um and reaches the gate at 95 ps of
+slew, where the RVT gate's setup time is 80.5 ps. The gate's clock arrives
+190 ps before that of the reference register, because it heads a tree of
+four levels. A buffer midway on the enable net made the path worse on the
+tree database (-15.5 ps against -6.8 ps), since the gate's setup time
+stays near 60 ps at a fast slew. The setup time of the gate itself is the
+lever: at SS the kit gives about 57 ps for ``ICGx1_ASAP7_75t_R``, 41 ps for
+the LVT gate and 34 ps for the SLVT gate at a sharp edge. Synthesis now
+maps the inferred gates to ``ICGx1_ASAP7_75t_SL``. The clock gate wrapper of
+the RTL keeps its RVT gate, since the RTL is frozen.
