@@ -170,7 +170,11 @@ It met every clock figure but lost 36 ps of setup on ``fill_valid`` to the
 enable of ``_93375_``: in attempt 6 the repeaters had delayed that gate's
 clock by about 35 ps, which hid the path. The rework is not taken into
 release 1.1, so the spread keeps its old cause; the slew split and the new
-move rule are taken.
+move rule are taken. Run again to global route on commit e406bdd, with the
+SLVT gates of section 5, the rework read -0.8 ps after the tree but
+-31.5 ps (TNS -0.63 ns) at global route, from the crossbar select register
+``u_crossbar.held[49]`` to a slot register, against 0.0 ps for the release
+run's tree at the same stage, so it stays out.
 
 4. ECO stage against sign-off
 -----------------------------

@@ -51,6 +51,7 @@ trial 1.1a           c391129   grt       -20.1    -0.24   not read   0          
 xbar trial A         c391129   grt       -21.5    -0.035  not read   0          n/a         818       not run   slot registers in 36 x 32 um
 xbar trial B         c391129   grt       -35.3    -0.15   not read   0          n/a         1,679     not run   slots and first reduction
 tree rework trial    c391129   cts       -42.1    -0.077  -0.5       n/a        n/a         216       89.3      from attempt 6, not adopted
+tree rework, SLVT    c391129   grt       -31.5    -0.63   not read   0          n/a         1,531     not run   rework with SLVT gates, e406bdd
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
