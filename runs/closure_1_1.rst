@@ -258,3 +258,106 @@ lever: at SS the kit gives about 57 ps for ``ICGx1_ASAP7_75t_R``, 41 ps for
 the LVT gate and 34 ps for the SLVT gate at a sharp edge. Synthesis now
 maps the inferred gates to ``ICGx1_ASAP7_75t_SL``. The clock gate wrapper of
 the RTL keeps its RVT gate, since the RTL is frozen.
+
+6. Closure attempt 7
+--------------------
+
+Attempt 7 is ``make signoff NUM_CORES=8`` in a clean clone of commit
+4a7a2d9, which holds sections 1 to 5: the fill control pins beside the fill
+logic, the slot-register region at the centroid, the clock-slew split, the
+ECO stage timed as sign-off times it with 20 ps margins, and the SLVT clock
+gates. It was started at 13:38 on 26 December and left alone to its end,
+3 h 34 min later, with a peak of 30.1 GiB in one process (the ECO stage). A
+first start from 642f2be, without the SLVT gates, was stopped in placement
+when section 5 was found.
+
+The run's own global route met the target of section 2: 0.0 ps of setup at
+SS with no negative endpoint, no overflow at 20.53% demand, and the slot
+registers centred at (124.4, 88.9) um, 1.2 um from the centroid, with a
+longest reach of 145.3 um at placement. Its figures after routing, after
+the ECO stage and at sign-off, beside attempt 6 and release 1.0:
+
+==================================  ==================  ==================  ==================
+Figure                              Release 1.0         Attempt 6           Attempt 7
+==================================  ==================  ==================  ==================
+Global route WNS at SS (flow)       -8.75 ps            -6.0 ps             0.0 ps
+Routed, before ECO: setup at SS     -7.6 ps             -6.9 ps             -15.9 ps
+Routed, before ECO: hold at FF      -8.5 ps             -10.8 ps            -7.4 ps
+ECO stage, repaired (own figure)    not read here       +6.2 / +10.0 ps     +20.0 / +16.2 ps
+ECO stage, final (new extraction)   not made            not made            -27.6 / +15.2 ps
+Sign-off setup at SS                +7.5 ps             -25.8 ps            -27.6 ps, 6
+                                                                            endpoints
+Sign-off hold at FF                 +8.2 ps             -0.7 ps             +15.2 ps
+Port skew at SS                     34.5 ps             48.0 ps             44.1 ps
+Clock-pin slew at TT                50.5 ps             61.3 ps (own)       41.9 ps
+Clock spread at SS / FF             138.1 / 81.1 ps     127.1 / 75.0 ps     128.0 / 76.7 ps
+Delay cells (hold buffers)          2,318               2,321               5,065
+Standard cells, routed              54,971              not read            58,033
+Bank routes, longest                205.6 um (bank 8)   178.4 um (bank 8)   172.4 um (bank 8)
+Banks over 165 um                   3                   1                   1
+IR at sign-off / own estimate VSS   12.9 / 19.6 mV      not read / 19.5 mV  13.0 / 19.5 mV
+Power at TT, workload               81.1 mW             not read            82.0 mW
+DRC, LVS                            0, pass             0, pass             0, pass
+Sign-off verdict                    SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL: slack,
+                                                                            rebuilt, record
+==================================  ==================  ==================  ==================
+
+The ECO stage's final figure and sign-off's agree to the tenth of a ps
+(-27.6 ps at SS, +15.2 ps at FF), so section 4 holds on a new layout. The
+miss is on six fill data inputs into fill entry registers, for example:
+
+.. code-block:: text
+
+   490.0  836.8 v input external delay
+     7.7  844.5 v fill_data[169] (in)
+   105.0  949.5 v hold14756/Y (HB4xp67_ASAP7_75t_L)
+    96.1 1045.6 v hold12365/Y (HB4xp67_ASAP7_75t_L)
+    34.2 1079.7 v input363/Y (BUFx2_ASAP7_75t_L)
+    88.8 1168.5 v hold12366/Y (HB4xp67_ASAP7_75t_L)
+         1168.8 v u_fill.entry[0][169]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   -27.57   slack (VIOLATED)
+
+With the 20 ps hold margin the ECO stage found 4,561 hold endpoints and
+inserted 3,657 delay cells, three of them on each of these inputs, and then
+repaired setup by sizing alone, which cannot remove a delay cell. Its own
+figure before the reroute (+20.0 ps) still timed the new cells' nets
+without wires, and the extraction after the reroute found the 47.6 ps. The
+hold figure moved only from +16.2 ps to +15.2 ps through the reroute, so the
+20 ps margin, which section 4 set against attempt 6's loss of 10.7 ps, was
+not needed once the SPEF order and the move rule were fixed. The other
+checks passed, among them hold, port skew, clock slew, DRC, LVS, IR, power
+and the mutants; rebuilt and record fail in any run whose views are not yet
+committed. Of the own scripts, the bank routes failed on bank 8 alone
+(172.4 um against 165 um), and the scan shift (with its failure on a broken
+chain), clock report at every corner and mode, M7 wires, floorplan targets
+(``fill_control`` among them), SLVT share (6.2%), four-state reset and IR
+estimate passed.
+
+The reduction stages, which moved with the crossbar (review finding R20),
+read at SS on the same database with sign-off's extraction: the first stage
+(``slot_maximum``, 288 endpoints) +15.9 ps, the second (``row_maximum``)
++17.6 ps and the verdict write (``u_verdict.culled``) +24.3 ps. The bank
+read stage into the slot registers reads +72.2 ps.
+
+Attempt 7 is therefore not release 1.1. The longest routed read net of
+bank 8 is 27 um longer than its placed reach (145.3 um); where the route
+gains that length was not traced. Wall time and peak memory of each stage,
+from ``scripts/stage_times.py``:
+
+===========================  ==========  ============
+Stage                        Wall (min)    Peak (GiB)
+===========================  ==========  ============
+synthesis (3 steps)                 1.6          0.80
+floorplan (4 steps)                 1.5          0.94
+placement (5 steps)                 8.7          1.65
+clock tree                          9.6          1.86
+global route                       11.7          2.86
+detailed route                     59.7         25.37
+fill, merge, final report           7.5          4.12
+ECO stage                          69.6         30.11
+ECO names, report, GDS              8.2          4.17
+views, checks, own scripts         35.5      not read
+===========================  ==========  ============
+
+``runs/occ_attempt7_routed.png`` is attempt 7's routed block
+(``scripts/layout_image.tcl``, ``SHOW_ROUTING=1``).

@@ -139,3 +139,38 @@ attempt 5, after the ECO stage), the check fails as it should:
    bank_routes FAIL  longest 205.6 um (bank 8), limit 165 um, over on banks 0, 8, 12
 
 Attempt 6's longest net (178.4 um, bank 8, section 4) is also over it.
+
+6. Crossbar at the centroid (attempt 7)
+---------------------------------------
+
+Closure attempt 7 (runs/closure_1_1.rst, section 6) holds the slot
+registers in a 36 x 32 um region at the centroid of the bank channels. At
+placement their centre was (124.359, 88.882) um and the longest reach
+145.3 um. On the routed database after the ECO stage,
+``scripts/bank_routes.tcl`` gives, at the 165 um bound:
+
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 6 (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   116.1           155.9          within   155.0
+1     1   0   61.5            98.6           within   84.8
+2     2   0   56.9            84.3           within   58.6
+3     3   0   82.6            120.9          within   88.3
+4     0   1   99.9            143.4          within   128.4
+5     1   1   59.4            100.9          within   73.5
+6     2   1   61.2            90.4           within   65.8
+7     3   1   93.8            132.1          within   100.9
+8     0   2   115.6           172.4          over     178.4
+9     1   2   61.2            107.6          within   115.7
+10    2   2   56.6            92.6           within   92.5
+11    3   2   82.3            126.2          within   123.3
+12    0   3   99.3            156.1          within   164.4
+13    1   3   60.1            110.7          within   105.9
+14    2   3   60.9            97.0           within   91.8
+15    3   3   93.0            138.8          within   131.6
+====  ==  ==  ==============  =============  =======  ===================
+
+Only bank 8 is over, by 7.4 um. Its longest routed net is 27 um longer
+than its placed reach (145.3 um); where the route gains that length was not
+traced. Attempt 7 missed sign-off on setup at six fill
+inputs and is not a release, so the item stays open.

@@ -52,6 +52,9 @@ xbar trial A         c391129   grt       -21.5    -0.035  not read   0          
 xbar trial B         c391129   grt       -35.3    -0.15   not read   0          n/a         1,679     not run   slots and first reduction
 tree rework trial    c391129   cts       -42.1    -0.077  -0.5       n/a        n/a         216       89.3      from attempt 6, not adopted
 tree rework, SLVT    c391129   grt       -31.5    -0.63   not read   0          n/a         1,531     not run   rework with SLVT gates, e406bdd
+closure 7 route      c391129   grt       0.0      0       not read   0          n/a         not run   not run   packed, region, SLVT gates
+closure 7 routed     c391129   route     -15.9    -0.19   -7.4       0          0           not run   not run   before the ECO stage
+closure 7 sign-off   c391129   signoff   -27.6    -0.10   +15.2      0          0           5,065     128.0     SIGNOFF FAIL, fill inputs
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
