@@ -37,8 +37,9 @@ the clean ``make signoff`` of commit 3ae55bf, runs/release_1_0.rst), whose
 RTL and bench are those of commit b1b1c42, or of the run named in the status
 column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
 named by their ``+test`` argument. R16 to R20 concern the floorplan of
-release 1.1 and stay open until its run, so their status names what will be
-read there.
+release 1.1. Their status gives what closure attempt 7, a whole run of that
+floorplan which missed setup (runs/closure_1_1.rst, section 6), read, and
+each is read again on the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +224,11 @@ read there.
        Specification, section 10.2. The read stage budget is restated at
        that length (section 11).
      - ``scripts/bank_routes.tcl`` at 165 µm
-     - open: to be read on the release 1.1 run. The check fails on the
-       release 1.0 database (205.6 µm at bank 8, banks 0, 8 and 12 over,
-       floorplan record, section 5).
+     - open. The check fails on the release 1.0 database (205.6 µm at
+       bank 8, banks 0, 8 and 12 over, floorplan record, section 5). On
+       closure attempt 7, the packed floorplan of release 1.1, it fails on
+       bank 8 alone (172.4 µm, floorplan record, section 6). Attempt 7 missed
+       setup and is not a release.
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -241,7 +244,11 @@ read there.
        (179.8 µm). The slices that the far banks feed therefore lie near the
        centre.
      - Crossbar centre and bank routes in the floorplan record
-     - open: to be read from the floorplan record of the release 1.1 run
+     - open. Closure attempt 7 centred the slot registers at
+       (124.4, 88.9) µm with a longest placed reach of 145.3 µm, and the
+       routed nets came out 27 µm longer on bank 8 (172.4 µm), which agrees
+       with the finding's estimate more than with the reason for no change
+       (floorplan record, section 6). No release run has been made.
    * - R18
      - medium
      - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
@@ -252,8 +259,9 @@ read there.
        against 19.6 mV spread, both within 21 mV. Sign-off read 12.9 mV on
        the workload in release 1.0.
      - Own IR estimate at the floorplan, ``signoff`` ir
-     - open: to be read from the own IR estimate and the sign-off drop of
-       the release 1.1 run
+     - closure attempt 7 (packed floorplan): own estimate 19.5 mV on VSS
+       and 16.2 mV on VDD, sign-off 13.0 mV (1.85%) on the workload, both
+       within 21 mV; to be read again on the release 1.1 run
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -262,7 +270,8 @@ read there.
        corner. Dynamic current scales with the supply, so the drop as a share
        of the supply changes little between the two voltages.
      - ``signoff`` ir
-     - open: to be read from sign-off ir on the release 1.1 run
+     - closure attempt 7: sign-off ``ir`` passes, 13.0 mV (1.85%); to be
+       read again on the release 1.1 run
    * - R20
      - low
      - The last reduction cycle holds two compare levels and the depth
@@ -272,8 +281,9 @@ read there.
        move with the crossbar, so their last cycle is read again on the
        release 1.1 run.
      - Routed setup at SS, reduction paths
-     - open: to be read from setup at SS on the release 1.1 run, on the
-       paths of the reduction stages
+     - closure attempt 7, at SS with sign-off's extraction: first stage
+       +15.9 ps, second stage +17.6 ps, verdict write +24.3 ps; to be read
+       again on the release 1.1 run
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10
