@@ -96,7 +96,10 @@ gds: final
 # variant eco, from which the flow writes the final database and GDS. The
 # margins cover the difference between the repair's estimate of a rerouted
 # net and its extraction. ECO_CLOCK_MOVES_FILE lists registers to move to
-# another leaf of the tree, each with its reason.
+# another leaf of the tree, each with its reason. At a 20 ps hold margin
+# closure attempt 7 got 3,657 delay cells, three on each of six fill inputs
+# that then missed setup by 27.6 ps, while its hold moved by only 1 ps
+# through the reroute; at 10 ps the same database took 412.
 ECO_SOURCE           = $(RESULTS)
 ECO_VARIANT          = eco
 ECO_RESULTS          = $(WORK_HOME)/results/asap7/occ/$(ECO_VARIANT)
@@ -104,7 +107,7 @@ ECO_REPORTS          = $(WORK_HOME)/reports/asap7/occ/$(ECO_VARIANT)
 ECO_LOGS             = $(WORK_HOME)/logs/asap7/occ/$(ECO_VARIANT)
 ECO_CLOCK_MOVES_FILE = $(CURDIR)/flow/eco_clock_moves.txt
 ECO_SETUP_MARGIN     = 20
-ECO_HOLD_MARGIN      = 20
+ECO_HOLD_MARGIN      = 10
 ECO_SLEW_LIMIT       = 300
 ECO_PORT_SKEW        = 35
 ECO_PORT_MOVES       = 24

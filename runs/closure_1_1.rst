@@ -361,3 +361,30 @@ views, checks, own scripts         35.5      not read
 
 ``runs/occ_attempt7_routed.png`` is attempt 7's routed block
 (``scripts/layout_image.tcl``, ``SHOW_ROUTING=1``).
+
+7. ECO round at a 10 ps hold margin
+-----------------------------------
+
+The ECO stage was run again on attempt 7's routed database before its ECO
+stage (the same ``6_final.odb`` and SPEF), with ``ECO_HOLD_MARGIN=10`` and
+everything else equal, as the flow variant ``eco10`` (``make eco
+ECO_VARIANT=eco10 ECO_HOLD_MARGIN=10 NUM_CORES=8``). It is a trial of the
+setting, not a clean run:
+
+==================================  ==================  ==================
+Figure                              Attempt 7, 20 ps    eco10, 10 ps
+==================================  ==================  ==================
+Hold endpoints found                4,561               503
+Delay cells inserted                3,657               412
+Cells new, moved or resized         3,849               590
+Repaired (own figure), setup/hold   +20.0 / +16.2 ps    +20.1 / +10.0 ps
+ECO final, setup at SS              -27.6 ps            +15.2 ps
+ECO final, hold at FF               +15.2 ps            +7.8 ps
+==================================  ==================  ==================
+
+In attempt 7 the ECO final figure equalled sign-off's, so at 10 ps the
+routed result of the release 1.1 floorplan meets setup and hold on the
+stage's own extraction. ``flow/backend.mk`` sets the margin to 10 ps from
+the commit that adds this section on. Sign-off of the eco10 result had not
+finished when this section was written, and no whole run has been made at
+10 ps.

@@ -31,7 +31,10 @@ centroid of the bank channels, SLVT clock gates). Its one whole run,
 closure attempt 7 of commit 4a7a2d9, read **SIGNOFF FAIL** on setup at SS
 (and on rebuilt and record, which fail in any run whose views are not yet
 committed; runs/closure_1_1.rst, section 6), so release 1.1 has not been
-made. The commits after 4a7a2d9 change records and documents only.
+made. The commits after 4a7a2d9 change records and documents, and lower
+the ECO stage's hold margin from 20 to 10 ps, which on attempt 7's routed
+database gave +15.2 ps of setup and +7.8 ps of hold on the stage's own
+extraction (section 7 of the same record); no whole run was made at 10 ps.
 
 The next table gives each target of the specification against the routed
 database after the ECO stage of each run, as judged by its own `signoff` run
@@ -79,8 +82,8 @@ Open:
 
 * Release 1.1. Attempt 7 missed setup at SS by 27.6 ps on six fill data
   inputs, each behind three delay cells that the ECO stage's 20 ps hold
-  margin added (3,657 in all). The hold estimate now holds within 1 ps
-  through the reroute, so the margin can come down.
+  margin added (3,657 in all). The margin is now 10 ps; a whole
+  `make signoff` of the floorplan at that margin is still to be run.
 * Bank routes: 205.6 um in release 1.0 and 172.4 um (bank 8 alone) in
   attempt 7, against 165 um. This is the one row of `signoff/pending`, so
   `make signoff` ends with status 2.
