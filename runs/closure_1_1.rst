@@ -385,6 +385,17 @@ ECO final, hold at FF               +15.2 ps            +7.8 ps
 In attempt 7 the ECO final figure equalled sign-off's, so at 10 ps the
 routed result of the release 1.1 floorplan meets setup and hold on the
 stage's own extraction. ``flow/backend.mk`` sets the margin to 10 ps from
-the commit that adds this section on. Sign-off of the eco10 result had not
-finished when this section was written, and no whole run has been made at
-10 ps.
+commit 7eeb001 on.
+
+Sign-off of the eco10 result (``make signoff-checks`` on it, 8 jobs) read
+SIGNOFF FAIL on rebuilt and record alone: setup +15.2 ps at SS and hold
++7.8 ps at FF (slack passes, 36 of 36), port skew 43.8 ps, clock slew
+43.1 ps, IR 12.9 mV (1.85%), 81.7 mW, 54,788 cells, and DRC, LVS, gatesim
+and mutants pass. The views are attempt 7's own, so rebuilt fails, and the
+record fails on the wire length (527,840 um against the 506,160 um of
+release 1.0, within 10,100 um). Of the own scripts every one passed but the
+bank routes (172.4 um, bank 8), among them the clock report, scan shift,
+floorplan targets, SLVT share (6.6%), four-state reset and IR estimate.
+The eco10 result is a second ECO round of one run, not a clean
+``make signoff`` of one commit, so it is no release; no whole run has been
+made at 10 ps.

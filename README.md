@@ -33,8 +33,9 @@ closure attempt 7 of commit 4a7a2d9, read **SIGNOFF FAIL** on setup at SS
 committed; runs/closure_1_1.rst, section 6), so release 1.1 has not been
 made. The commits after 4a7a2d9 change records and documents, and lower
 the ECO stage's hold margin from 20 to 10 ps, which on attempt 7's routed
-database gave +15.2 ps of setup and +7.8 ps of hold on the stage's own
-extraction (section 7 of the same record); no whole run was made at 10 ps.
+database gave +15.2 ps of setup and +7.8 ps of hold, and its sign-off then
+failed only on rebuilt and record (section 7 of the same record); no whole
+run was made at 10 ps.
 
 The next table gives each target of the specification against the routed
 database after the ECO stage of each run, as judged by its own `signoff` run
