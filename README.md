@@ -90,8 +90,8 @@ Open:
   `make signoff` ends with status 2.
 * Clock spread above the plan (128.0 ps at SS). A tree rework met it after
   the tree but lost 31.5 ps at global route (section 3).
-* Only one whole run of the 1.1 floorplan was made; the fallback of three
-  attempts is not yet reached (attempts 6 and 7).
+* Two whole runs of the packed floorplan were made (attempts 6 and 7), so
+  the fallback of three failed attempts is not reached.
 
 ## Tools and commands
 
