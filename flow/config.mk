@@ -72,6 +72,9 @@ export CROSSBAR_REGION        ?= 1
 export CROSSBAR_REGION_WIDTH  ?= 36
 export CROSSBAR_REGION_HEIGHT ?= 32
 export CROSSBAR_REGION_CELLS  ?= u_crossbar.quad*
+# The read multiplexer of quad column 0 (the west pairs) joins the region,
+# which then reaches west to the rows beside the tag memories (floorplan.tcl).
+export CROSSBAR_REGION_COLUMNS ?= 0
 # Pairs 0 and 1 and pairs 2 and 3 abut about a 16 um centre gap; empty
 # spreads the pairs over the core width, as in release 1.0.
 export BANK_CENTRE_GAP        ?= 16

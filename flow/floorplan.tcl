@@ -149,6 +149,58 @@ if {$::env(CROSSBAR_REGION)} {
   set region_x1  [expr {$region_x0 + [snap $region_w $site_width]}]
   set region_y1  [expr {$region_y0 + [snap $region_h $row_h]}]
   set dbu        [$block getDbUnitsPerMicron]
+
+  # The read multiplexer of a quad column (the cells that only banks of
+  # that column drive, up to the first cell that mixes columns) joins the
+  # region, and the region reaches west up to the rows beside the tag
+  # memories. Held outside, the placer kept it out of the region and put it
+  # in bands 16 to 26 um north and south of the centroid, and for the west
+  # column, whose room west of the region the tag memories take, over the
+  # centroid's x: bank 8's read net ran to the north band (172.4 um routed
+  # in closure attempt 7).
+  set column_cells [dict create]
+  if {[llength $::env(CROSSBAR_REGION_COLUMNS)]} {
+    set reach [dict create]
+    for {set column 0} {$column < 4} {incr column} {
+      set front {}
+      foreach bank_inst $banks {
+        regexp {gen_bank\\?\[(\d+)\\?\]} [$bank_inst getName] -> index
+        if {$index % 4 != $column} continue
+        foreach iterm [$bank_inst getITerms] {
+          if {[string match {rd_out*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+          }
+        }
+      }
+      set seen [dict create]
+      while {[llength $front]} {
+        set front [lassign $front net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst   [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential]} continue
+          dict set reach $inst $column 1
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend front [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    dict for {inst columns} $reach {
+      if {[dict size $columns] == 1 && [lindex [dict keys $columns] 0] in $::env(CROSSBAR_REGION_COLUMNS)} {
+        dict set column_cells $inst 1
+      }
+    }
+    set tag_x1    [tcl::mathfunc::max {*}[lmap tag $tags { microns [[$tag getBBox] xMax] }]]
+    set west_x0   [expr {$core_x0 + ceil(($tag_x1 + $::env(MACRO_ROWS_HALO_X) - $core_x0) / $site_width - 1e-6) * $site_width}]
+    set region_x0 [tcl::mathfunc::min $region_x0 $west_x0]
+  }
+
   set region     [odb::dbRegion_create $block crossbar]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
@@ -156,6 +208,11 @@ if {$::env(CROSSBAR_REGION)} {
   set group [odb::dbGroup_create $region crossbar]
   set members 0
   foreach inst [$block getInsts] {
+    if {[dict exists $column_cells $inst]} {
+      $group addInst $inst
+      incr members
+      continue
+    }
     foreach pattern $::env(CROSSBAR_REGION_CELLS) {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -164,8 +221,9 @@ if {$::env(CROSSBAR_REGION)} {
       }
     }
   }
-  puts [format "Floorplan: crossbar region %.1f x %.1f um at (%.1f, %.1f) um, %d cells" \
-    $region_w $region_h $centroid_x $centroid_y $members]
+  puts [format "Floorplan: crossbar region (%.1f, %.1f) to (%.1f, %.1f) um about the centroid (%.1f, %.1f) um, %d cells, %d of them the read multiplexer of quad columns %s" \
+    $region_x0 $region_y0 $region_x1 $region_y1 $centroid_x $centroid_y $members [dict size $column_cells] \
+    [expr {[llength $::env(CROSSBAR_REGION_COLUMNS)] ? [join $::env(CROSSBAR_REGION_COLUMNS) {, }] : "(none)"}]]
 }
 
 #------------------------------------------------------------------------------
