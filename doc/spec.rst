@@ -360,6 +360,21 @@ them to the centroid as well, but lost 70 ps of setup slack at global route.
 The slot registers alone (1,152 flip-flops, 378 µm²) are too many for
 32 × 28 µm, since the placer counts 585 µm² of fixed area in any region.
 
+The region also holds the read multiplexer of quad column 0: the cells that
+only the read pins of banks 0, 4, 8 and 12 drive, up to the first cell that
+mixes columns (2,496 cells), which ``flow/floorplan.tcl`` finds by tracing
+the netlist from those pins (``CROSSBAR_REGION_COLUMNS``). With it the
+region reaches west to the rows beside the tag memories, from x = 97.8 µm.
+The placer keeps other cells out of a region, so with the slot registers
+alone it put the whole read multiplexer in two bands 16 to 26 µm north and
+south of the centroid. Each 4-to-1 row multiplexer takes two north and two
+south banks, so the total length of its read nets is the same in either
+band. The other columns' multiplexers lie towards their channels, but the
+tag memories fill the room west of the region, so column 0's lay over the
+centroid's x, and bank 8's read pins, at the far south-west, ran to the
+north band: 172.4 µm routed in closure attempt 7 (closure record,
+section 8).
+
 The longest routed read net, from a bank's read pin through its repeaters to
 the slot registers, must be at most 165 µm. The floorplan record gives the
 measured length for every bank, and ``scripts/bank_routes.tcl`` fails on any

@@ -43,6 +43,81 @@ foreach inst $macros {
 puts "Macro clocks: $raised gates raised one buffer"
 estimate_parasitics -placement
 
+#------------------------------------------------------------------------------
+# Tree buffers among the crossbar slot registers
+#------------------------------------------------------------------------------
+# Legalization keeps a cell out of a region whose group it is not in. The
+# tree builder puts the buffers of the slot registers' branches at the
+# centres of their loads, inside the crossbar region, and balances the tree
+# on those places; legalization then moved every one of them out of the
+# region, up to 26 um from its registers, and the slot registers came out
+# the latest sinks of the tree. A tree buffer or clock gate whose loads all
+# belong to one group joins that group, from the leaves up, at the centre of
+# its loads, and is legalized there.
+proc tree_cells {block} {
+  set cells {}
+  set nets {}
+  foreach port {clk reg_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^BUF} $cell]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [tree_cells $block] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set output [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} continue
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load_group [[$iterm getInst] getGroup]
+      if {$load_group eq "NULL" || ($group ne {} && $load_group ne $group)} {
+        set count 0
+        break
+      }
+      set group $load_group
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$count} continue
+    $group addInst $inst
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr joined
+    set changed 1
+  }
+}
+puts "Crossbar region: $joined tree cells joined the groups of their loads"
+if {$joined} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 source [file dirname [info script]]/clock_balance.tcl
 
 #------------------------------------------------------------------------------
