@@ -348,9 +348,9 @@ for placement.
 
 The crossbar slot registers sit at the centroid of the eight bank channels,
 (123.2, 88.5) µm, which is also the centre of least reach below. The slot
-registers alone are held in an inclusive region of 36 × 32 µm centred on the
-centroid (``CROSSBAR_REGION_CELLS``), and the floorplan record gives their
-measured centre. Left free, the placer puts them 24 to 26 µm east and 12 to
+registers are held in a region that spans 36 × 32 µm about the centroid
+(``CROSSBAR_REGION_CELLS``) and reaches further west for the read
+multiplexer below, and the floorplan record gives their measured centre. Left free, the placer puts them 24 to 26 µm east and 12 to
 13 µm north of it. The read nets do not pull them to the centroid, because
 the two bank rows are symmetric and the total length of the 1,024 read nets
 is the same (108,420 µm) anywhere between the inner channels, so the
@@ -453,19 +453,24 @@ around it, in the following order.
    25 µm.
 2. Each macro's gate is placed on the macro clock pin and drives it through one
    BUFx8, so that the enable and not the gated clock crosses the channel.
-3. The builder balances the inputs of all gates. It then delays the macro gates,
+3. Legalization keeps every cell out of a region whose group it is not in, so
+   it moves the buffers that the builder put among the crossbar slot
+   registers out of the crossbar region, and the slot registers would clock
+   last. A tree buffer or gate whose loads all belong to one group therefore
+   joins that group, from the leaves up, at the centre of its loads.
+4. The builder balances the inputs of all gates. It then delays the macro gates,
    whose branch is one buffer deep, to match the register gates, which would
    clock each SRAM after the registers that drive its address and data. Each
    macro gate is therefore taken one buffer up the tree after the build.
-4. A register gate whose registers arrive more than 40 ps after the mean at SS
+5. A register gate whose registers arrive more than 40 ps after the mean at SS
    is taken one buffer up, provided its enable keeps 60 ps of slack, because
    the builder does not balance the branches behind the gates.
-5. A register gate whose port registers arrive on average more than 20 ps
+6. A register gate whose port registers arrive on average more than 20 ps
    before the mean at SS gets up to four BUFx4 ahead of its clock pin, until
    that average is within 20 ps. The builder clocked the gate of the low bits
    of cluster-in entry 0 (182 port registers within 17 ps of each other)
    58 ps early, so the whole group missed the port limit below.
-6. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
+7. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
    more than 50 ps of slew at SS is upsized.
 
 The targets follow from the timing budget (section 11) and from hold. The budget

@@ -399,3 +399,99 @@ floorplan targets, SLVT share (6.6%), four-state reset and IR estimate.
 The eco10 result is a second ECO round of one run, not a clean
 ``make signoff`` of one commit, so it is no release; no whole run has been
 made at 10 ps.
+
+8. Bank 8's read net
+--------------------
+
+In attempt 7 bank 8 alone was over the 165 um of the bank-route check, at
+172.4 um, and only by one net: ``rd_out[61]`` (170.8 um to its first cells
+and 1.6 um behind a placement buffer). Ten more of its nets lay between
+160 and 165 um. The net runs straight from the read pin at (40.0, 27.0) um
+to an AND gate and an inverter at (114 to 117, 115) um, 26 um north of the
+centroid, so the length is the distance, not a detour.
+
+The read multiplexer was read at placement (``3_place.odb``) by tracing the
+netlist forward from the 1,024 read pins to the slot registers: 13,258
+cells, 1,197.7 um2, besides the 1,152 slot registers (419.9 um2). Split by
+the quad columns whose banks drive a cell:
+
+=====================  ======  ========  ================  =====================
+Cells driven by        Cells   um2       Centre (um)       y, 10th/25th/75th/90th
+=====================  ======  ========  ================  =====================
+column 0 alone         2,498   217.6     (103.3, 88.3)     63.9 / 68.4 / 108.4 / 113.3
+column 1 alone         2,367   209.9     (98.8, 88.1)      63.3 / 68.2 / 108.4 / 112.7
+column 2 alone         2,304   207.2     (145.6, 88.3)     64.1 / 68.7 / 108.1 / 113.0
+column 3 alone         1,951   170.2     (164.2, 88.4)     64.1 / 68.7 / 107.9 / 112.5
+two columns            2,689   240.7     (125.3, 87.9)     64.4 / 69.0 / 107.3 / 112.2
+all four               1,152   121.3     (125.2, 87.7)     64.7 / 69.5 / 106.8 / 111.6
+=====================  ======  ========  ================  =====================
+
+No cell but the slot registers stood in the region (y 72.6 to 104.8 um): the
+placer keeps other cells out of a region, so the whole multiplexer lay in two
+bands north and south of it. Each 4-to-1 row multiplexer takes two banks of
+the north row and two of the south, so the total length of its read nets is
+the same in either band. Columns 2 and 3 lie east of the region, towards their
+channels; column 0 has no room west of it, where the tag memories stand (to
+x = 95.8 um), so it lay over the region, and a south bank's bit whose
+multiplexer fell in the north band ran 26 um further than the centroid.
+
+Change (commit 148d59c): the cells that only column 0's banks drive, up to
+the first cell that mixes columns, join the region's group, and the region
+reaches west to the rows beside the tag memories (x = 97.8 um;
+``CROSSBAR_REGION_COLUMNS = 0``). ``flow/floorplan.tcl`` finds the cells by
+tracing the netlist, so no cell name is listed. The other columns are left as
+they were, since their nets were at most 138.8 um.
+
+Trial 12a ran the change from synthesis to global route at 6 threads. The
+farthest first read cell of each west bank, as a Manhattan distance from its
+read pin at placement (in attempt 7 the routed net of bank 8 was 7.7 um
+longer than this figure):
+
+======================  =============  =============
+Figure at placement     Attempt 7      Trial 12a
+======================  =============  =============
+Bank 0                  155.6 um       142.5 um
+Bank 4                  141.8 um       124.0 um
+Bank 8                  164.7 um       147.1 um
+Bank 12                 151.4 um       130.0 um
+Other banks, largest    136.2 um       128.4 um
+Slot register centre    (124.4, 88.9)  (125.3, 89.0)
+Region target density   0.67           0.82
+======================  =============  =============
+
+Global route of trial 12a read -27.4 ps of setup at SS (TNS -320.4 ps)
+against 0.1 ps in attempt 7, with 21.69% of the routing resources used
+against 20.53% and no overflow. The worst paths ran from the slot registers
+into the first reduction stage, launched about 35 ps later than in attempt 7
+at the tree's own estimate. The tree itself came out differently: the mean
+register arrival was 407.2 ps against 365.0 ps, and the balance step raised
+25 clock gates against 3.
+
+The slot registers' branch buffers showed the cause. The tree builder places
+each buffer at the centre of its loads, inside the region, and balances the
+tree on those places; legalization then keeps any cell out of a region whose
+group it is not in, so it moved all 72 leaf buffers of the slot registers out
+of the region. The slot registers were the latest sinks of the tree in
+attempt 7 as well (``u_crossbar.quad[66]``, 391.9 ps at sign-off). Change
+(commit 2532e5e): after the tree, ``flow/post_cts.tcl`` lets a tree buffer or
+clock gate whose loads all belong to one group join that group, from the
+leaves up, at the centre of its loads, and legalizes it there. Trial 12b
+reran the tree and global route of trial 12a with it:
+
+=================================  =========  =========  =========
+Figure                             Attempt 7  Trial 12a  Trial 12b
+=================================  =========  =========  =========
+Slot leaf buffers, mean distance   6.0 um     7.8 um     2.7 um
+Slot leaf buffers, largest         21.9 um    25.9 um    12.4 um
+Tree cells joined to the region    none       none       74
+Post-tree setup at SS              -4.3 ps    -3.1 ps    -3.0 ps
+Global route, setup at SS          0.1 ps     -27.4 ps   -5.8 ps
+Global route, TNS at SS            0.0 ps     -320.4 ps  -25.0 ps
+Global route, hold at FF           5.0 ps     5.0 ps     5.0 ps
+=================================  =========  =========  =========
+
+Trial 12b meets the target of section 2 (no worse than trial 3a's -6.0 ps
+at global route). The global-route figure moves by about 20 ps from one tree
+to the next on this floorplan (crossbar trial A read -21.5 ps and attempt 7
+0.0 ps with the same region), so the join is judged by the leaf distances,
+which it sets, more than by the 21.6 ps of slack between the two trials.

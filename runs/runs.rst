@@ -56,6 +56,8 @@ closure 7 route      c391129   grt       0.0      0       not read   0          
 closure 7 routed     c391129   route     -15.9    -0.19   -7.4       0          0           not run   not run   before the ECO stage
 closure 7 sign-off   c391129   signoff   -27.6    -0.10   +15.2      0          0           5,065     128.0     SIGNOFF FAIL, fill inputs
 closure 7 eco10      c391129   signoff   +15.2    0       +7.8       0          0           not run   128.6     ECO at 10 ps, rebuilt/record
+trial 12a            c391129   grt       -27.4    -0.32   +5.0       0          n/a         not run   not run   column 0 multiplexer in region
+trial 12b            c391129   grt       -5.8     -0.025  +5.0       0          n/a         not run   not run   12a, tree cells join region
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
