@@ -36,10 +36,11 @@ the covering bench run in the sign-off of the release run (closure attempt 5,
 the clean ``make signoff`` of commit 3ae55bf, runs/release_1_0.rst), whose
 RTL and bench are those of commit b1b1c42, or of the run named in the status
 column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
-named by their ``+test`` argument. R16 to R20 concern the floorplan of
-release 1.1. Their status gives what closure attempt 7, a whole run of that
-floorplan which missed setup (runs/closure_1_1.rst, section 6), read, and
-each is read again on the release 1.1 run.
+named by their ``+test`` argument. R16 to R20 concern the packed floorplan
+planned for release 1.1. Its three whole runs, closure attempts 6, 7 and 9,
+each missed sign-off, so release 1.1 was not taken and no release run of it
+exists; the status of R16 to R20 gives what closure attempt 9, the last of
+them (runs/closure_1_1.rst, section 9), read.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +226,11 @@ each is read again on the release 1.1 run.
        that length (section 11).
      - ``scripts/bank_routes.tcl`` at 165 µm
      - open. The check fails on the release 1.0 database (205.6 µm at
-       bank 8, banks 0, 8 and 12 over, floorplan record, section 5). On
-       closure attempt 7, the packed floorplan of release 1.1, it fails on
-       bank 8 alone (172.4 µm, floorplan record, section 6). Attempt 7 missed
-       setup and is not a release.
+       bank 8, banks 0, 8 and 12 over, floorplan record, section 5). On the
+       packed floorplan it failed on bank 8 alone in closure attempt 7
+       (172.4 µm) and passed in closure attempt 9 (151.9 µm at bank 0,
+       floorplan record, section 7), but attempt 9 missed setup at SS by
+       4.0 ps, and after three attempts release 1.1 was not taken.
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -244,11 +246,13 @@ each is read again on the release 1.1 run.
        (179.8 µm). The slices that the far banks feed therefore lie near the
        centre.
      - Crossbar centre and bank routes in the floorplan record
-     - open. Closure attempt 7 centred the slot registers at
-       (124.4, 88.9) µm with a longest placed reach of 145.3 µm, and the
-       routed nets came out 27 µm longer on bank 8 (172.4 µm), which agrees
-       with the finding's estimate more than with the reason for no change
-       (floorplan record, section 6). No release run has been made.
+     - closure attempt 9: the finding held. In attempt 7 the crossbar's read
+       multiplexer lay in bands 16 to 26 µm north and south of the slot
+       registers, and bank 8's net ran 27 µm past its placed reach to the far
+       band (172.4 µm). With the cells that only column 0's banks drive held
+       in the crossbar region, attempt 9 centred the slot registers at
+       (125.3, 89.0) µm and read 151.9 µm at most (floorplan record,
+       section 7; closure record, section 8). No release run has been made.
    * - R18
      - medium
      - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
@@ -259,9 +263,10 @@ each is read again on the release 1.1 run.
        against 19.6 mV spread, both within 21 mV. Sign-off read 12.9 mV on
        the workload in release 1.0.
      - Own IR estimate at the floorplan, ``signoff`` ir
-     - closure attempt 7 (packed floorplan): own estimate 19.5 mV on VSS
-       and 16.2 mV on VDD, sign-off 13.0 mV (1.85%) on the workload, both
-       within 21 mV; to be read again on the release 1.1 run
+     - closure attempt 9 (packed floorplan): sign-off 12.9 mV (1.84%) on
+       the workload, within 21 mV; the own estimate at the floorplan read
+       19.5 mV on VSS and 16.2 mV on VDD in attempt 7. No release run has
+       been made.
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -270,8 +275,8 @@ each is read again on the release 1.1 run.
        corner. Dynamic current scales with the supply, so the drop as a share
        of the supply changes little between the two voltages.
      - ``signoff`` ir
-     - closure attempt 7: sign-off ``ir`` passes, 13.0 mV (1.85%); to be
-       read again on the release 1.1 run
+     - closure attempt 9: sign-off ``ir`` passes, 12.9 mV (1.84%). No
+       release run has been made.
    * - R20
      - low
      - The last reduction cycle holds two compare levels and the depth
@@ -281,9 +286,11 @@ each is read again on the release 1.1 run.
        move with the crossbar, so their last cycle is read again on the
        release 1.1 run.
      - Routed setup at SS, reduction paths
-     - closure attempt 7, at SS with sign-off's extraction: first stage
-       +15.9 ps, second stage +17.6 ps, verdict write +24.3 ps; to be read
-       again on the release 1.1 run
+     - fails in closure attempt 9: at SS with sign-off's extraction the first
+       stage read +13.7 ps and the second +22.1 ps, and the verdict write
+       -4.0 ps on 4 endpoints, the miss of that run (attempt 7: +15.9,
+       +17.6 and +24.3 ps). Release 1.0 (3ae55bf) meets it
+       (+7.5 ps worst, on a port path).
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10

@@ -392,10 +392,13 @@ first figure of 135 µm lay below the least reach of any placement of this
 bank arrangement (135.7 µm even with no centre gap), so no floorplan could
 meet it.
 
-The packed rows are the floorplan of release 1.1, selected by
-``BANK_CENTRE_GAP = 16`` in ``flow/config.mk``. With the option unset the
-flow builds the spread rows of release 1.0, whose longest read net was
-205.6 µm. Release 1.0 is built from its own commit, 3ae55bf.
+The packed rows were planned for release 1.1 and are built with
+``BANK_CENTRE_GAP=16 CROSSBAR_REGION=1``. Their three whole runs each missed
+sign-off, the last (closure attempt 9) by 4.0 ps of setup at SS with every
+read net within 165 µm (151.9 µm longest), so release 1.1 was not taken and
+``flow/config.mk`` builds the spread rows of release 1.0 by default, whose
+longest read net was 205.6 µm. Release 1.0 is built from its own commit,
+3ae55bf.
 
 10.3 Pins
 ---------

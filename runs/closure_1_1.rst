@@ -495,3 +495,104 @@ at global route). The global-route figure moves by about 20 ps from one tree
 to the next on this floorplan (crossbar trial A read -21.5 ps and attempt 7
 0.0 ps with the same region), so the join is judged by the leaf distances,
 which it sets, more than by the 21.6 ps of slack between the two trials.
+
+9. Closure attempts 8 and 9
+---------------------------
+
+Closure attempt 8 was a clean ``make signoff NUM_CORES=8`` of commit 148d59c
+(the column 0 read multiplexer in the region), started beside trial 12a. Its
+global route repeated trial 12a's to the tenth of a ps (-27.4 ps at SS), and
+it was stopped in detailed routing once trial 12b had shown the cause
+(section 8). It is not a whole run.
+
+Closure attempt 9 is one clean ``make signoff NUM_CORES=8`` of commit 2532e5e,
+in a clean clone under the build cache, started at 20:53 on 26 December 2026
+and left alone; sign-off printed its verdict at 00:36, 3 h 43 min later.
+Its figures stage by stage:
+
+==================================  ======================================
+Stage                               Attempt 9
+==================================  ======================================
+Placement                           region of 3,648 cells (2,496 of them
+                                    column 0's read multiplexer), slot
+                                    registers centred at (125.3, 89.0) um
+Tree                                74 tree cells joined the region;
+                                    -3.0 ps at SS, +3.6 ps hold at FF
+Global route                        -5.8 ps at SS (TNS -25.0 ps), 21.62%
+                                    of the resources, no overflow
+Detailed route                      0 violations, 555,738 um
+ECO start (sign-off's extraction)   -17.3 ps at SS, -7.4 ps hold at FF
+ECO repaired (own estimate)         +4.4 ps at SS, +10.0 ps hold at FF;
+                                    449 hold buffers, 830 cells new, moved
+                                    or resized
+ECO final (rerouted, extracted)     -4.0 ps at SS, +8.2 ps hold at FF
+==================================  ======================================
+
+Sign-off read **SIGNOFF FAIL** on four checks, with 25 passed:
+
+* slack: setup at SS in func mode -3.965 ps, on 4 of 14,125 endpoints,
+  all verdict writes, the worst from
+  ``gen_lane[1].u_reduce.row_maximum[26]`` to ``u_verdict.culled[29]``.
+  This is the last reduction cycle of review finding R20. The ECO stage's
+  setup repair, which only resizes, stopped at +4.4 ps on its own estimate
+  against a 20 ps margin, on the same endpoints, and the reroute and
+  extraction took 8.4 ps of that. Hold passes (+8.2 ps at FF).
+* electrical: 13 data pins over the 320 ps slew limit at SS (worst
+  ``_76861_/C``, 330.3 ps), 11 at FF and 2 at TT. Attempt 7 had none.
+  Their nets were not traced.
+* rebuilt and record: the committed views and ``runs/signoff.csv`` are
+  those of release 1.0; the record fails on the wire length alone
+  (556,423 um against 506,160 um).
+
+Passed among the others: port skew 33.6 ps at SS in func mode (44.1 ps in
+attempt 7), clock-pin slew 43.7 ps at TT, IR 12.9 mV (1.84%), 82.1 mW at TT,
+DRC 0, LVS, gatesim, the mutants, and 55,364 placed cells. The own
+bank-route check passed, with the longest routed read net 151.9 um
+(bank 0) and bank 8 at 148.0 um (floorplan record, section 7).
+
+The reduction stages at SS with sign-off's extraction, as section 6 read
+them for attempt 7:
+
+========================================  ==========  ==========
+Stage (endpoints)                         Attempt 7   Attempt 9
+========================================  ==========  ==========
+First reduction stage, ``slot_maximum``   +15.9 ps    +13.7 ps
+Second reduction stage, ``row_maximum``   +17.6 ps    +22.1 ps
+Verdict write, ``u_verdict.culled``       +24.3 ps    -4.0 ps
+Bank read into the slot registers         +72.2 ps    +39.0 ps
+========================================  ==========  ==========
+
+The verdict write lost 28.3 ps between the two runs while the stages that
+the change moved (the read multiplexer and the slot registers' branches)
+kept their slack, and the bank read, whose multiplexer the change put into
+the region, kept 39.0 ps. The verdict unit did not move by design; its loss
+is the run-to-run movement of a tree built anew on a changed placement,
+about 20 ps at global route on this floorplan (section 8). The picture is
+``runs/occ_attempt9_routed.png`` (``scripts/layout_image.tcl``,
+``SHOW_ROUTING=1``).
+
+10. Outcome
+-----------
+
+Three whole runs of the packed floorplan were made, each from a clean
+checkout, and each missed sign-off:
+
+==========  ========  ========================================  ==============
+Attempt     Commit    Failed on                                 Bank routes
+==========  ========  ========================================  ==============
+6           fbd04a4   setup -25.8 ps, hold -0.7 ps, port skew   178.4 um
+                      48.0 ps, clock-pin slew 61.3 ps
+7           4a7a2d9   setup -27.6 ps (ECO hold cells on fill    172.4 um
+                      inputs)
+9           2532e5e   setup -4.0 ps (verdict write), slew       151.9 um
+                      330.3 ps on 13 data pins
+==========  ========  ========================================  ==============
+
+Each cause found was fixed in the next attempt: the fill control pins, the
+crossbar placement, the ECO stage's timing and hold margin, the slot
+registers' read multiplexer and their tree buffers. The last miss is within
+the movement of the tree from one run to the next, which no setting of the
+flow holds. Release 1.1 is therefore not taken: the release 1.0 floorplan
+is the default again (commit 235063e), and the packed floorplan is built
+with ``BANK_CENTRE_GAP=16 CROSSBAR_REGION=1``. The best figure against the
+165 um bank route is attempt 9's 151.9 um, on a run that missed setup.

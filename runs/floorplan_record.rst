@@ -174,3 +174,43 @@ Only bank 8 is over, by 7.4 um. Its longest routed net is 27 um longer
 than its placed reach (145.3 um); where the route gains that length was not
 traced. Attempt 7 missed sign-off on setup at six fill
 inputs and is not a release, so the item stays open.
+
+7. Column 0's read multiplexer in the region (attempt 9)
+--------------------------------------------------------
+
+The 27 um by which attempt 7's longest net exceeded its placed reach was
+traced (runs/closure_1_1.rst, section 8): the placer kept the crossbar's read
+multiplexer out of the slot registers' region and put it in bands 16 to
+26 um north and south of the centroid, and the first cells of bank 8's
+bit 61 lay in the north band. Closure attempt 9 (section 9 of that record)
+holds the cells that only column 0's banks drive in the region, which reaches
+west to the rows beside the tag memories. The slot registers' centre was
+(125.272, 88.950) um. On the routed database after the ECO stage,
+``scripts/bank_routes.tcl`` gives, at the 165 um bound:
+
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 7 (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   125.5           151.9          within   155.9
+1     1   0   68.1            103.5          within   98.6
+2     2   0   55.6            91.1           within   84.3
+3     3   0   70.9            109.2          within   120.9
+4     0   1   107.2           126.0          within   143.4
+5     1   1   64.1            112.6          within   100.9
+6     2   1   56.4            90.0           within   90.4
+7     3   1   81.3            120.8          within   132.1
+8     0   2   124.6           148.0          within   172.4
+9     1   2   69.1            120.9          within   107.6
+10    2   2   60.5            91.8           within   92.6
+11    3   2   74.6            119.9          within   126.2
+12    0   3   107.0           133.7          within   156.1
+13    1   3   64.8            107.2          within   110.7
+14    2   3   61.3            94.4           within   97.0
+15    3   3   84.8            130.0          within   138.8
+====  ==  ==  ==============  =============  =======  ===================
+
+Every bank is within the bound, the longest net being 151.9 um (bank 0).
+The west column's longest nets fell by 4 to 24 um; their mean rose by 7 to
+10 um, since the multiplexer now lies in the region rather than beside it.
+Attempt 9 missed sign-off on setup at SS (-4.0 ps), so no release has this
+floorplan, and the release 1.0 floorplan is the default again.

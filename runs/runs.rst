@@ -58,6 +58,10 @@ closure 7 sign-off   c391129   signoff   -27.6    -0.10   +15.2      0          
 closure 7 eco10      c391129   signoff   +15.2    0       +7.8       0          0           not run   128.6     ECO at 10 ps, rebuilt/record
 trial 12a            c391129   grt       -27.4    -0.32   +5.0       0          n/a         not run   not run   column 0 multiplexer in region
 trial 12b            c391129   grt       -5.8     -0.025  +5.0       0          n/a         not run   not run   12a, tree cells join region
+closure 8            c391129   grt       -27.4    -0.32   +5.0       0          n/a         not run   not run   as 12a, stopped in routing
+closure 9 route      c391129   grt       -5.8     -0.025  +5.0       0          n/a         not run   not run   as 12b, clean run of 2532e5e
+closure 9 routed     c391129   route     -17.3    -0.17   -7.4       0          0           not run   not run   before the ECO stage
+closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          0           not run   not run   SIGNOFF FAIL, verdict write
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
