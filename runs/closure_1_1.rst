@@ -507,8 +507,10 @@ it was stopped in detailed routing once trial 12b had shown the cause
 
 Closure attempt 9 is one clean ``make signoff NUM_CORES=8`` of commit 2532e5e,
 in a clean clone under the build cache, started at 20:53 on 26 December 2026
-and left alone; sign-off printed its verdict at 00:36, 3 h 43 min later.
-Its figures stage by stage:
+and left alone; sign-off printed its verdict at 00:36, 3 h 43 min later,
+and the own scripts ended 3 h 54 min after the start (``/usr/bin/time -v``),
+with a largest resident set of 30.5 GiB in one process. Its figures stage
+by stage:
 
 ==================================  ======================================
 Stage                               Attempt 9
@@ -546,9 +548,15 @@ Sign-off read **SIGNOFF FAIL** on four checks, with 25 passed:
 
 Passed among the others: port skew 33.6 ps at SS in func mode (44.1 ps in
 attempt 7), clock-pin slew 43.7 ps at TT, IR 12.9 mV (1.84%), 82.1 mW at TT,
-DRC 0, LVS, gatesim, the mutants, and 55,364 placed cells. The own
-bank-route check passed, with the longest routed read net 151.9 um
-(bank 0) and bank 8 at 148.0 um (floorplan record, section 7).
+DRC 0, LVS, gatesim, the mutants, and 55,364 placed cells. Every own
+script passed: the bank routes, with the longest routed read net 151.9 um
+(bank 0) and bank 8 at 148.0 um (floorplan record, section 7), the scan
+shift (with its failure on a broken chain), the clock report at every corner
+and mode, M7 wires, floorplan targets, SLVT share (7.0%), four-state reset
+and IR estimate (19.5 mV on VSS, 16.2 mV on VDD). ``make signoff`` ended
+with status 2, on sign-off's verdict. The clock spread of the clk registers
+at SS was 150.6 ps (mean 398.6 ps), and 91.9 ps at FF, against 128.0 and
+76.7 ps in attempt 7; the latest sinks were reduction registers of lane 1.
 
 The reduction stages at SS with sign-off's extraction, as section 6 read
 them for attempt 7:

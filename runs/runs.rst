@@ -61,7 +61,7 @@ trial 12b            c391129   grt       -5.8     -0.025  +5.0       0          
 closure 8            c391129   grt       -27.4    -0.32   +5.0       0          n/a         not run   not run   as 12a, stopped in routing
 closure 9 route      c391129   grt       -5.8     -0.025  +5.0       0          n/a         not run   not run   as 12b, clean run of 2532e5e
 closure 9 routed     c391129   route     -17.3    -0.17   -7.4       0          0           not run   not run   before the ECO stage
-closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          0           not run   not run   SIGNOFF FAIL, verdict write
+closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          0           not run   150.6     SIGNOFF FAIL, verdict write
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

@@ -14,7 +14,7 @@ eight copies, one per geometry engine.
 
 The picture is the routed block of release 1.0 (closure attempt 5, commit
 3ae55bf), drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`. The
-packed floorplan of closure attempt 7 is `runs/occ_attempt7_routed.png`.
+packed floorplan of closure attempt 9 is `runs/occ_attempt9_routed.png`.
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [pin order](doc/pin_order.rst),
@@ -24,74 +24,79 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 
 **Release 1.0 is commit 3ae55bf** and is the block to hand off: one clean
 `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** (runs/release_1_0.rst).
-Its own bank-route check fails, so the block is not signed off in full.
-Main now builds the corrected floorplan planned for release 1.1 (pairs
-packed about a 16 um centre gap, the crossbar slot registers held at the
-centroid of the bank channels, SLVT clock gates). Its one whole run,
-closure attempt 7 of commit 4a7a2d9, read **SIGNOFF FAIL** on setup at SS
-(and on rebuilt and record, which fail in any run whose views are not yet
-committed; runs/closure_1_1.rst, section 6), so release 1.1 has not been
-made. The commits after 4a7a2d9 change records and documents, and lower
-the ECO stage's hold margin from 20 to 10 ps, which on attempt 7's routed
-database gave +15.2 ps of setup and +7.8 ps of hold, and its sign-off then
-failed only on rebuilt and record (section 7 of the same record); no whole
-run was made at 10 ps.
+Its own bank-route check fails (205.6 um against 165 um), so the block is
+not signed off in full.
+
+**Release 1.1 was not taken.** It was to pack the bank pairs about a 16 um
+centre gap and hold the crossbar at the centroid of the bank channels, to
+bring every read net within 165 um. Three whole runs of that floorplan were
+made, each one clean `make signoff NUM_CORES=8`, and each read **SIGNOFF
+FAIL** (runs/closure_1_1.rst, section 10):
+
+* attempt 6 (fbd04a4) on setup, hold, port skew and slew;
+* attempt 7 (4a7a2d9) on setup, by 27.6 ps;
+* attempt 9 (2532e5e) on setup by 4.0 ps and on data-pin slew, with every
+  bank route within 165 um (151.9 um).
+
+Main therefore builds the release 1.0 floorplan again by default (commit
+235063e). The packed floorplan is built with `BANK_CENTRE_GAP=16
+CROSSBAR_REGION=1`. Neither the default nor any commit after 3ae55bf has
+had a whole run of its own since.
 
 The next table gives each target of the specification against the routed
 database after the ECO stage of each run, as judged by its own `signoff` run
 and the project's scripts.
 
-| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 7 (4a7a2d9) | Source |
+| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | Source |
 |---|---|---|---|---|
-| Setup at SS, func | at least 0 ps | +7.5 ps | **-27.6 ps**, 6 fill inputs | signoff `slack` |
-| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +15.2 ps at FF | signoff `slack` |
-| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 44.1 ps | signoff `clocks` |
-| Clock-pin slew | 60 ps at TT | 50.5 ps | 41.9 ps | signoff `clocks` |
-| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 128.0 / 76.7 ps | `scripts/clock_report.tcl` |
-| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | **172.4 um**, bank 8 over | `scripts/bank_routes.tcl` |
-| Latency, every bank | at most 10 cycles | 9 cycles | bench passes (same RTL) | bench `+test=latency,pair` |
-| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | bench passes (same RTL) | bench `+test=workload` |
-| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705 synthesized, 58,033 routed | signoff `size`, `placement` |
-| SLVT share | at most 32% of cells | 6.1% | 6.2% | `scripts/slvt_share.tcl` |
+| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | signoff `slack` |
+| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over at SS | signoff `electrical` |
+| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | signoff `clocks` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | signoff `clocks` |
+| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | `scripts/clock_report.tcl` |
+| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | `scripts/bank_routes.tcl` |
+| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
+| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | bench `+test=workload` |
+| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705 synthesized, 55,364 routed | signoff `size`, `placement` |
+| SLVT share | at most 32% of cells | 6.1% | 7.0% | `scripts/slvt_share.tcl` |
 | M7 reservation | a third of the tracks | 33.2%, no signal wire in it | 33.2%, no signal wire in it | `scripts/check_floorplan.tcl`, `scripts/m7_reservation_wires.tcl` |
-| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 13.0 mV (1.85%) | signoff `ir` |
-| Power at TT, workload | (recorded) | 81.1 mW | 82.0 mW | signoff `power` |
+| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
+| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | signoff `power` |
 | DRC, LVS | clean | 0, pass | 0, pass | signoff `drc`, `lvs` |
 | Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | pass | signoff `mutants` |
 | Timing models | agree with the block | 1,178 figures a corner within tolerance | not built for a release | runs/views.rst |
-
 
 ## Closed and open
 
 Closed:
 
 * RTL, testbench, coverage and mutants; the function checks pass in CI and
-  in both runs.
+  in every run.
 * Release 1.0: SIGNOFF PASS in func and shift, with views, pin order,
-  floorplan record and integration notes from its database.
-* Fill control pins beside the fill logic, held by the floorplan check
-  (`fill_control`, seen failing on attempt 6's placement).
-* Crossbar slot registers at the centroid: a 36 x 32 um region for them
-  alone, 1.2 um from the centroid in attempt 7, with no overflow and 0.0 ps
-  at global route (runs/closure_1_1.rst, section 2).
-* ECO stage timed as sign-off times it: its final figure equalled
-  sign-off's in attempt 7 (-27.6 ps and +15.2 ps), where attempt 6's read
-  32 ps better (section 4).
-* Clock-pin slew and port skew within their limits on the packed floorplan.
+  floorplan record and integration notes from its database. These
+  documents describe release 1.0, the hand-off.
+* On the packed floorplan: fill control pins beside the fill logic (floorplan
+  check `fill_control`); slot registers at the centroid (2.1 um off in
+  attempt 9); bank routes within 165 um, after the read multiplexer of the
+  west column was put in the crossbar region and the slot registers' tree
+  buffers let into it (runs/closure_1_1.rst, section 8); the ECO stage's
+  final figure equal to sign-off's; clock-pin slew and port skew within
+  their limits.
+* The three attempts of the packed floorplan, recorded with their figures
+  (runs/closure_1_1.rst, sections 6, 9 and 10).
 
 Open:
 
-* Release 1.1. Attempt 7 missed setup at SS by 27.6 ps on six fill data
-  inputs, each behind three delay cells that the ECO stage's 20 ps hold
-  margin added (3,657 in all). The margin is now 10 ps; a whole
-  `make signoff` of the floorplan at that margin is still to be run.
-* Bank routes: 205.6 um in release 1.0 and 172.4 um (bank 8 alone) in
-  attempt 7, against 165 um. This is the one row of `signoff/pending`, so
-  `make signoff` ends with status 2.
-* Clock spread above the plan (128.0 ps at SS). A tree rework met it after
-  the tree but lost 31.5 ps at global route (section 3).
-* Two whole runs of the packed floorplan were made (attempts 6 and 7), so
-  the fallback of three failed attempts is not reached.
+* Release 1.1, not taken. Attempt 9 missed setup at SS by 4.0 ps on the
+  verdict write, the last reduction cycle (review finding R20), and data-pin
+  slew on 13 pins; the verdict write had +24.3 ps in attempt 7, and the
+  tree moves by about 20 ps from one run to the next on this floorplan.
+* Bank routes on the default floorplan: 205.6 um (release 1.0) against
+  165 um. This is the one row of `signoff/pending`, so `make signoff` ends
+  with status 2.
+* Clock spread above the plan: 138.1 ps at SS in release 1.0 and 150.6 ps
+  in attempt 9, whose latest sinks were reduction registers.
 
 ## Tools and commands
 
@@ -113,4 +118,5 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 
 `build/` is not part of the repository; every result is rebuilt from the
 committed files. `make signoff NUM_CORES=8` takes about 3.5 hours, an
-hour of it in the ECO stage, with up to 30.1 GiB in one process (attempt 7).
+hour of it in the ECO stage, with up to 30.1 GiB in one process (attempt 7;
+attempt 9 took 3 h 43 min to its verdict).
