@@ -38,10 +38,12 @@ FAIL** (runs/closure_1_1.rst, section 10):
 * attempt 9 (2532e5e) on setup by 4.0 ps and on data-pin slew, with every
   bank route within 165 um (151.9 um).
 
-Main therefore builds the release 1.0 floorplan again by default (commit
-235063e). The packed floorplan is built with `BANK_CENTRE_GAP=16
-CROSSBAR_REGION=1`. Neither the default nor any commit after 3ae55bf has
-had a whole run of its own since.
+Each also failed rebuilt and record, since the committed views and record
+are release 1.0's. Main therefore builds the release 1.0 floorplan again by
+default (commit 235063e), and the packed floorplan is built with
+`BANK_CENTRE_GAP=16 CROSSBAR_REGION=1`. The default on main, release 1.0's
+floorplan with the flow changes made since, has had no whole run; CI runs
+it through placement.
 
 The next table gives each target of the specification against the routed
 database after the ECO stage of each run, as judged by its own `signoff` run
