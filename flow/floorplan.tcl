@@ -131,9 +131,11 @@ foreach inst $tags {
 # The cells that match CROSSBAR_REGION_CELLS (the crossbar slot registers)
 # are kept in a region centred on the centroid of the eight bank channels,
 # so that every bank's read nets run to the middle of the band. Without it
-# the placer left them east and north of the centroid. The region is
-# inclusive: other logic may share it. Its edges are on the row and site
-# grid, or the legalizer leaves cells across them.
+# the placer left them east and north of the centroid. The region is made
+# inclusive, but the placer and the legalizer keep every cell outside the
+# group out of it all the same (no other cell stood in it after placement
+# in closure attempt 7). Its edges are on the row and site grid, or the
+# legalizer leaves cells across them.
 if {$::env(CROSSBAR_REGION)} {
   set channel_x 0.0
   for {set j 0} {$j < 4} {incr j} {
