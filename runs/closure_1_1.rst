@@ -9,9 +9,11 @@ and the crossbar slot registers at the centroid of the eight bank channels,
 the packed rows through the whole flow and missed sign-off on setup, hold,
 port skew and clock-pin slew, and its ECO stage had read 32 ps better than
 sign-off. This record gives the cause and the change for each of those, with
-the trials that decided them, then the release run. Trials ran at 4 threads
-to global route with ``BANK_CENTRE_GAP=16``; a trial's figures are the
-flow's own, not sign-off's.
+the trials that decided them, then the whole runs that followed and their
+outcome: three attempts missed sign-off, and release 1.1 was not taken
+(section 10). Trials ran at 4 threads to global route with
+``BANK_CENTRE_GAP=16`` (trials 12a and 12b at 6 threads); a trial's figures
+are the flow's own, not sign-off's.
 
 1. Fill control pins
 --------------------
