@@ -12,7 +12,7 @@ sign-off. This record gives the cause and the change for each of those, with
 the trials that decided them, then the whole runs that followed and their
 outcome: three attempts missed sign-off, and release 1.1 was not taken
 (section 10). Trials ran at 4 threads to global route with
-``BANK_CENTRE_GAP=16`` (trials 12a and 12b at 6 threads); a trial's figures
+``BANK_CENTRE_GAP=16`` (trials 12a and 12b at 8 to placement and 6 after); a trial's figures
 are the flow's own, not sign-off's.
 
 1. Fill control pins
@@ -444,7 +444,7 @@ reaches west to the rows beside the tag memories (x = 97.8 um;
 tracing the netlist, so no cell name is listed. The other columns are left as
 they were, since their nets were at most 138.8 um.
 
-Trial 12a ran the change from synthesis to global route at 6 threads. The
+Trial 12a ran the change to placement at 8 threads and on to global route at 6. The
 farthest first read cell of each west bank, as a Manhattan distance from its
 read pin at placement (in attempt 7 the routed net of bank 8 was 7.7 um
 longer than this figure):
