@@ -60,31 +60,27 @@ export PRE_FLOORPLAN_TCL        = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL            = $(PROJECT_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL              = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL                  = $(PROJECT_ROOT)/flow/pdn.tcl
-# Floorplan of release 1.0 by default: the bank pairs spread over the core
-# width and no crossbar region. The packed floorplan planned for release 1.1
-# (specification, section 10.2) is built with BANK_CENTRE_GAP=16
-# CROSSBAR_REGION=1; its three whole runs, closure attempts 6, 7 and 9, each
-# missed sign-off (runs/closure_1_1.rst), so release 1.1 was not taken.
-#
-# With CROSSBAR_REGION=1 the crossbar slot registers are kept in a region at
-# the centroid of the bank channels (floorplan.tcl). Left free, the placer
-# put them 24 um east and 12 um north of it, because the read nets of the
-# symmetric bank rows have the same total length anywhere between the inner
-# channels. The global placer counts 585 um2 of fixed area in any region, so
-# the slot registers alone stopped it at 32 x 28 um (GPL-0301, 120%) and were
-# placed at 36 x 32 um. A region that also held the reduction registers lost
-# 70 ps at global route.
-export CROSSBAR_REGION        ?= 0
+# The packed floorplan of the specification, section 10.2: the bank pairs
+# of each row packed in two halves about a 16 um centre gap, and the
+# crossbar slot registers kept in a region at the centroid of the bank
+# channels (floorplan.tcl). Left free, the placer put them 24 um east and
+# 12 um north of it, because the read nets of the symmetric bank rows have
+# the same total length anywhere between the inner channels. The global
+# placer counts 585 um2 of fixed area in any region, so the slot registers
+# alone stopped it at 32 x 28 um (GPL-0301, 120%) and were placed at
+# 36 x 32 um. A region that also held the reduction registers lost 70 ps at
+# global route. BANK_CENTRE_GAP= CROSSBAR_REGION=0 builds the floorplan of
+# release 1.0 (runs/closure_1_1.rst).
+export CROSSBAR_REGION        ?= 1
 export CROSSBAR_REGION_WIDTH  ?= 36
 export CROSSBAR_REGION_HEIGHT ?= 32
 export CROSSBAR_REGION_CELLS  ?= u_crossbar.quad*
 # The read multiplexer of quad column 0 (the west pairs) joins the region,
 # which then reaches west to the rows beside the tag memories (floorplan.tcl).
 export CROSSBAR_REGION_COLUMNS ?= 0
-# Pairs 0 and 1 and pairs 2 and 3 abut about a centre gap of this width (16 um
-# in the packed floorplan); empty spreads the pairs over the core width, as in
-# release 1.0.
-export BANK_CENTRE_GAP        ?=
+# Pairs 0 and 1 and pairs 2 and 3 abut about a 16 um centre gap; empty
+# spreads the pairs over the core width, as in release 1.0.
+export BANK_CENTRE_GAP        ?= 16
 export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 export MIN_ROUTING_LAYER        = M2

@@ -4,8 +4,9 @@
 # Environment: FLOW_VARS, PROJECT_SDC, ECO_DB_IN (routed and filled),
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
 # ECO_DB_OUT (its extraction is written beside it as .spef), ECO_REPORTS,
-# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT, ECO_PORT_SKEW and
-# ECO_PORT_MOVES; optional ECO_CLOCK_MOVES. Times in ps.
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT, ECO_SLEW_BUFFER,
+# ECO_PORT_SKEW, ECO_PORT_MOVES and ECO_EARLY_CAPTURE; optional
+# ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -202,20 +203,22 @@ proc leaf_arrival {net} {
 }
 
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
-foreach name $moves {
-  set name [string trim $name]
-  if {$name eq ""} continue
-  set inst [$block findInst [odb_name $name]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 951 "ECO_CLOCK_MOVES names $name, which is not in the design."
-  }
-  set pin  [$inst findITerm CLK]
-  set net  [$pin getNet]
+
+# The leaf of a register's gate or root whose registers arrive nearest its
+# clock's mean, among the leaves within reach, if that is nearer the mean
+# than the register is now: {leaf distance gain}, the gain being the later
+# arrival in ps, or {} for none.
+proc mean_leaf {inst} {
+  global leaves clock_mean reach
+  set name [$inst getName]
+  set net  [[$inst findITerm CLK] getNet]
   set root [clock_root $net]
   lassign [$inst getLocation] x y
+  set mean [dict get $clock_mean [clock_port $inst]]
   set best {}
   set best_distance 0
   set best_offset 0
+  set best_arrival 0
   foreach leaf $leaves {
     if {$leaf eq $net || [clock_root $leaf] ne $root} continue
     lassign [[$leaf getFirstDriverInst] getLocation] lx ly
@@ -223,29 +226,37 @@ foreach name $moves {
     if {$distance > $reach} continue
     set arrival [leaf_arrival $leaf]
     if {$arrival eq {}} continue
-    set offset [expr {abs($arrival - [dict get $clock_mean [clock_port $inst]])}]
+    set offset [expr {abs($arrival - $mean)}]
     if {$best eq {} || $offset < $best_offset} {
       set best $leaf
       set best_distance $distance
       set best_offset $offset
+      set best_arrival $arrival
     }
   }
   if {$best eq {}} {
     utl::warn FLW 952 "No leaf net of [$root getName] within reach for $name; left in place."
-    continue
+    return {}
   }
   # A move must bring the register nearer the mean than it is now.
-  set own [expr {abs([pin_arrival [get_pins "[$inst getName]/CLK"]] - [dict get $clock_mean [clock_port $inst]])}]
+  set own_arrival [pin_arrival [get_pins "$name/CLK"]]
+  set own [expr {abs($own_arrival - $mean)}]
   if {$best_offset >= $own} {
     utl::warn FLW 953 [format "No leaf nearer the mean for %s (%.1f ps off, best leaf %.1f ps); left in place." $name $own $best_offset]
-    continue
+    return {}
   }
-  $pin disconnect
-  $pin connect $best
-  puts [format "ECO: %s moved from %s to %s, %.1f um from its driver" $name [$net getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  return [list $best $best_distance [expr {$best_arrival - $own_arrival}]]
+}
 
-  # Repeaters left without load
+# Moves a register to a leaf; repeaters left without load are removed.
+proc move_to_leaf {inst leaf distance} {
+  global block
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  $pin disconnect
+  $pin connect $leaf
+  puts [format "ECO: %s moved from %s to %s, %.1f um from its driver" [$inst getName] [$net getName] \
+    [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
   while {[llength [$net getITerms]] == 1} {
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
@@ -257,13 +268,27 @@ foreach name $moves {
   }
 }
 
+foreach name $moves {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set inst [$block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 951 "ECO_CLOCK_MOVES names $name, which is not in the design."
+  }
+  set found [mean_leaf $inst]
+  if {$found ne {}} { move_to_leaf $inst {*}[lrange $found 0 1] }
+}
+
 #------------------------------------------------------------------------------
 # Slew
 #------------------------------------------------------------------------------
 # Sign-off judges slew with scan_en free, so the scan-enable nets count. A
-# buffered net with a load pin over ECO_SLEW_LIMIT at the slow corner gets a
-# second buffer of the driver's type, which takes the half of the loads
-# farther from the driver.
+# net with a load pin over ECO_SLEW_LIMIT at the slow corner gets a second
+# buffer, which takes the half of the loads farther from the driver. The
+# limit lies 50 ps under sign-off's 320 ps: the reroute after the stage
+# changes the wiring of every net, and in closure attempt 9 it took a
+# 60-load net (net8743) from 294.7 ps, under the stage's former 300 ps, to
+# 330.3 ps with its wire capacitance within 0.5 fF of before.
 unset_case_analysis [get_ports scan_en]
 set slew_nets [dict create]
 foreach inst [$block getInsts] {
@@ -282,10 +307,15 @@ puts "ECO: [dict size $slew_nets] nets with a load over $::env(ECO_SLEW_LIMIT) p
 set split 0
 foreach net [dict keys $slew_nets] {
   set driver [$net getFirstDriverInst]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    utl::warn FLW 954 "Net [$net getName] over the slew limit has no buffer driver; left alone."
+  if {$driver eq "NULL"} {
+    utl::warn FLW 954 "Net [$net getName] over the slew limit has no driving cell; left alone."
     continue
   }
+  # The new buffer is of the driver's type where the driver is a buffer,
+  # and otherwise ECO_SLEW_BUFFER, which a gate's output drives at less
+  # load than the half of the net that it takes over.
+  set buffer_cell [[$driver getMaster] getName]
+  if {![regexp {^BUF} $buffer_cell]} { set buffer_cell $::env(ECO_SLEW_BUFFER) }
   lassign [$driver getLocation] dx dy
   set loads [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -304,12 +334,17 @@ foreach net [dict keys $slew_nets] {
     incr sy $ly
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
+  # The buffer stands halfway from the driver to the centre of the loads
+  # that it takes: at their centre, the driver would still drive the whole
+  # wire of a net with one or two far loads, and the buffer's input would
+  # take over their slew.
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] \
-    -load_pins $pins \
-    -location [list [expr {double($sx) / [llength $far] / $dbu}] [expr {double($sy) / [llength $far] / $dbu}]] \
+  set bx [expr {(double($sx) / [llength $far] + $dx) / 2.0 / $dbu}]
+  set by [expr {(double($sy) / [llength $far] + $dy) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+    -load_pins $pins -location [list $bx $by] \
     -buffer_name eco_split_$split -net_name eco_split_net_$split
-  puts "ECO: [$net getName] split, [llength $far] of [llength $loads] loads on eco_split_$split"
+  puts "ECO: [$net getName] split, [llength $far] of [llength $loads] loads on eco_split_$split ($buffer_cell)"
   incr split
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -345,6 +380,72 @@ foreach pass {1 2} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 read_parasitics
+report_slack "sized"
+
+# Early capture. Sizing cannot mend a path whose capture register is clocked
+# well ahead of the mean: in closure attempt 9 the verdict writes
+# (u_verdict.culled) were clocked 31 to 36 ps ahead of the mean on the
+# ungated branch, their launch registers in the reduction 31 ps after it
+# behind a clock gate, and sizing stopped 15.6 ps short of the margin on
+# those paths alone, all of whose cells were already SLVT. A register whose
+# setup slack is still below ECO_SETUP_MARGIN and whose clock arrives at
+# least ECO_EARLY_CAPTURE ahead of its clock's mean moves to the leaf
+# nearest the mean, provided that its outgoing paths and the hold at its
+# data input keep the gain beyond their margins. Hold is then repaired
+# again, and the moved registers are timed anew.
+set early {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set d [get_pins -quiet "$name/D"]
+  if {$d eq ""} continue
+  set setup [get_property $d slack_max]
+  if {![string is double -strict $setup] || $setup >= $::env(ECO_SETUP_MARGIN)} continue
+  set port [clock_port $inst]
+  if {![dict exists $clock_mean $port]} continue
+  set arrival [pin_arrival [get_pins "$name/CLK"]]
+  if {$arrival eq {}} continue
+  set lead [expr {[dict get $clock_mean $port] - $arrival}]
+  if {$lead < $::env(ECO_EARLY_CAPTURE)} continue
+  lappend early [list $inst $lead $setup]
+}
+puts "ECO: [llength $early] registers below the setup margin clocked at least $::env(ECO_EARLY_CAPTURE) ps ahead of the mean"
+set early_moves {}
+foreach item $early {
+  lassign $item inst lead setup
+  set name [$inst getName]
+  set found [mean_leaf $inst]
+  if {$found eq {}} continue
+  set gain [lindex $found 2]
+  set q [get_pins -quiet "$name/QN"]
+  if {$q eq ""} { set q [get_pins -quiet "$name/Q"] }
+  set out  [get_property $q slack_max]
+  set hold [get_property [get_pins "$name/D"] slack_min]
+  if {$gain <= 0 || $out < $::env(ECO_SETUP_MARGIN) + $gain || $hold < $::env(ECO_HOLD_MARGIN) + $gain} {
+    puts [format "ECO: early capture %s (%.1f ps ahead, setup %.1f ps, gain %.1f ps) kept: outgoing %.1f ps, hold %.1f ps" \
+      $name $lead $setup $gain $out $hold]
+    continue
+  }
+  puts [format "ECO: early capture %s: %.1f ps ahead, setup %.1f ps, to be clocked %.1f ps later" $name $lead $setup $gain]
+  lappend early_moves [list $inst {*}[lrange $found 0 1]]
+}
+# The leaves are chosen on the arrivals before any move, and then moved.
+foreach move $early_moves {
+  move_to_leaf {*}$move
+}
+if {[llength $early_moves]} {
+  read_parasitics
+  report_slack "early captures moved"
+  foreach move $early_moves {
+    set name [[lindex $move 0] getName]
+    puts [format "ECO: early capture %s now clocked at %.1f ps, setup %.1f ps" $name \
+      [pin_arrival [get_pins "$name/CLK"]] [get_property [get_pins "$name/D"] slack_max]]
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set_dont_use $delay_cells
+  read_parasitics
+}
 report_slack "repaired"
 
 # Only new and resized cells move.
