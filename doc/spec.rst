@@ -475,6 +475,16 @@ around it, in the following order.
    58 ps early, so the whole group missed the port limit below.
 7. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
    more than 50 ps of slew at SS is upsized.
+8. On the routed layout, the ECO stage moves a register whose setup slack at
+   SS stays below its 20 ps margin after sizing, and whose clock arrives at
+   least 20 ps before the mean, to the leaf of its own gate or root within
+   40 µm whose registers arrive nearest the mean, provided that its own
+   outgoing paths and the hold at its data input keep the later arrival
+   beyond their margins. Hold is repaired again after the moves. Sizing
+   cannot mend such a path: in closure attempt 9 the verdict writes were
+   clocked 31 to 36 ps before the mean on the ungated branch, against
+   launch registers of the reduction 31 ps after it behind their gate
+   (closure record, section 11).
 
 The targets follow from the timing budget (section 11) and from hold. The budget
 counts 30 ps of clock OCV, which with the 5% derates and the common path

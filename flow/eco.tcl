@@ -389,30 +389,31 @@ report_slack "sized"
 # behind a clock gate, and sizing stopped 15.6 ps short of the margin on
 # those paths alone, all of whose cells were already SLVT. A register whose
 # setup slack is still below ECO_SETUP_MARGIN and whose clock arrives at
-# least ECO_EARLY_CAPTURE ahead of its clock's mean moves to the leaf
-# nearest the mean, provided that its outgoing paths and the hold at its
-# data input keep the gain beyond their margins. Hold is then repaired
-# again, and the moved registers are timed anew.
+# least ECO_EARLY_CAPTURE ahead of its clock's mean is clocked like the leaf
+# of its own gate or root, within reach, whose registers arrive nearest the
+# mean, provided that its outgoing paths and the hold at its data input keep
+# the gain beyond their margins. Hold is then repaired again, and the moved
+# registers are timed anew.
 set early {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   set d [get_pins -quiet "$name/D"]
   if {$d eq ""} continue
-  set setup [get_property $d slack_max]
-  if {![string is double -strict $setup] || $setup >= $::env(ECO_SETUP_MARGIN)} continue
+  set slack [get_property $d slack_max]
+  if {![string is double -strict $slack] || $slack >= $::env(ECO_SETUP_MARGIN)} continue
   set port [clock_port $inst]
   if {![dict exists $clock_mean $port]} continue
   set arrival [pin_arrival [get_pins "$name/CLK"]]
   if {$arrival eq {}} continue
   set lead [expr {[dict get $clock_mean $port] - $arrival}]
   if {$lead < $::env(ECO_EARLY_CAPTURE)} continue
-  lappend early [list $inst $lead $setup]
+  lappend early [list $inst $lead $slack]
 }
 puts "ECO: [llength $early] registers below the setup margin clocked at least $::env(ECO_EARLY_CAPTURE) ps ahead of the mean"
 set early_moves {}
 foreach item $early {
-  lassign $item inst lead setup
+  lassign $item inst lead slack
   set name [$inst getName]
   set found [mean_leaf $inst]
   if {$found eq {}} continue
@@ -420,18 +421,67 @@ foreach item $early {
   set q [get_pins -quiet "$name/QN"]
   if {$q eq ""} { set q [get_pins -quiet "$name/Q"] }
   set out  [get_property $q slack_max]
-  set hold [get_property [get_pins "$name/D"] slack_min]
-  if {$gain <= 0 || $out < $::env(ECO_SETUP_MARGIN) + $gain || $hold < $::env(ECO_HOLD_MARGIN) + $gain} {
+  set hold_slack [get_property [get_pins "$name/D"] slack_min]
+  if {$gain <= 0 || $out < $::env(ECO_SETUP_MARGIN) + $gain || $hold_slack < $::env(ECO_HOLD_MARGIN) + $gain} {
     puts [format "ECO: early capture %s (%.1f ps ahead, setup %.1f ps, gain %.1f ps) kept: outgoing %.1f ps, hold %.1f ps" \
-      $name $lead $setup $gain $out $hold]
+      $name $lead $slack $gain $out $hold_slack]
     continue
   }
-  puts [format "ECO: early capture %s: %.1f ps ahead, setup %.1f ps, to be clocked %.1f ps later" $name $lead $setup $gain]
+  puts [format "ECO: early capture %s: %.1f ps ahead, setup %.1f ps, to be clocked %.1f ps later" $name $lead $slack $gain]
   lappend early_moves [list $inst {*}[lrange $found 0 1]]
 }
-# The leaves are chosen on the arrivals before any move, and then moved.
+# The registers that chose one leaf get a leaf of their own: a copy of
+# that leaf's buffer, driven from the same net and placed at their centre.
+# Moved onto the leaf itself, as a first trial on closure attempt 9's
+# database did, 23 registers took it from 16 loads to 39, its arrival went
+# 27 ps later and its slew to 89 ps at SS, and a register that it clocks
+# missed setup by 3.6 ps on its outgoing path.
+set early_leaves [dict create]
 foreach move $early_moves {
-  move_to_leaf {*}$move
+  lassign $move inst leaf distance
+  dict lappend early_leaves $leaf $inst
+}
+set new_leaf 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {leaf insts} $early_leaves {
+  set driver [$leaf getFirstDriverInst]
+  set master [$driver getMaster]
+  set source [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master eco_leaf_$new_leaf]
+  set net [odb::dbNet_create $block eco_leaf_net_$new_leaf]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $buffer setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    puts "ECO: [$inst getName] moved from [$old getName] to eco_leaf_net_$new_leaf"
+    # Repeaters left without load
+    while {[llength [$old getITerms]] == 1} {
+      set repeater [$old getFirstDriverInst]
+      if {$repeater eq "NULL" || ![regexp {^BUF} [[$repeater getMaster] getName]]} break
+      set upstream [[$repeater findITerm A] getNet]
+      puts "ECO: repeater [$repeater getName] removed"
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $old
+      set old $upstream
+    }
+  }
+  puts [format "ECO: eco_leaf_%d (%s) beside %s, from %s, clocks %d registers, at (%.1f, %.1f) um" $new_leaf \
+    [$master getName] [$driver getName] [$source getName] [llength $insts] \
+    [expr {double($sx) / [llength $insts] / $dbu}] [expr {double($sy) / [llength $insts] / $dbu}]]
+  incr new_leaf
 }
 if {[llength $early_moves]} {
   read_parasitics
