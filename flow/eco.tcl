@@ -391,9 +391,13 @@ report_slack "sized"
 # setup slack is still below ECO_SETUP_MARGIN and whose clock arrives at
 # least ECO_EARLY_CAPTURE ahead of its clock's mean is clocked like the leaf
 # of its own gate or root, within reach, whose registers arrive nearest the
-# mean, provided that its outgoing paths and the hold at its data input keep
-# the gain beyond their margins. Hold is then repaired again, and the moved
-# registers are timed anew.
+# mean, provided that this gains at least half of ECO_EARLY_CAPTURE and
+# that its outgoing paths and the hold at its data input keep the gain
+# beyond their margins. Hold is then repaired again, and the moved
+# registers are timed anew. A new leaf has no parasitics until it is
+# routed, so the stage's figures after the moves are optimistic for it: in
+# the second trial on attempt 9's database a register moved for 6.1 ps read
+# 14 ps earlier than before on a new leaf 26 um from its source.
 set early {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -422,7 +426,8 @@ foreach item $early {
   if {$q eq ""} { set q [get_pins -quiet "$name/Q"] }
   set out  [get_property $q slack_max]
   set hold_slack [get_property [get_pins "$name/D"] slack_min]
-  if {$gain <= 0 || $out < $::env(ECO_SETUP_MARGIN) + $gain || $hold_slack < $::env(ECO_HOLD_MARGIN) + $gain} {
+  if {$gain < $::env(ECO_EARLY_CAPTURE) / 2.0 || $out < $::env(ECO_SETUP_MARGIN) + $gain ||
+      $hold_slack < $::env(ECO_HOLD_MARGIN) + $gain} {
     puts [format "ECO: early capture %s (%.1f ps ahead, setup %.1f ps, gain %.1f ps) kept: outgoing %.1f ps, hold %.1f ps" \
       $name $lead $slack $gain $out $hold_slack]
     continue
