@@ -5,7 +5,7 @@
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
 # ECO_DB_OUT (its extraction is written beside it as .spef), ECO_REPORTS,
 # ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT, ECO_SLEW_BUFFER,
-# ECO_PORT_SKEW, ECO_PORT_MOVES and ECO_EARLY_CAPTURE; optional
+# ECO_PORT_SKEW, ECO_PORT_MOVES, ECO_EARLY_CAPTURE and ECO_SI_DELAY_CELL; optional
 # ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
@@ -488,6 +488,27 @@ dict for {leaf insts} $early_leaves {
     [expr {double($sx) / [llength $insts] / $dbu}] [expr {double($sy) / [llength $insts] / $dbu}]]
   incr new_leaf
 }
+# A new leaf's wire is not timed until it is routed, so the hold of the
+# moved registers' scan inputs, whose chain neighbours stay on the old
+# leaves, reads better here than it is: in trial 3 on closure attempt 9's
+# database the scan inputs of 11 moved verdict writes missed hold at FF by
+# up to 7.0 ps after the reroute, while their data inputs held. Each moved
+# register's scan input therefore gets a delay cell ahead of it; a shift
+# path runs at 100 MHz and has the setup to spare.
+set si_delays 0
+unset_dont_use $delay_cells
+foreach move $early_moves {
+  set inst [lindex $move 0]
+  set si [get_pins -quiet "[$inst getName]/SI"]
+  if {$si eq ""} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(ECO_SI_DELAY_CELL) -load_pins $si \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_si_delay_$si_delays -net_name eco_si_delay_net_$si_delays
+  incr si_delays
+}
+set_dont_use $delay_cells
+puts "ECO: $si_delays scan inputs of moved registers behind a $::env(ECO_SI_DELAY_CELL)"
 if {[llength $early_moves]} {
   read_parasitics
   report_slack "early captures moved"
