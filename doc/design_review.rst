@@ -38,9 +38,10 @@ RTL and bench are those of commit b1b1c42, or of the run named in the status
 column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
 named by their ``+test`` argument. R16 to R20 concern the packed floorplan
 planned for release 1.1. Its three whole runs, closure attempts 6, 7 and 9,
-each missed sign-off, so release 1.1 was not taken and no release run of it
-exists; the status of R16 to R20 gives what closure attempt 9, the last of
-them (runs/closure_1_1.rst, section 9), read.
+each missed sign-off, and no release run of it exists; the status of R16 to
+R20 gives what closure attempt 9, the last of them (runs/closure_1_1.rst,
+section 9), read, and for R20 also the ECO trial 3 on attempt 9's routed
+database (runs/closure_1_1.rst, section 11).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +290,13 @@ them (runs/closure_1_1.rst, section 9), read.
      - fails in closure attempt 9: at SS with sign-off's extraction the first
        stage read +13.7 ps and the second +22.1 ps, and the verdict write
        -4.0 ps on 4 endpoints, the miss of that run (attempt 7: +15.9,
-       +17.6 and +24.3 ps). Release 1.0 (3ae55bf) meets it
-       (+7.5 ps worst, on a port path).
+       +17.6 and +24.3 ps). The verdict writes were clocked 31 to 36 ps
+       before the mean; the ECO stage now clocks such registers later
+       (specification, section 10.5, step 8), and in ECO trial 3 on attempt
+       9's database sign-off read +7.6 ps of setup at SS, on a first-stage
+       endpoint, with hold missed by 7.0 ps on the moved registers' scan
+       inputs. No whole run has been made of it. Release 1.0 (3ae55bf) meets
+       it (+7.5 ps worst, on a port path).
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10

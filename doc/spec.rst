@@ -475,12 +475,16 @@ around it, in the following order.
    58 ps early, so the whole group missed the port limit below.
 7. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
    more than 50 ps of slew at SS is upsized.
-8. On the routed layout, the ECO stage moves a register whose setup slack at
+8. On the routed layout, the ECO stage clocks a register whose setup slack at
    SS stays below its 20 ps margin after sizing, and whose clock arrives at
-   least 20 ps before the mean, to the leaf of its own gate or root within
-   40 µm whose registers arrive nearest the mean, provided that its own
-   outgoing paths and the hold at its data input keep the later arrival
-   beyond their margins. Hold is repaired again after the moves. Sizing
+   least 20 ps before the mean, like the leaf of its own gate or root within
+   40 µm whose registers arrive nearest the mean, provided that this gains
+   at least 10 ps and that its own outgoing paths and the hold at its data
+   input keep the later arrival beyond their margins. The registers that
+   choose one leaf get a copy of
+   its buffer, driven from the same net, so that the leaf keeps its load;
+   each moved register's scan input gets a delay cell, since its chain
+   neighbours stay on the old leaves; and hold is repaired again. Sizing
    cannot mend such a path: in closure attempt 9 the verdict writes were
    clocked 31 to 36 ps before the mean on the ungated branch, against
    launch registers of the reduction 31 ps after it behind their gate

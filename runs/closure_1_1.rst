@@ -606,3 +606,145 @@ flow holds. Release 1.1 is therefore not taken: the release 1.0 floorplan
 is the default again (commit 235063e), and the packed floorplan is built
 with ``BANK_CENTRE_GAP=16 CROSSBAR_REGION=1``. The best figure against the
 165 um bank route is attempt 9's 151.9 um, on a run that missed setup.
+
+11. ECO stage: early captures and slew
+--------------------------------------
+
+Attempt 9's two misses were read on its routed database before the ECO
+stage (``6_final.odb`` of the base variant, with its SPEF), in sessions that
+time it as the ECO stage does.
+
+Verdict writes
+    The worst path ran from ``gen_lane[1].u_reduce.row_maximum[26]`` to
+    ``u_verdict.culled[29]``. At sign-off its launch clock arrived at
+    429.5 ps, behind the reduction's clock gate, and its capture clock at
+    319.1 ps on the ungated branch (early arrival). In the stage's own
+    session, on late arrivals, the 29 verdict writes with less than 20 ps
+    of setup slack were clocked 17 to 36 ps before the mean of 398.2 ps, 21
+    of them more than 30 ps before it, with 483 to 563 ps of slack on their
+    outgoing paths. Sizing, which is the
+    only setup repair the stage makes on routed nets, had taken every cell
+    of the path to SLVT and stopped 15.6 ps short of its margin on these
+    endpoints alone.
+
+Data-pin slew
+    The 13 pins over 320 ps were all loads of one net, ``net8743``, a
+    60-load net behind the placement buffer ``place8744`` (BUFx6f). Before
+    the stage it read 294.7 ps at SS, under the stage's former 300 ps
+    limit, so it was not split; after the reroute it read 330.3 ps, with
+    29.2 fF of wire against 29.6 fF before.
+
+The stage changes accordingly (``flow/eco.tcl``; specification, section
+10.5, step 8):
+
+* After sizing, a register whose setup slack at SS is still below the 20 ps
+  margin and whose clock arrives at least ``ECO_EARLY_CAPTURE`` (20 ps)
+  before its clock's mean is clocked like the leaf of its own gate or root,
+  within 40 um, whose registers arrive nearest the mean. It must gain at
+  least 10 ps, its outgoing paths must keep the 20 ps setup margin and its
+  data input the 10 ps hold margin beyond the gain. The registers that chose
+  one leaf get a buffer of their own, a copy of that leaf's, driven from the
+  same net and placed at their centre. Hold is then repaired again.
+* The slew limit of the split is 270 ps, 50 ps under sign-off's, for a net
+  with any driver (a gate's net gets a BUFx4f), and the new buffer stands
+  halfway from the driver to the centre of the loads that it takes.
+* The floorplan defaults return to attempt 9's (``BANK_CENTRE_GAP=16``,
+  ``CROSSBAR_REGION=1``), so that a clean run of the flow repeats attempt 9
+  up to the ECO stage.
+
+Four trials ran ``make eco NUM_CORES=8`` on a copy of attempt 9's build
+folder (its routed database before the ECO stage, which a clean run of the
+same flow repeats), each on the commit named. They are trials of the ECO
+stage, not whole runs:
+
+=====  =======  ===================================================  =========================
+Trial  Commit   Early captures                                       Result
+=====  =======  ===================================================  =========================
+1      b3d024e  23 registers moved onto the leaf nearest the mean    setup -3.6 ps at SS
+                (``clkbuf_leaf_79_clk_regs``), which went from 16    (stage's extraction)
+                loads to 39
+2      8711d4c  the same registers on a new leaf buffer each group   stopped before the
+                                                                     reroute
+3      4c2de3f  only moves that gain at least 10 ps: 21 verdict      setup +7.6 ps at SS,
+                writes on one new leaf                               hold -7.0 ps at FF
+4      1d47844  as trial 3, with a delay cell ahead of each moved    section 12
+                register's scan input
+=====  =======  ===================================================  =========================
+
+In trial 1 the stage's estimate after the moves read +17.6 ps, and its own
+extraction after the reroute -3.6 ps, on one endpoint:
+``u_regs.cull_count[31]``, launched by ``u_regs.cull_pending[1]``, one of
+the moved registers, whose clock pin on the overloaded leaf arrived 27 ps
+later than the leaf had before, at 88.8 ps of slew. The verdict writes read
++14.5 ps and more, the data-pin slew at most 300 ps at SS, and hold +9.2 ps
+at SS. The stage then stopped at its final timing on a variable clash of
+the new step, fixed in 8711d4c. Trial 2 was stopped before its reroute: a
+new leaf has no parasitics until it is routed, and ``u_fill.in_sequence``,
+moved for 6.1 ps, read 14 ps earlier than before on its new leaf, 26 um
+from its source.
+
+Trial 3 moved the 21 verdict writes that gain 13 to 19 ps onto one new
+leaf, ``eco_leaf_0`` (BUFx8, beside ``clkbuf_leaf_79_clk_regs``), and kept
+``u_fill.in_sequence``, ``u_regs.cull_pending[1]`` and
+``u_verdict.culled[8]``, whose gains were 5.5 to 6.1 ps. The stage read
++7.2 ps of setup before the reroute and +7.6 ps at SS and -7.0 ps of hold at
+FF on its own extraction after it. ``make views`` and ``make signoff-checks
+SIGNOFF_FLAGS=--record`` then ran on the result, beside trial 4's ECO stage:
+
+==================================  ==================  ==================
+Figure (sign-off)                   Attempt 9           Trial 3
+==================================  ==================  ==================
+Setup at SS, func                   -3.965 ps           +7.6 ps
+                                    (u_verdict.culled)  (slot_maximum[130])
+Hold at FF / TT                     +8.2 ps / passes    -7.0 ps on 11 /
+                                                        -1.1 ps on 2
+                                                        endpoints
+Data-pin slew at SS                 330.3 ps, 13 pins   280.6 ps, none over
+Port skew at SS, func               33.6 ps             32.7 ps
+Clock-pin slew at TT                43.7 ps             46.1 ps
+IR drop                             12.9 mV (1.84%)     12.9 mV (1.84%)
+Power at TT, workload               82.1 mW             82.1 mW
+Placed cells                        55,364              55,381
+Wire length                         556,423 um          556,605 um
+DRC, LVS                            0, pass             drc 0, lvs pass;
+                                                        routing rules not
+                                                        judged (below)
+Verdict                             FAIL: slack,        FAIL: slack,
+                                    electrical,         routing
+                                    rebuilt, record
+==================================  ==================  ==================
+
+Every hold miss was on the scan input of a moved verdict write, in both
+modes, the worst from ``u_verdict.hit[5]`` to ``u_verdict.culled[12]/SI``:
+the new leaf, timed without its wire before the reroute, came out later
+than the stage had read, and the registers' chain neighbours stay on the old
+leaves. The data inputs held. The routing check's rules item did not run to
+its end: the machine ran out of memory with trial 4's detailed route beside
+it, and the kernel ended one of the check's router processes (exit -9), so
+the check reads error; its other items passed (0 opens of 56,864 nets,
+0 shorts). The rebuilt check passed on trial 3's own views, copied into the
+work area, and the record was written, not compared. Every own script
+passed: the bank routes at 152.2 um at most (bank 0), the scan shift (and
+its failure on a broken chain), the clock report at every corner and mode
+(spread 151.3 ps at SS and 92.3 ps at FF, mean 398.6 ps at SS), the M7
+wires, the floorplan targets, the SLVT share (7.0%, 3,858 of 55,381 cells),
+the four-state reset and the IR estimate (19.5 mV on VSS, 16.2 mV on VDD).
+
+12. State of release 1.1
+------------------------
+
+Trial 4 (1d47844) repeats trial 3 with a delay cell (HB4xp67) ahead of the
+scan input of each moved register, which a shift path at 100 MHz can carry.
+Its ECO stage ran beside trial 3's sign-off and was still in its detailed
+route when this section was written.
+
+Release 1.1 is not taken. Main builds the packed floorplan by default with
+the ECO stage of these trials, and has had no whole run since; a trial of
+the ECO stage on attempt 9's database is no release. Release 1.1 needs, in
+order: the ECO stage's final figures at or above zero on trial 4 and its
+sign-off on trial 4's result; trial 4's views committed, with
+``runs/signoff.csv`` renewed from that sign-off; and then one clean
+``make signoff NUM_CORES=8`` of that commit, which repeats attempt 9 up to
+the ECO stage and trial 4 after it only if the flow is deterministic at 8
+threads, as release 1.0's two runs were, followed by ``signoff run
+signoff/occ.toml --release`` in a clean checkout beside the lock.

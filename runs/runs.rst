@@ -5,7 +5,7 @@ The next table lists every run that decided something, in order. Slacks are
 at SS for setup and FF for hold, in ps; TNS in ns; area is the standard-cell
 area in um2 (macros take another 11,940 um2). Hold buffers are counted by
 ``scripts/hold_buffers.tcl`` and the insertion spread of the clk registers
-at SS by ``scripts/clock_report.tcl``.
+at SS by ``scripts/clock_report.tcl``; n/r is a figure not read.
 
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 Run                  RTL       Stage     WNS      TNS     Hold       Overflow   DRC count   Hold      Spread    Notes
@@ -62,6 +62,8 @@ closure 8            c391129   grt       -27.4    -0.32   +5.0       0          
 closure 9 route      c391129   grt       -5.8     -0.025  +5.0       0          n/a         not run   not run   as 12b, clean run of 2532e5e
 closure 9 routed     c391129   route     -17.3    -0.17   -7.4       0          0           not run   not run   before the ECO stage
 closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          0           not run   150.6     SIGNOFF FAIL, verdict write
+ECO trial 1          c391129   eco       -3.6     n/r     not read   n/a        0           not run   not run   b3d024e on attempt 9, one leaf
+ECO trial 3          c391129   signoff   +7.6     0       -7.0       0          0           not run   151.3     4c2de3f on attempt 9, SI hold
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

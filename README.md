@@ -14,91 +14,68 @@ eight copies, one per geometry engine.
 
 The picture is the routed block of release 1.0 (closure attempt 5, commit
 3ae55bf), drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`. The
-packed floorplan of closure attempt 9 is `runs/occ_attempt9_routed.png`.
+packed floorplan is `runs/occ_attempt9_routed.png` (closure attempt 9).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [pin order](doc/pin_order.rst),
 [design review](doc/design_review.rst); run records in [runs/](runs/).
 
+## Status
+
+* **Release 1.0 is commit 3ae55bf**, the block to hand off. One clean
+  `make signoff NUM_CORES=8` of it read **SIGNOFF PASS**
+  (runs/release_1_0.rst), but its own bank-route check fails (205.6 um
+  against 165 um), so it is not signed off in full.
+* **Release 1.1 is not taken.** Main builds the packed floorplan by default
+  again (commit b3d024e), with an ECO stage changed for the two misses of
+  closure attempt 9. Main has had no whole run since. The ECO stage was
+  tried on attempt 9's routed database (runs/closure_1_1.rst, sections 11
+  and 12): trial 3 (4c2de3f) met setup and slew at sign-off and missed hold
+  by 7.0 ps at FF on 11 scan inputs; trial 4 (1d47844) adds the fix for
+  that miss.
+
 ## Targets and results
 
-**Release 1.0 is commit 3ae55bf** and is the block to hand off: one clean
-`make signoff NUM_CORES=8` of it read **SIGNOFF PASS** (runs/release_1_0.rst).
-Its own bank-route check fails (205.6 um against 165 um), so the block is
-not signed off in full.
+Each figure is from the routed database after the ECO stage, as judged by
+the run's own `signoff` run and the project's scripts.
 
-**Release 1.1 was not taken.** It was to pack the bank pairs about a 16 um
-centre gap and hold the crossbar at the centroid of the bank channels, to
-bring every read net within 165 um. Three whole runs of that floorplan were
-made, each one clean `make signoff NUM_CORES=8`, and each read **SIGNOFF
-FAIL** (runs/closure_1_1.rst, section 10):
-
-* attempt 6 (fbd04a4) on setup, hold, port skew and slew;
-* attempt 7 (4a7a2d9) on setup, by 27.6 ps;
-* attempt 9 (2532e5e) on setup by 4.0 ps and on data-pin slew, with every
-  bank route within 165 um (151.9 um).
-
-Each also failed rebuilt and record, since the committed views and record
-are release 1.0's. Main therefore builds the release 1.0 floorplan again by
-default (commit 235063e), and the packed floorplan is built with
-`BANK_CENTRE_GAP=16 CROSSBAR_REGION=1`. The default on main, release 1.0's
-floorplan with the flow changes made since, has had no whole run; CI runs
-it through placement.
-
-The next table gives each target of the specification against the routed
-database after the ECO stage of each run, as judged by its own `signoff` run
-and the project's scripts.
-
-| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | Source |
-|---|---|---|---|---|
-| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | signoff `slack` |
-| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | signoff `slack` |
-| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over at SS | signoff `electrical` |
-| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | signoff `clocks` |
-| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | signoff `clocks` |
-| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | `scripts/clock_report.tcl` |
-| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | `scripts/bank_routes.tcl` |
-| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
-| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | bench `+test=workload` |
-| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705 synthesized, 55,364 routed | signoff `size`, `placement` |
-| SLVT share | at most 32% of cells | 6.1% | 7.0% | `scripts/slvt_share.tcl` |
-| M7 reservation | a third of the tracks | 33.2%, no signal wire in it | 33.2%, no signal wire in it | `scripts/check_floorplan.tcl`, `scripts/m7_reservation_wires.tcl` |
-| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
-| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | signoff `power` |
-| DRC, LVS | clean | 0, pass | 0, pass | signoff `drc`, `lvs` |
-| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | pass | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | not built for a release | runs/views.rst |
+| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | ECO trial 3 on attempt 9 (4c2de3f) | Source |
+|---|---|---|---|---|---|
+| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | +7.6 ps | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | **-7.0 ps** at FF, 11 scan inputs | signoff `slack` |
+| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over | 280.6 ps | signoff `electrical` |
+| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | 32.7 ps | signoff `clocks` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | 46.1 ps | signoff `clocks` |
+| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | 151.3 / 92.3 ps | `scripts/clock_report.tcl` |
+| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | 152.2 um, every bank within | `scripts/bank_routes.tcl` |
+| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
+| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | 1.794 | bench `+test=workload` |
+| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,364 | 51,705, 55,381 | signoff `size`, `placement` |
+| SLVT share | at most 32% of cells | 6.1% | 7.0% | 7.0% | `scripts/slvt_share.tcl` |
+| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
+| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
+| DRC, LVS | clean | 0, pass | 0, pass | 0, pass; routing rules not run to the end (out of memory) | signoff `drc`, `lvs`, `routing` |
+| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | pass | pass | signoff `mutants` |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | not compared | not compared | runs/views.rst |
 
 ## Closed and open
 
-Closed:
-
-* RTL, testbench, coverage and mutants; the function checks pass in CI and
-  in every run.
-* Release 1.0: SIGNOFF PASS in func and shift, with views, pin order,
-  floorplan record and integration notes from its database. These
-  documents describe release 1.0, the hand-off.
-* On the packed floorplan: fill control pins beside the fill logic (floorplan
-  check `fill_control`); slot registers at the centroid (2.1 um off in
-  attempt 9); bank routes within 165 um, after the read multiplexer of the
-  west column was put in the crossbar region and the slot registers' tree
-  buffers let into it (runs/closure_1_1.rst, section 8); the ECO stage's
-  final figure equal to sign-off's; clock-pin slew and port skew within
-  their limits.
-* The three attempts of the packed floorplan, recorded with their figures
-  (runs/closure_1_1.rst, sections 6, 9 and 10).
+Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
+every run); release 1.0, with its views, pin order, floorplan record and
+integration notes, which describe it; on the packed floorplan, the fill
+control pins beside the fill logic, the slot registers at the centroid,
+every bank route within 165 um (attempt 9), port skew and clock-pin slew,
+and the data-pin slew (trial 3).
 
 Open:
 
-* Release 1.1, not taken. Attempt 9 missed setup at SS by 4.0 ps on the
-  verdict write, the last reduction cycle (review finding R20), and data-pin
-  slew on 13 pins; the verdict write had +24.3 ps in attempt 7, and the
-  tree moves by about 20 ps from one run to the next on this floorplan.
-* Bank routes on the default floorplan: 205.6 um (release 1.0) against
-  165 um. This is the one row of `signoff/pending`, so `make signoff` ends
-  with status 2.
-* Clock spread above the plan: 138.1 ps at SS in release 1.0 and 150.6 ps
-  in attempt 9, whose latest sinks were reduction registers.
+* Release 1.1: the hold of the moved verdict writes' scan inputs (trial 3),
+  whose fix (trial 4) had not been judged by sign-off; then a whole run of
+  main, its views committed, and the release run.
+* The bank routes on release 1.0's floorplan, the one row of
+  `signoff/pending`.
+* Clock spread above the plan: 138.1 ps at SS in release 1.0, 150.6 ps in
+  attempt 9 and 151.3 ps in trial 3.
 
 ## Tools and commands
 
