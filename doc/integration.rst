@@ -24,6 +24,12 @@ clean run, closure attempt 5, repeated attempt 4 with the same figures and
 read SIGNOFF PASS. The generated tables name the run in their own text, and
 every other figure from it is marked "closure attempt 4".
 
+Main builds the packed floorplan of the specification, section 10.2, by
+default, which moves the north-edge fill pins and the south-edge pins.
+These notes, the committed views and the pin order remain those of release
+1.0, the block to hand off, until a release of the packed floorplan is
+taken (README; closure record of release 1.1, section 12).
+
 1 Outline and placement
 =======================
 
