@@ -25,10 +25,11 @@ read SIGNOFF PASS. The generated tables name the run in their own text, and
 every other figure from it is marked "closure attempt 4".
 
 Main builds the packed floorplan of the specification, section 10.2, by
-default, which moves the north-edge fill pins and the south-edge pins.
-These notes, the committed views and the pin order remain those of release
-1.0, the block to hand off, until a release of the packed floorplan is
-taken (README; closure record of release 1.1, section 12).
+default, which moves the north-edge fill pins and the south-edge pins. The
+committed views and the pin order are those of the release 1.1 candidate
+(the ECO stage's trial 4 on closure attempt 9's database; closure record of
+release 1.1, section 12). These notes remain those of release 1.0, the
+block to hand off, until release 1.1 is taken.
 
 1 Outline and placement
 =======================

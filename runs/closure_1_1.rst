@@ -730,21 +730,61 @@ its failure on a broken chain), the clock report at every corner and mode
 wires, the floorplan targets, the SLVT share (7.0%, 3,858 of 55,381 cells),
 the four-state reset and the IR estimate (19.5 mV on VSS, 16.2 mV on VDD).
 
-12. State of release 1.1
-------------------------
+12. Trial 4 and the release candidate
+-------------------------------------
 
 Trial 4 (1d47844) repeats trial 3 with a delay cell (HB4xp67) ahead of the
 scan input of each moved register, which a shift path at 100 MHz can carry.
-Its ECO stage ran beside trial 3's sign-off and was still in its detailed
-route when this section was written.
+It ran ``make eco NUM_CORES=8`` alone on a fresh copy of attempt 9's build
+folder (93 minutes, 31.3 GiB at most). The stage moved the same 21 verdict
+writes onto ``eco_leaf_0`` (BUFx8 at (120.4, 44.4) um) and put the 21 delay
+cells ahead of their scan inputs. Its own figures:
 
-Release 1.1 is not taken. Main builds the packed floorplan by default with
-the ECO stage of these trials, and has had no whole run since; a trial of
-the ECO stage on attempt 9's database is no release. Release 1.1 needs, in
-order: the ECO stage's final figures at or above zero on trial 4 and its
-sign-off on trial 4's result; trial 4's views committed, with
-``runs/signoff.csv`` renewed from that sign-off; and then one clean
+========================================  ===================  ===================
+Stage step (own timing)                   Setup at SS          Hold at FF / SS
+========================================  ===================  ===================
+Start (sign-off's parasitics)             -17.3 ps             -7.4 / +6.8 ps
+After sizing                              +4.4 ps              +10.0 / +18.3 ps
+After the moves and the delay cells       +7.2 ps              +10.0 / +18.3 ps
+Final, own extraction after the reroute   +4.8 ps              +8.7 / +17.2 ps
+========================================  ===================  ===================
+
+``make views`` and then ``make signoff-checks RESULTS=... NUM_CORES=8
+SIGNOFF_FLAGS=--record`` ran on the result with no other job on the
+machine. The sign-off read **SIGNOFF PASS** (28 checks passed; lock,
+frozen, antenna, levels, faults and record not applicable to a run of
+``signoff-checks``), and every own script passed, so the target exited 0:
+
+==================================  ======================================
+Figure (sign-off)                   Trial 4
+==================================  ======================================
+Setup at SS, func                   +4.8 ps (``u_crossbar.selected[45]`` to
+                                    ``slot_maximum[130]`` of lane 0)
+Hold, worst corner and mode         +8.7 ps at FF (a scan input of
+                                    ``u_issue.issued[73]``)
+Data-pin slew                       305.8 ps at FF, 284.3 ps at SS, none
+                                    over 320 ps
+Port skew at SS, func               34.2 ps (``u_input.entry[0][82]``)
+Clock-pin slew at TT                45.8 ps
+IR drop                             12.9 mV (1.84%) on VSS
+Power at TT, workload               82.1 mW
+Placed cells                        55,399
+Wire length                         556,472 um
+DRC, LVS, routing                   0 markers judged, pass, 0 violations
+==================================  ======================================
+
+Own scripts on the same database: the bank routes at 152.1 um at most
+(bank 0) against 165 um, the clock spread 152.5 ps at SS and 93.6 ps at FF
+(mean 398.5 ps at SS), the SLVT share 7.0% (3,858 of 55,399 cells), the IR
+estimate 19.5 mV on VSS, the scan shift (and its failure on a broken chain),
+the four-state reset, the M7 wires and the floorplan targets.
+
+The views that ``make views`` wrote from trial 4's database, its pin order
+and its record (``runs/signoff.csv``) are committed, so that a clean run
+of the same commit can be judged against them. A trial of the ECO stage on
+a copied database is no release: release 1.1 is taken only from one clean
 ``make signoff NUM_CORES=8`` of that commit, which repeats attempt 9 up to
 the ECO stage and trial 4 after it only if the flow is deterministic at 8
 threads, as release 1.0's two runs were, followed by ``signoff run
-signoff/occ.toml --release`` in a clean checkout beside the lock.
+signoff/occ.toml --release`` in a clean checkout beside the lock
+(``runs/release_1_1.rst`` once it has run).

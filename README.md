@@ -26,37 +26,37 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
   `make signoff NUM_CORES=8` of it read **SIGNOFF PASS**
   (runs/release_1_0.rst), but its own bank-route check fails (205.6 um
   against 165 um), so it is not signed off in full.
-* **Release 1.1 is not taken.** Main builds the packed floorplan by default
-  again (commit b3d024e), with an ECO stage changed for the two misses of
-  closure attempt 9. Main has had no whole run since. The ECO stage was
-  tried on attempt 9's routed database (runs/closure_1_1.rst, sections 11
-  and 12): trial 3 (4c2de3f) met setup and slew at sign-off and missed hold
-  by 7.0 ps at FF on 11 scan inputs; trial 4 (1d47844) adds the fix for
-  that miss.
+* **Release 1.1 is not yet taken.** Main builds the packed floorplan by
+  default (commit b3d024e) with an ECO stage changed for the two misses of
+  closure attempt 9. Trial 4 of that stage (1d47844) on attempt 9's routed
+  database read **SIGNOFF PASS**, and every own script passed
+  (runs/closure_1_1.rst, section 12). Its views, pin order and record are
+  committed as the release candidate; release 1.1 is taken only from one
+  clean `make signoff NUM_CORES=8` of that commit and `signoff run --release`.
 
 ## Targets and results
 
 Each figure is from the routed database after the ECO stage, as judged by
 the run's own `signoff` run and the project's scripts.
 
-| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | ECO trial 3 on attempt 9 (4c2de3f) | Source |
+| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | ECO trial 4 on attempt 9 (1d47844) | Source |
 |---|---|---|---|---|---|
-| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | +7.6 ps | signoff `slack` |
-| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | **-7.0 ps** at FF, 11 scan inputs | signoff `slack` |
-| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over | 280.6 ps | signoff `electrical` |
-| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | 32.7 ps | signoff `clocks` |
-| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | 46.1 ps | signoff `clocks` |
-| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | 151.3 / 92.3 ps | `scripts/clock_report.tcl` |
-| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | 152.2 um, every bank within | `scripts/bank_routes.tcl` |
+| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | +4.8 ps | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | +8.7 ps at FF | signoff `slack` |
+| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over | 305.8 ps (FF) | signoff `electrical` |
+| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | 34.2 ps | signoff `clocks` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | 45.8 ps | signoff `clocks` |
+| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | 152.5 / 93.6 ps | `scripts/clock_report.tcl` |
+| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | 152.1 um, every bank within | `scripts/bank_routes.tcl` |
 | Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
 | Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | 1.794 | bench `+test=workload` |
-| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,364 | 51,705, 55,381 | signoff `size`, `placement` |
+| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,364 | 51,705, 55,399 | signoff `size`, `placement` |
 | SLVT share | at most 32% of cells | 6.1% | 7.0% | 7.0% | `scripts/slvt_share.tcl` |
 | Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
 | Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
-| DRC, LVS | clean | 0, pass | 0, pass | 0, pass; routing rules not run to the end (out of memory) | signoff `drc`, `lvs`, `routing` |
+| DRC, LVS | clean | 0, pass | 0, pass | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
 | Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | pass | pass | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | not compared | not compared | runs/views.rst |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | not compared | 1,178 figures a corner within tolerance | runs/views.rst |
 
 ## Closed and open
 
@@ -64,18 +64,18 @@ Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
 every run); release 1.0, with its views, pin order, floorplan record and
 integration notes, which describe it; on the packed floorplan, the fill
 control pins beside the fill logic, the slot registers at the centroid,
-every bank route within 165 um (attempt 9), port skew and clock-pin slew,
-and the data-pin slew (trial 3).
+every bank route within 165 um, and sign-off of the ECO stage's trial 4 on
+attempt 9's database, with its views committed.
 
 Open:
 
-* Release 1.1: the hold of the moved verdict writes' scan inputs (trial 3),
-  whose fix (trial 4) had not been judged by sign-off; then a whole run of
-  main, its views committed, and the release run.
+* Release 1.1: one clean `make signoff NUM_CORES=8` of the candidate
+  commit and `signoff run --release` beside it, then the records that
+  describe it (integration notes, floorplan and views records).
 * The bank routes on release 1.0's floorplan, the one row of
-  `signoff/pending`.
-* Clock spread above the plan: 138.1 ps at SS in release 1.0, 150.6 ps in
-  attempt 9 and 151.3 ps in trial 3.
+  `signoff/pending`, which the release of 1.1 closes.
+* Clock spread above the plan: 138.1 ps at SS in release 1.0, 152.5 ps in
+  trial 4.
 
 ## Tools and commands
 
