@@ -72,8 +72,9 @@ Open:
 * Release 1.1: one clean `make signoff NUM_CORES=8` of the candidate
   commit and `signoff run --release` beside it, then the records that
   describe it (integration notes, floorplan and views records).
-* The bank routes on release 1.0's floorplan, the one row of
-  `signoff/pending`, which the release of 1.1 closes.
+* The bank routes on release 1.0's floorplan (205.6 um, runs/release_1_0.rst).
+  `signoff/pending` is empty: main builds the packed floorplan, whose bank
+  routes pass (152.1 um, trial 4).
 * Clock spread above the plan: 138.1 ps at SS in release 1.0, 152.5 ps in
   trial 4.
 
