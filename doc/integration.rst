@@ -14,22 +14,18 @@ and FF, the netlist and the parasitics of the routed block. Ports, formats and
 registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
-The measured figures in these notes come from the routed database of
-closure attempt 4 after its ECO stage: one clean ``make signoff
-NUM_CORES=8`` of commit 62f577f, whose views are committed. Its sign-off
-passed every check but the comparison with the views of the run before it
-(since replaced by its own), with 7.5 ps of setup slack at SS and 8.2 ps of
-hold slack at FF. Release 1.0 (commit 3ae55bf) holds those views; its
-clean run, closure attempt 5, repeated attempt 4 with the same figures and
-read SIGNOFF PASS. The generated tables name the run in their own text, and
-every other figure from it is marked "closure attempt 4".
-
-Main builds the packed floorplan of the specification, section 10.2, by
-default, which moves the north-edge fill pins and the south-edge pins. The
-committed views and the pin order are those of the release 1.1 candidate
-(the ECO stage's trial 4 on closure attempt 9's database; closure record of
-release 1.1, section 12). These notes remain those of release 1.0, the
-block to hand off, until release 1.1 is taken.
+The measured figures in these notes come from the routed database of the
+release 1.1 candidate: the ECO stage's trial 4 (commit 1d47844) on the
+database of closure attempt 9, a clean ``make signoff NUM_CORES=8`` of
+commit 2532e5e with the packed floorplan of the specification, section
+10.2 (closure record of release 1.1, section 12). Its sign-off read
+SIGNOFF PASS, with 4.8 ps of setup slack at SS and 8.7 ps of hold slack
+at FF, and its views and pin order are committed. The generated tables
+name the run in their own text, and every other figure from it is marked
+"trial 4". Release 1.1 is taken only from a clean run of the candidate
+commit that repeats these figures; until then release 1.0 (commit 3ae55bf)
+is the block to hand off, and its notes are those of that commit. Section
+11 lists what changes for the chip from release 1.0.
 
 1 Outline and placement
 =======================
@@ -67,7 +63,7 @@ The reserved stripes run over the whole height of the block, so a flip about
 the x axis leaves them in place. They are not symmetric about the centre line
 of the block. The first stripe starts 5.056 µm from the west edge and the last
 ends 5.858 µm from the east edge, so a flip about the y axis moves every
-stripe 0.802 µm east (section 6, closure attempt 4). That is 12.5 M7 pitches,
+stripe 0.802 µm east (section 6, trial 4). That is 12.5 M7 pitches,
 so the stripes of a flipped copy lie neither on those of an unflipped copy
 nor on the same tracks. The copies of a column that carry the same
 vertical top-level buses must therefore keep one orientation about the y
@@ -116,7 +112,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-129.0 ps between SS and FF (closure attempt 4), so a tree balanced at one
+148.0 ps between SS and FF (trial 4), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -213,11 +209,11 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +8.2 ps (closure
-attempt 4), from a fill entry register to an issue write-data register; the
-hold of the paths into the SRAM pins rests on the typical-only SRAM view
+block timed alone. The block's own worst hold at FF is +8.7 ps (trial 4),
+from an issue register to the scan input of the next register of its chain;
+the hold of the paths into the SRAM pins rests on the typical-only SRAM view
 (section 9). The ECO stage repairs hold to a 10 ps margin on the block's
-own extraction, and sign-off reads 8.2 ps, which is the margin left for the
+own extraction, and sign-off reads 8.7 ps, which is the margin left for the
 difference of flat timing. The timing models hold no path inside
 the block, so the chip must time the eight copies flat at FF, from the
 block's netlist and its parasitics, to see hold inside them.
@@ -267,23 +263,23 @@ In a hierarchy the drops of the levels add, so the 3% bound of each rail
 (21 mV at 0.70 V) is divided between the block and the chip. Sign-off measures
 the block's own static drop with ideal supplies at the feed points, at the
 power of the workload run at TT, which includes the stated macro powers. The
-next table gives the drop of closure attempt 4 and of run6 after ECO round 2,
-which had the M5 and M6 straps on a 5.4 µm pitch.
+next table gives the drop of trial 4 and of run6 after ECO round 2, which had
+the M5 and M6 straps on a 5.4 µm pitch.
 
 =====  ==========  ==============================  ================  ==================
 Rail   Bound       Block's drop,                   Block's drop,     Left to the chip,
-                   closure attempt 4               run6 ECO round 2  closure attempt 4
+                   trial 4                         run6 ECO round 2  trial 4
 =====  ==========  ==============================  ================  ==================
-VDD    3%, 21 mV   1.19%, 8.3 mV                   1.70%, 11.9 mV    1.81%, 12.7 mV
+VDD    3%, 21 mV   1.21%, 8.5 mV                   1.70%, 11.9 mV    1.79%, 12.5 mV
 VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 mV
 =====  ==========  ==============================  ================  ==================
 
 The chip's bumps and grid down to the feed points of each copy may drop at
-most the bound less the block's drop in this table. The power of closure
-attempt 4 on the workload was 81.1 mW at TT, against about 128 mW with every
-macro clocked every cycle (section 9), so the drop at full rate is larger
-than in the table. The own estimate at full rate reads 19.6 mV on VSS and
-16.2 mV on VDD at the floorplan.
+most the bound less the block's drop in this table. The power of trial 4
+on the workload was 82.1 mW at TT, against about 128 mW with every macro
+clocked every cycle (section 9), so the drop at full rate is larger than in
+the table. The own estimate at full rate reads 19.5 mV on VSS and 16.2 mV on
+VDD at the floorplan.
 
 8 Scan
 ======
@@ -327,8 +323,8 @@ Total                                                         about 128 mW
 =======================================  ===================  =============
 
 Eight copies therefore take about 1.0 W at full rate. On the workload,
-closure attempt 4 drew 81.1 mW at TT, of which 51.9 mW were in the macros, or
-about 0.65 W for eight copies.
+trial 4 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
+0.66 W for eight copies.
 
 The figures that rest on the typical-only SRAM views are estimates. They are
 listed in the next table.
@@ -371,3 +367,87 @@ loaded net without parasitics, when the chain report disagrees with the
 chains traced in the database, or when a table would be empty. Figures
 quoted in the text of these notes and marked with their run are then
 replaced by hand, as is the final drop of section 7.3.
+
+11 Changes from release 1.0
+===========================
+
+The release 1.1 candidate changes the floorplan and nothing else of what the
+chip sees: the RTL, the ports, the outline, the supply pins, the reserved M7
+stripes and the constraints are those of release 1.0. A chip that placed
+release 1.0 must take the new abstract, timing models, netlist and
+parasitics together, and check the three changes below. The release 1.0
+figures are those of its release run (closure attempt 5, which repeated
+attempt 4); the new ones are trial 4's.
+
+11.1 Pin positions
+------------------
+
+The bank pairs are packed about the centre of the block, so the north-edge
+pins of the tile fill interface, which enter above the bank channels, move
+with them, and the south-edge pins move with the centre gap. The fill
+control pins sit beside the fill logic. The west and east edges do not
+change. Every pin keeps its edge, layer and order along its edge
+(``doc/pin_order.rst`` gives each pin). The spans are given in the next
+table, as x in µm from the west edge of the block, from the pin order of
+each run.
+
+=====================  ======  ====  ===================  ===================
+Interface              Edge    Pins  Release 1.0          Release 1.1
+                                                          candidate
+=====================  ======  ====  ===================  ===================
+Fill slice 0           north   64    21.804 to 29.676     43.020 to 50.892
+Fill control           north   30    50.748 to 65.724     88.476 to 90.924
+Fill slice 1           north   64    86.748 to 94.668     91.020 to 96.396
+Fill slice 2           north   64    151.740 to 159.612   150.012 to 157.884
+Fill slice 3           north   64    216.684 to 224.556   195.468 to 203.340
+Scan                   south   17    115.500 to 130.860   117.228 to 129.180
+Register port          south   75    116.988 to 129.564   118.332 to 128.172
+Clocks and resets      south   4     123.756 to 124.236   123.612 to 123.996
+Cluster in             west    179   unchanged            unchanged
+Verdict out            east    39    unchanged            unchanged
+=====================  ======  ====  ===================  ===================
+
+Fill slice j is ``fill_data[64*j+63:64*j]``; the fill control pins are
+``fill_valid``, ``fill_ready``, ``fill_beat[1:0]`` and ``fill_addr[25:0]``.
+The north-edge pins now span 160.3 µm instead of 202.8 µm, and the 94 pins
+of the fill control and fill slice 1 lie within 7.9 µm, at a mean pitch of
+0.085 µm and at least 0.048 µm on M5. The top-level fill bus of each copy
+must be routed again to the new spans.
+
+11.2 Abstract
+-------------
+
+The outline, the ``CLASS``, ``SYMMETRY``, the 602 pins (600 signal pins and
+the two supplies) with their layers, and the obstructions of M1 to M6, M8
+and M9 are unchanged. The M7 obstructions, which are drawn from the block's
+own M7 wires and leave the reserved stripes open, grow from 190 to 771
+rectangles: the packed floorplan routes more of its long nets on M7 between
+the stripes. The chip's own M7 wires over the block must therefore keep to
+the reserved stripes, which the abstract leaves open as before.
+
+11.3 Insertion delays
+---------------------
+
+The tree of the packed floorplan is longer, so the clock of the registers
+arrives later, as the next table gives, in ps at the mean over the sinks
+(section 2 gives the minimum and maximum).
+
+=============  =========  ======  ===========  ==============  ======
+Clock          Sinks      Corner  Release 1.0  1.1 candidate   Change
+=============  =========  ======  ===========  ==============  ======
+``clk``        registers  SS      321.6        373.0           +51.4
+``clk``        registers  TT      239.1        278.5           +39.4
+``clk``        registers  FF      192.6        225.0           +32.4
+``clk``        macros     SS      317.7        338.1           +20.4
+``clk``        macros     TT      236.8        250.9           +14.1
+``clk``        macros     FF      191.2        201.3           +10.1
+``reg_clk``    registers  SS      130.4        122.8           -7.6
+``reg_clk``    registers  TT      94.9         90.6            -4.3
+``reg_clk``    registers  FF      74.7         72.2            -2.5
+=============  =========  ======  ===========  ==============  ======
+
+A chip tree balanced to release 1.0 must reach the ``clk`` pin of each copy
+51.4 ps earlier at SS and 32.4 ps earlier at FF than before, so that the
+block's registers are clocked with the chip's; the port budgets of section 4
+count from these means. The timing models carry the new figures in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.

@@ -61,17 +61,18 @@ the run's own `signoff` run and the project's scripts.
 ## Closed and open
 
 Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
-every run); release 1.0, with its views, pin order, floorplan record and
-integration notes, which describe it; on the packed floorplan, the fill
+every run); release 1.0, whose views, pin order and integration notes are
+those of its commit; on the packed floorplan, the fill
 control pins beside the fill logic, the slot registers at the centroid,
 every bank route within 165 um, and sign-off of the ECO stage's trial 4 on
-attempt 9's database, with its views committed.
+attempt 9's database, with its views committed and the integration notes
+written from it, section 11 of which lists the changes for the chip.
 
 Open:
 
 * Release 1.1: one clean `make signoff NUM_CORES=8` of the candidate
-  commit and `signoff run --release` beside it, then the records that
-  describe it (integration notes, floorplan and views records).
+  commit and `signoff run --release` beside it, then its release record
+  and the floorplan and views records from it.
 * The bank routes on release 1.0's floorplan (205.6 um, runs/release_1_0.rst).
   `signoff/pending` is empty: main builds the packed floorplan, whose bank
   routes pass (152.1 um, trial 4).
