@@ -64,6 +64,7 @@ closure 9 routed     c391129   route     -17.3    -0.17   -7.4       0          
 closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          0           not run   150.6     SIGNOFF FAIL, verdict write
 ECO trial 1          c391129   eco       -3.6     n/r     not read   n/a        0           not run   not run   b3d024e on attempt 9, one leaf
 ECO trial 3          c391129   signoff   +7.6     0       -7.0       0          0           not run   151.3     4c2de3f on attempt 9, SI hold
+ECO trial 4          c391129   signoff   +4.8     0       +8.7       0          0           1,895     152.5     1d47844 on attempt 9, PASS
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count

@@ -4,26 +4,24 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-closure attempt 4, the clean ``make signoff NUM_CORES=8`` of commit 62f577f
-(runs/closure.rst, section 2.6), from its routed database after the ECO
-stage, committed in 3ae55bf. The tables of section 3 come from ``make
-views-compare`` on that database, run in the same work area after the
-run with the comparison of commit b0516c7, which writes every compared
-figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them
-into ``runs/views_tables.rst``::
+the release 1.1 candidate: the ECO stage's trial 4 (commit 1d47844) on the
+routed database of closure attempt 9 (runs/closure_1_1.rst, section 12),
+committed in c96c0bd; release 1.0's are those of its commit, 3ae55bf. The
+tables of section 3 come from ``make views-compare`` on trial 4's database,
+which writes every compared figure to ``compared_CORNER.tsv``;
+``scripts/views_tables.py`` wrote them into ``runs/views_tables.rst``::
 
-    make views-compare NUM_CORES=3 RESULTS=build/flow/results/asap7/occ/eco
+    make views-compare NUM_CORES=8 RESULTS=build/flow/results/asap7/occ/eco
     python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
 
 It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
 
-Section 4 reads the stand-alone constraints of the release run (closure
-attempt 5, the clean ``make signoff NUM_CORES=8`` of 3ae55bf, whose views
-equal attempt 4's byte for byte) back with ``make views-sdc-readback``
-(``scripts/views_sdc_readback.tcl``), and section 5 gives that run's times.
-The abstract, the three models and the pin order are committed as ``views/``
-and ``doc/pin_order.rst``, and sign-off's rebuilt check compares them with a
-fresh build.
+Section 4 reads the stand-alone constraints of the same database back with
+``make views-sdc-readback`` (``scripts/views_sdc_readback.tcl``), and
+section 5 gives the times. The abstract, the three models and the pin
+order are committed as ``views/`` and ``doc/pin_order.rst``, and sign-off's
+rebuilt check compares them with a fresh build; it passed on trial 4. The
+release run of the candidate has not been recorded yet.
 
 1. Views
 --------
@@ -58,8 +56,9 @@ obstructions, so a stock abstract blocked exactly the tracks kept for the
 chip's buses, and ``-bloat_occupied_layers`` blocked all of M7.
 ``flow/views_abstract.tcl`` removes the stripes in its own session, blocks
 the implants and M1 to M6 over the whole outline, and writes M7 to M9 as
-drawn (``-bloat_factor 0``). The abstract then holds 264 M7 obstructions,
-the straps and the block's own wires, none of them in a stripe. The script
+drawn (``-bloat_factor 0``). The abstract then holds 771 M7 obstructions
+(190 in release 1.0), the straps and the block's own wires, none of them in
+a stripe. The script
 fails when one is: kept in a trial, the stripes gave::
 
     Error: abstract_keep.tcl, 91 abstract has 303 M7 obstructions, 39 of them in the 39 reserved stripes
@@ -75,7 +74,7 @@ orientation about the y axis.
 Each model is written in an OpenROAD session of its own, with only that
 corner's Liberty (typical for the SRAMs), its own extraction, and a copy of
 ``func.sdc`` without ``set_driving_cell``. The clock-to-output of
-``cin_ready`` is 489.0 ps at SS and 279.7 ps at FF in the models, so no
+``cin_ready`` is 532.8 ps at SS and 306.0 ps at FF in the models, so no
 corner took another's. No path from an input or to an output
 passes through an SRAM, so the typical-only SRAM views enter no arc.
 ``write_timing_model`` gives the two timing groups of ``rst_n``, one for
@@ -87,7 +86,7 @@ pin's timing groups, and two runs gave the same file.
 will, with 5 fF on every output, and the block at the same corner, both
 from the clock edge at the port with no driving cell, no uncertainty and
 zero port delays. Setup, hold and latency agree within 0.002 ps on all 1,178
-figures at each corner (attempt 4). A model with the driving cell left in
+figures at each corner (trial 4). A model with the driving cell left in
 failed the comparison on 829 figures at TT (up to 8 ps on input setup and
 5 ps on latency), and the SS model judged at FF failed on 1,104 (both in
 the first trial).
@@ -113,39 +112,40 @@ own copy, in ps and fF. ``make views-sdc-readback`` reads each copy back
 without the helper, with the kit's Liberty at each corner (typical SRAM
 views, the kit's clock-gate view) and the views' SPEF, and prints the worst
 setup and hold slack; it fails on a copy that sources another file, which
-it did on a copy of ``func.sdc``. On the release run's database it gave the
-next figures, beside sign-off's of the same run (``slack`` items), in ps.
+it did on a copy of ``func.sdc``. On trial 4's database it gave the next
+figures, beside sign-off's of the same database (``slack`` items), in ps.
 
 =================  =================  ===============
 Mode and corner    ``occ_*.sdc``      Sign-off
                    setup / hold       setup / hold
 =================  =================  ===============
-func, SS           +7.85 / +22.12     +7.53 / +22.12
-func, TT           +121.25 / +14.11   +119.07 / +14.11
-func, FF           +177.59 / +8.20    +175.61 / +8.20
-shift, SS          +739.04 / +27.95   +302.21 / +22.12
-shift, TT          +788.61 / +15.79   +479.52 / +14.11
-shift, FF          +814.83 / +8.73    +577.15 / +8.20
+func, SS           +4.84 / +17.61     +4.85 / +17.21
+func, TT           +112.53 / +11.92   +112.36 / +12.09
+func, FF           +166.03 / +8.66    +166.16 / +8.66
+shift, SS          +735.48 / +21.06   +317.98 / +17.21
+shift, TT          +786.03 / +8.29    +485.54 / +12.09
+shift, FF          +812.91 / +1.77    +580.90 / +8.66
 =================  =================  ===============
 
-In func the hold figures agree, and setup reads 0.3 to 2.2 ps better from
-the copy, because one reference register serves all three corners in it,
-where sign-off picks one at each. In shift the copy reads better because
-the kit's clock-gate Liberty has a ``when`` condition on its CLK to GCLK
-arc, so ``scan_en`` at 1 stops the clock in the gates and the gated
-registers have no shift paths; sign-off uses clock-gate views without that
-condition. A chip team that times shift mode from the copy should use the
-same clock-gate views as its own sign-off. The first trial on run6 (before
-closure) gave the same pattern (-1.84 against -1.836 ps at SS in func).
+In func the figures agree within 0.4 ps, because one reference register
+serves all three corners in the copy, where sign-off picks one at each. In
+shift, setup reads better from the copy because the kit's clock-gate
+Liberty has a ``when`` condition on its CLK to GCLK arc, so ``scan_en`` at
+1 stops the clock in the gates and the gated registers have no shift
+paths; sign-off uses clock-gate views without that condition. Shift hold,
+however, reads worse from the copy at TT and FF (+1.77 against +8.66 ps at
+FF), where release 1.0's copy read better (+8.73 against +8.20 ps). The
+endpoint of the copy's worst shift hold has not been traced; both figures
+are positive. A chip team that times shift mode from the copy should use
+the same clock-gate views as its own sign-off.
 
 5. Run time
 -----------
 
-In the release run, ``make views`` took 5.3 minutes at 8 threads
-(runs/release_1_0.rst). On attempt 4's database ``make views-compare``
-took 1 min 53 s for the three corners; the ``views_sdc_readback.tcl``
-session of func, which loads all three corners, took 1 min 39 s and
-2.9 GiB at 2 threads on the release run's database.
+On trial 4's database, ``make views`` took 6 min 23 s at 8 threads with a
+largest resident set of 3.29 GiB, and ``make views-sdc-readback`` about
+two minutes at 2 threads for the two modes. In release 1.0's run ``make
+views`` took 5.3 minutes (runs/release_1_0.rst).
 
 6. Open items
 -------------
@@ -153,15 +153,15 @@ session of func, which loads all three corners, took 1 min 39 s and
 The models carry no on-chip-variation derates. ``write_timing_model`` times
 the block without them, so each model gives the nominal figures. The last
 table of section 3 gives how far the models read better than the signed-off
-block over all ports, with the port where they do so most: 31.8 ps of
-input setup, 26.6 ps of input hold, 15.0 ps of latest and 55.6 ps of
-earliest clock-to-output at SS. The clock-to-output also has one table for
-early and late, and carries the wire from each output buffer to its port as
-pin capacitance, so even against the nominal block it reads up to 14.8 ps
-late for the latest and 30.4 ps late for the earliest at SS (6.6 and
-16.3 ps at FF). The chip
-must allow for these figures on its paths to and from the block, or hold at
-the block's outputs will look better than it is.
+block over all ports, with the port where they do so most: 32.5 ps of
+input setup, 29.0 ps of input hold, 17.8 ps of latest and 55.5 ps of
+earliest clock-to-output at SS (trial 4). The clock-to-output also has one
+table for early and late, and carries the wire from each output buffer to
+its port as pin capacitance, so even against the nominal block it reads up
+to 13.9 ps late for the latest and 27.6 ps late for the earliest at SS
+(6.5 and 14.8 ps at FF). The chip must allow for these figures on its paths
+to and from the block, or hold at the block's outputs will look better than
+it is.
 
 Not checked: the abstract in a top-level route (there is no top yet), pin
 access with M4 and M5 blocked over the outline, and LVS of ``occ_pg.v``.
