@@ -135,8 +135,12 @@ Liberty has a ``when`` condition on its CLK to GCLK arc, so ``scan_en`` at
 paths; sign-off uses clock-gate views without that condition. Shift hold,
 however, reads worse from the copy at TT and FF (+1.77 against +8.66 ps at
 FF), where release 1.0's copy read better (+8.73 against +8.20 ps). The
-endpoint of the copy's worst shift hold has not been traced; both figures
-are positive. A chip team that times shift mode from the copy should use
+copy's worst shift hold at FF runs from ``cin_valid[0]`` to
+``u_input.count[0]``: its input delay counts from the copy's one reference
+register, clocked at 197.3 ps at FF, while the capturing register is
+clocked at 235.3 ps, so the copy reads that input's hold from an earlier
+reference than sign-off, which picks one at each corner. The copy is
+therefore pessimistic there, and both figures are positive. A chip team that times shift mode from the copy should use
 the same clock-gate views as its own sign-off.
 
 5. Run time
