@@ -212,5 +212,41 @@ Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 7 (um)
 Every bank is within the bound, the longest net being 151.9 um (bank 0).
 The west column's longest nets fell by 4 to 24 um; their mean rose by 7 to
 10 um, since the multiplexer now lies in the region rather than beside it.
-Attempt 9 missed sign-off on setup at SS (-4.0 ps), so no release has this
-floorplan, and the release 1.0 floorplan is the default again.
+Attempt 9 missed sign-off on setup at SS (-4.0 ps); the release 1.0
+floorplan was the default again until commit b3d024e made the packed
+floorplan the default once more.
+
+8. The release 1.1 candidate (trial 4)
+--------------------------------------
+
+The ECO stage's trial 4 on attempt 9's routed database (runs/closure_1_1.rst,
+section 12) keeps attempt 9's placement, with the slot registers' centre at
+(125.272, 88.950) um, 2.1 um from the centroid of the bank channels, and
+reroutes the nets that its changes touch. It read SIGNOFF PASS.
+``scripts/bank_routes.tcl`` on its database, at the 165 um bound:
+
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 9 (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   125.4           152.1          within   151.9
+1     1   0   68.1            103.5          within   103.5
+2     2   0   55.6            91.2           within   91.1
+3     3   0   70.9            109.3          within   109.2
+4     0   1   107.2           126.1          within   126.0
+5     1   1   64.1            113.1          within   112.6
+6     2   1   56.4            90.0           within   90.0
+7     3   1   81.3            120.8          within   120.8
+8     0   2   124.6           147.8          within   148.0
+9     1   2   69.1            120.9          within   120.9
+10    2   2   60.5            92.3           within   91.8
+11    3   2   74.6            120.2          within   119.9
+12    0   3   107.0           133.8          within   133.7
+13    1   3   64.8            107.8          within   107.2
+14    2   3   61.2            94.2           within   94.4
+15    3   3   84.8            130.2          within   130.0
+====  ==  ==  ==============  =============  =======  ===================
+
+Every bank is within the bound, the longest net being 152.1 um (bank 0);
+the reroute moved no net by more than 0.6 um. The release run of the
+candidate commit, which must repeat these figures, has not been recorded
+yet.
