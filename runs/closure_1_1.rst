@@ -773,7 +773,10 @@ Wire length                         556,472 um
 DRC, LVS, routing                   0 markers judged, pass, 0 violations
 ==================================  ======================================
 
-Own scripts on the same database: the bank routes at 152.1 um at most
+The stage's own final figures agree with sign-off's within 0.1 ps (setup
++4.8 against +4.845 ps at SS, hold +8.7 against +8.657 ps at FF), as
+section 4 set out to reach. Own scripts on the same database: the bank
+routes at 152.1 um at most
 (bank 0) against 165 um, the clock spread 152.5 ps at SS and 93.6 ps at FF
 (mean 398.5 ps at SS), the SLVT share 7.0% (3,858 of 55,399 cells), the IR
 estimate 19.5 mV on VSS, the scan shift (and its failure on a broken chain),
