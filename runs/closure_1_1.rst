@@ -751,9 +751,11 @@ Final, own extraction after the reroute   +4.8 ps              +8.7 / +17.2 ps
 
 ``make views`` and then ``make signoff-checks RESULTS=... NUM_CORES=8
 SIGNOFF_FLAGS=--record`` ran on the result with no other job on the
-machine. The sign-off read **SIGNOFF PASS** (28 checks passed; lock,
-frozen, antenna, levels, faults and record not applicable to a run of
-``signoff-checks``), and every own script passed, so the target exited 0:
+machine. The sign-off read **SIGNOFF PASS** (28 checks passed; not
+applicable: lock, since the work area has no locked copy beside it, record,
+whose 18 figures were written and not compared, and frozen, antenna,
+levels and faults, which have nothing to judge in this design), and every
+own script passed, so the target exited 0:
 
 ==================================  ======================================
 Figure (sign-off)                   Trial 4
