@@ -784,6 +784,34 @@ routes at 152.1 um at most
 estimate 19.5 mV on VSS, the scan shift (and its failure on a broken chain),
 the four-state reset, the M7 wires and the floorplan targets.
 
+The clock spread (152.5 ps at SS against the plan's 120 ps) was read on
+trial 4's database at SS with its own extraction by
+``scripts/clock_groups.tcl``, which groups the registers by clock gate and
+prints the drivers above the earliest and latest. It rests on eight
+registers. The latest, 458.2 to 474.1 ps, are seven registers of lane 1's
+reduction (``verdict_box_valid`` and ``carried[18]`` to ``carried[23]``)
+behind the gates ``_93383_`` and ``_93384_``, whose other registers arrive
+at 403.6 to 442.4 ps. Their leaf nets were lengthened after the tree by
+repeaters of the wire-length repair, as the script gives for the latest
+(up to its gate)::
+
+    latest gen_lane\[1\].u_reduce.verdict_box_valid$_DFFE_PP_/CLK 474.1 ps (gate _93383_)
+        wire11811                            BUFx4f_ASAP7_75t_SL      468.7 ps  fanout    1  at (118.5, 72.1) um
+        max_length11812                      BUFx6f_ASAP7_75t_L       434.4 ps  fanout    2  at (133.2, 113.1) um
+        clkbuf_3_0__f__48033_                BUFx8_ASAP7_75t_L        406.6 ps  fanout    7  at (132.5, 113.1) um
+        clkbuf_2_0_0__48033_                 BUFx12_ASAP7_75t_L       372.8 ps  fanout    2  at (138.9, 117.2) um
+        clkbuf_0__48033_                     BUFx8_ASAP7_75t_L        333.2 ps  fanout    4  at (141.2, 87.5) um
+        _93383_                              ICGx1_ASAP7_75t_SL       300.4 ps  fanout    1  at (141.2, 88.3) um
+
+The gate's subtree runs 29 um north of the gate and its last branch 41 um
+back south to the register. The earliest is ``u_crossbar.selected[117]``,
+in the ungated tree, at 321.5 ps; the next are the issue unit's write-data
+registers behind ``_93377_`` from 335.0 ps. Without these eight registers
+the spread at SS would be 113.0 ps (335.0 to 448.0 ps). A fix re-drives
+such a tail from its subtree's upper level or keeps the wire-length repair
+off the gated leaves; either changes the tree of a release candidate and
+needs a whole run of its own, so it is not in this candidate.
+
 The views that ``make views`` wrote from trial 4's database, its pin order
 and its record (``runs/signoff.csv``) are committed, so that a clean run
 of the same commit can be judged against them. A trial of the ECO stage on
