@@ -31,8 +31,10 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
   closure attempt 9. Trial 4 of that stage (1d47844) on attempt 9's routed
   database read **SIGNOFF PASS**, and every own script passed
   (runs/closure_1_1.rst, section 12). Its views, pin order and record are
-  committed as the release candidate; release 1.1 is taken only from one
-  clean `make signoff NUM_CORES=8` of that commit and `signoff run --release`.
+  committed as the release candidate, commit 013365c, which also empties
+  `signoff/pending`. Release 1.1 is taken only from one clean
+  `make signoff NUM_CORES=8` of 013365c and `signoff run --release` beside
+  it; that run has not been recorded yet.
 
 ## Targets and results
 
@@ -77,7 +79,8 @@ Open:
   `signoff/pending` is empty: main builds the packed floorplan, whose bank
   routes pass (152.1 um, trial 4).
 * Clock spread above the plan: 138.1 ps at SS in release 1.0, 152.5 ps in
-  trial 4.
+  trial 4, where it rests on eight registers, seven behind wire-length
+  repeaters on gated leaves (runs/closure_1_1.rst, section 12).
 
 ## Tools and commands
 
