@@ -14,18 +14,15 @@ and FF, the netlist and the parasitics of the routed block. Ports, formats and
 registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
-The measured figures in these notes come from the routed database of the
-release 1.1 candidate: the ECO stage's trial 4 (commit 1d47844) on the
-database of closure attempt 9, a clean ``make signoff NUM_CORES=8`` of
-commit 2532e5e with the packed floorplan of the specification, section
-10.2 (closure record of release 1.1, section 12). Its sign-off read
-SIGNOFF PASS, with 4.8 ps of setup slack at SS and 8.7 ps of hold slack
-at FF, and its views and pin order are committed. The generated tables
-name the run in their own text, and every other figure from it is marked
-"trial 4". Release 1.1 is taken only from a clean run of the candidate
-commit that repeats these figures; until then release 1.0 (commit 3ae55bf)
-is the block to hand off, and its notes are those of that commit. Section
-11 lists what changes for the chip from release 1.0.
+The measured figures in these notes come from the routed database of
+release 1.1 (commit 013365c), built by its release run, a clean ``make
+signoff NUM_CORES=8`` with the packed floorplan of the specification,
+section 10.2 (release record of 1.1). Its sign-off read SIGNOFF PASS, with
+4.8 ps of setup slack at SS and 8.7 ps of hold slack at FF, and its views
+and pin order are committed. The generated tables name the run in their
+own text, and every other figure from it is marked "release 1.1". The
+notes of release 1.0 (commit 3ae55bf) are those of its commit. Section 11
+lists what changes for the chip from release 1.0.
 
 1 Outline and placement
 =======================
@@ -63,7 +60,7 @@ The reserved stripes run over the whole height of the block, so a flip about
 the x axis leaves them in place. They are not symmetric about the centre line
 of the block. The first stripe starts 5.056 µm from the west edge and the last
 ends 5.858 µm from the east edge, so a flip about the y axis moves every
-stripe 0.802 µm east (section 6, trial 4). That is 12.5 M7 pitches,
+stripe 0.802 µm east (section 6, release 1.1). That is 12.5 M7 pitches,
 so the stripes of a flipped copy lie neither on those of an unflipped copy
 nor on the same tracks. The copies of a column that carry the same
 vertical top-level buses must therefore keep one orientation about the y
@@ -112,7 +109,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-148.0 ps between SS and FF (trial 4), so a tree balanced at one
+148.0 ps between SS and FF (release 1.1), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -209,7 +206,7 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +8.7 ps (trial 4),
+block timed alone. The block's own worst hold at FF is +8.7 ps (release 1.1),
 from an issue register to the scan input of the next register of its chain;
 the hold of the paths into the SRAM pins rests on the typical-only SRAM view
 (section 9). The ECO stage repairs hold to a 10 ps margin on the block's
@@ -263,19 +260,19 @@ In a hierarchy the drops of the levels add, so the 3% bound of each rail
 (21 mV at 0.70 V) is divided between the block and the chip. Sign-off measures
 the block's own static drop with ideal supplies at the feed points, at the
 power of the workload run at TT, which includes the stated macro powers. The
-next table gives the drop of trial 4 and of run6 after ECO round 2, which had
+next table gives the drop of release 1.1 and of run6 after ECO round 2, which had
 the M5 and M6 straps on a 5.4 µm pitch.
 
 =====  ==========  ==============================  ================  ==================
 Rail   Bound       Block's drop,                   Block's drop,     Left to the chip,
-                   trial 4                         run6 ECO round 2  trial 4
+                   release 1.1                     run6 ECO round 2  release 1.1
 =====  ==========  ==============================  ================  ==================
 VDD    3%, 21 mV   1.21%, 8.5 mV                   1.70%, 11.9 mV    1.79%, 12.5 mV
 VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 mV
 =====  ==========  ==============================  ================  ==================
 
 The chip's bumps and grid down to the feed points of each copy may drop at
-most the bound less the block's drop in this table. The power of trial 4
+most the bound less the block's drop in this table. The power of release 1.1
 on the workload was 82.1 mW at TT, against about 128 mW with every macro
 clocked every cycle (section 9), so the drop at full rate is larger than in
 the table. The own estimate at full rate reads 19.5 mV on VSS and 16.2 mV on
@@ -323,7 +320,7 @@ Total                                                         about 128 mW
 =======================================  ===================  =============
 
 Eight copies therefore take about 1.0 W at full rate. On the workload,
-trial 4 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
+release 1.1 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
 0.66 W for eight copies.
 
 The figures that rest on the typical-only SRAM views are estimates. They are
@@ -371,13 +368,13 @@ replaced by hand, as is the final drop of section 7.3.
 11 Changes from release 1.0
 ===========================
 
-The release 1.1 candidate changes the floorplan and nothing else of what the
+Release 1.1 changes the floorplan and nothing else of what the
 chip sees: the RTL, the ports, the outline, the supply pins, the reserved M7
 stripes and the constraints are those of release 1.0. A chip that placed
 release 1.0 must take the new abstract, timing models, netlist and
 parasitics together, and check the three changes below. The release 1.0
 figures are those of its release run (closure attempt 5, which repeated
-attempt 4); the new ones are trial 4's.
+attempt 4); the new ones are those of release 1.1's release run.
 
 11.1 Pin positions
 ------------------
@@ -393,7 +390,6 @@ each run.
 
 =====================  ======  ====  ===================  ===================
 Interface              Edge    Pins  Release 1.0          Release 1.1
-                                                          candidate
 =====================  ======  ====  ===================  ===================
 Fill slice 0           north   64    21.804 to 29.676     43.020 to 50.892
 Fill control           north   30    50.748 to 65.724     88.476 to 90.924
@@ -433,7 +429,7 @@ arrives later, as the next table gives, in ps at the mean over the sinks
 (section 2 gives the minimum and maximum).
 
 =============  =========  ======  ===========  ==============  ======
-Clock          Sinks      Corner  Release 1.0  1.1 candidate   Change
+Clock          Sinks      Corner  Release 1.0  Release 1.1     Change
 =============  =========  ======  ===========  ==============  ======
 ``clk``        registers  SS      321.6        373.0           +51.4
 ``clk``        registers  TT      239.1        278.5           +39.4
