@@ -4,14 +4,17 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-the release 1.1 candidate: the ECO stage's trial 4 (commit 1d47844) on the
-routed database of closure attempt 9 (runs/closure_1_1.rst, section 12),
-committed in c96c0bd; release 1.0's are those of its commit, 3ae55bf. The
-tables of section 3 come from ``make views-compare`` on trial 4's database,
-which writes every compared figure to ``compared_CORNER.tsv``;
-``scripts/views_tables.py`` wrote them into ``runs/views_tables.rst``::
+release 1.1 (commit 013365c). They were first written from the ECO stage's
+trial 4 on closure attempt 9's database (runs/closure_1_1.rst, section 12)
+and committed in c96c0bd; the release run of 013365c
+(runs/release_1_1.rst) wrote them again, and its abstract, three models
+and pin order equal the committed files byte for byte. Release 1.0's views
+are those of its commit, 3ae55bf. The tables of section 3 come from ``make
+views-compare`` on the release run's database, which writes every compared
+figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them
+into ``runs/views_tables.rst``, which equals the file written from trial 4::
 
-    make views-compare NUM_CORES=8 RESULTS=build/flow/results/asap7/occ/eco
+    make views-compare NUM_CORES=4 RESULTS=build/flow/results/asap7/occ/eco
     python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
 
 It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
@@ -20,8 +23,8 @@ Section 4 reads the stand-alone constraints of the same database back with
 ``make views-sdc-readback`` (``scripts/views_sdc_readback.tcl``), and
 section 5 gives the times. The abstract, the three models and the pin
 order are committed as ``views/`` and ``doc/pin_order.rst``, and sign-off's
-rebuilt check compares them with a fresh build; it passed on trial 4. The
-release run of the candidate has not been recorded yet.
+rebuilt check compares them with a fresh build; it passed (5 of 5) in the
+release run.
 
 1. Views
 --------
@@ -86,7 +89,7 @@ pin's timing groups, and two runs gave the same file.
 will, with 5 fF on every output, and the block at the same corner, both
 from the clock edge at the port with no driving cell, no uncertainty and
 zero port delays. Setup, hold and latency agree within 0.002 ps on all 1,178
-figures at each corner (trial 4). A model with the driving cell left in
+figures at each corner (release 1.1). A model with the driving cell left in
 failed the comparison on 829 figures at TT (up to 8 ps on input setup and
 5 ps on latency), and the SS model judged at FF failed on 1,104 (both in
 the first trial).
@@ -112,7 +115,7 @@ own copy, in ps and fF. ``make views-sdc-readback`` reads each copy back
 without the helper, with the kit's Liberty at each corner (typical SRAM
 views, the kit's clock-gate view) and the views' SPEF, and prints the worst
 setup and hold slack; it fails on a copy that sources another file, which
-it did on a copy of ``func.sdc``. On trial 4's database it gave the next
+it did on a copy of ``func.sdc``. On the release run's database it gave the next
 figures, beside sign-off's of the same database (``slack`` items), in ps.
 
 =================  =================  ===============
@@ -146,9 +149,11 @@ the same clock-gate views as its own sign-off.
 5. Run time
 -----------
 
-On trial 4's database, ``make views`` took 6 min 23 s at 8 threads with a
-largest resident set of 3.29 GiB, and ``make views-sdc-readback`` about
-two minutes at 2 threads for the two modes. In release 1.0's run ``make
+On trial 4's database, with no other run on the machine, ``make views``
+took 6 min 23 s at 8 threads with a largest resident set of 3.29 GiB. In
+the release run it took 8 min 8 s at 8 threads, with a second run of the
+flow on the other cores, and ``make views-sdc-readback`` about two
+minutes for the two modes. In release 1.0's run ``make
 views`` took 5.3 minutes (runs/release_1_0.rst).
 
 6. Open items
@@ -159,7 +164,7 @@ the block without them, so each model gives the nominal figures. The last
 table of section 3 gives how far the models read better than the signed-off
 block over all ports, with the port where they do so most: 32.5 ps of
 input setup, 29.0 ps of input hold, 17.8 ps of latest and 55.5 ps of
-earliest clock-to-output at SS (trial 4). The clock-to-output also has one
+earliest clock-to-output at SS (release 1.1). The clock-to-output also has one
 table for early and late, and carries the wire from each output buffer to
 its port as pin capacitance, so even against the nominal block it reads up
 to 13.9 ps late for the latest and 27.6 ps late for the earliest at SS
