@@ -37,12 +37,11 @@ the clean ``make signoff`` of commit 3ae55bf, runs/release_1_0.rst), whose
 RTL and bench are those of commit b1b1c42, or of the run named in the status
 column. Bench runs are runs of the top-level testbench (``tb/occ_tb.sv``),
 named by their ``+test`` argument. R16 to R20 concern the packed floorplan
-planned for release 1.1. Its three whole runs, closure attempts 6, 7 and 9,
-each missed sign-off. The ECO stage's trial 4 on attempt 9's routed
-database (runs/closure_1_1.rst, section 12) read SIGNOFF PASS with every
-own script passing and is the release 1.1 candidate; the status of R16 to
-R20 gives what it read. No release run of the candidate has been recorded
-yet.
+of release 1.1. Its three whole runs, closure attempts 6, 7 and 9, each
+missed sign-off; the ECO stage's trial 4 on attempt 9's routed database
+(runs/closure_1_1.rst, section 12) read SIGNOFF PASS. The status of R16 to
+R20 gives what the release run of release 1.1 read (the clean ``make
+signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -227,14 +226,14 @@ yet.
        Specification, section 10.2. The read stage budget is restated at
        that length (section 11).
      - ``scripts/bank_routes.tcl`` at 165 µm
-     - open. The check fails on the release 1.0 database (205.6 µm at
+     - closed. The check fails on the release 1.0 database (205.6 µm at
        bank 8, banks 0, 8 and 12 over, floorplan record, section 5). On the
        packed floorplan it failed on bank 8 alone in closure attempt 7
        (172.4 µm) and passed in closure attempt 9 (151.9 µm at bank 0,
        floorplan record, section 7), but attempt 9 missed setup at SS by
-       4.0 ps. On trial 4, the release 1.1 candidate, the check passes at
-       152.1 µm (bank 0), with SIGNOFF PASS; open until the release run
-       repeats it.
+       4.0 ps. Closed in the release 1.1 run: the check passes at
+       152.1 µm (bank 0), with SIGNOFF PASS (floorplan record, section
+       8).
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -256,8 +255,9 @@ yet.
        band (172.4 µm). With the cells that only column 0's banks drive held
        in the crossbar region, attempt 9 centred the slot registers at
        (125.3, 89.0) µm and read 151.9 µm at most (floorplan record,
-       section 7; closure record, section 8). Trial 4 keeps attempt 9's
-       placement and read 152.1 µm. No release run has been recorded.
+       section 7; closure record, section 8). The release 1.1 run keeps
+       that placement: slot registers at (125.272, 88.950) µm, 2.1 µm from
+       the centroid, and 152.1 µm at most (floorplan record, section 8).
    * - R18
      - medium
      - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
@@ -268,10 +268,9 @@ yet.
        against 19.6 mV spread, both within 21 mV. Sign-off read 12.9 mV on
        the workload in release 1.0.
      - Own IR estimate at the floorplan, ``signoff`` ir
-     - trial 4 (release 1.1 candidate): sign-off 12.9 mV (1.84%) on VSS
-       and 8.5 mV (1.21%) on VDD on the workload, within 21 mV; the own
-       estimate at the floorplan 19.5 mV on VSS and 16.2 mV on VDD. No
-       release run has been recorded.
+     - release 1.1 run: sign-off 12.9 mV (1.84%) on VSS and 8.5 mV
+       (1.21%) on VDD on the workload, within 21 mV; the own estimate at
+       the floorplan 19.5 mV on VSS and 16.2 mV on VDD, within 21 mV.
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -280,8 +279,8 @@ yet.
        corner. Dynamic current scales with the supply, so the drop as a share
        of the supply changes little between the two voltages.
      - ``signoff`` ir
-     - trial 4 (release 1.1 candidate): sign-off ``ir`` passes, 12.9 mV
-       (1.84%). No release run has been recorded.
+     - release 1.1 run: sign-off ``ir`` passes (2 of 2), 12.9 mV
+       (1.84%).
    * - R20
      - low
      - The last reduction cycle holds two compare levels and the depth
@@ -299,12 +298,12 @@ yet.
        (specification, section 10.5, step 8), and in ECO trial 3 on attempt
        9's database sign-off read +7.6 ps of setup at SS, on a first-stage
        endpoint, with hold missed by 7.0 ps on the moved registers' scan
-       inputs. Trial 4, which puts a delay cell ahead of those scan inputs,
-       read at SS with sign-off's extraction: first stage +4.8 ps (the
-       design's worst), second stage +20.0 ps, verdict write +15.7 ps, bank
-       read +45.3 ps, and SIGNOFF PASS; met on the candidate, to be read
-       again on the release run. Release 1.0 (3ae55bf) meets it (+7.5 ps
-       worst, on a port path).
+       inputs. Met in the release 1.1 run, which puts a delay cell ahead
+       of those scan inputs (as trial 4): ``scripts/reduction_slack.tcl``
+       read at SS with the run's extraction first stage +4.8 ps (the
+       design's worst), second stage +20.0 ps, verdict write +15.7 ps and
+       bank read +45.3 ps, with SIGNOFF PASS. Release 1.0 (3ae55bf) meets
+       it (+7.5 ps worst, on a port path).
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10

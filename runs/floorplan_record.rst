@@ -216,14 +216,17 @@ Attempt 9 missed sign-off on setup at SS (-4.0 ps); the release 1.0
 floorplan was the default again until commit b3d024e made the packed
 floorplan the default once more.
 
-8. The release 1.1 candidate (trial 4)
---------------------------------------
+8. Release 1.1
+--------------
 
-The ECO stage's trial 4 on attempt 9's routed database (runs/closure_1_1.rst,
-section 12) keeps attempt 9's placement, with the slot registers' centre at
+Release 1.1 (commit 013365c) rebuilds attempt 9's placement and routing
+and then runs the ECO stage of trial 4 (runs/closure_1_1.rst, section 12).
+It keeps attempt 9's placement, with the slot registers' centre at
 (125.272, 88.950) um, 2.1 um from the centroid of the bank channels, and
-reroutes the nets that its changes touch. It read SIGNOFF PASS.
-``scripts/bank_routes.tcl`` on its database, at the 165 um bound:
+reroutes the nets that its changes touch. Its release run
+(runs/release_1_1.rst) read SIGNOFF PASS, and ``scripts/bank_routes.tcl``
+on its database, at the 165 um bound, gave the next table, the same
+line for line as on trial 4's database:
 
 ====  ==  ==  ==============  =============  =======  ===================
 Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 9 (um)
@@ -247,6 +250,4 @@ Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 9 (um)
 ====  ==  ==  ==============  =============  =======  ===================
 
 Every bank is within the bound, the longest net being 152.1 um (bank 0);
-the reroute moved no net by more than 0.6 um. The release run of the
-candidate commit, which must repeat these figures, has not been recorded
-yet.
+the reroute moved no net by more than 0.6 um from attempt 9.
