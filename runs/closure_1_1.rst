@@ -813,11 +813,11 @@ off the gated leaves; either changes the tree of a release candidate and
 needs a whole run of its own, so it is not in this candidate.
 
 The views that ``make views`` wrote from trial 4's database, its pin order
-and its record (``runs/signoff.csv``) are committed, so that a clean run
-of the same commit can be judged against them. A trial of the ECO stage on
-a copied database is no release: release 1.1 is taken only from one clean
-``make signoff NUM_CORES=8`` of that commit, which repeats attempt 9 up to
-the ECO stage and trial 4 after it only if the flow is deterministic at 8
-threads, as release 1.0's two runs were, followed by ``signoff run
-signoff/occ.toml --release`` in a clean checkout beside the lock
-(``runs/release_1_1.rst`` once it has run).
+and its record (``runs/signoff.csv``) were committed in c96c0bd, so that a
+clean run of the same commit could be judged against them; 013365c then
+emptied ``signoff/pending``. A trial of the ECO stage on a copied database
+is no release. Release 1.1 was taken from a clean ``make signoff
+NUM_CORES=8`` of 013365c and ``signoff run signoff/occ.toml --release`` in
+a clean checkout beside the lock (runs/release_1_1.rst). The clean run
+repeated attempt 9 up to the ECO stage and trial 4 after it: the same sign-off
+figures, the same views byte for byte, and the same own-script results.
