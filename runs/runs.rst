@@ -65,6 +65,7 @@ closure 9 sign-off   c391129   signoff   -4.0     -0.006  +8.2       0          
 ECO trial 1          c391129   eco       -3.6     n/r     not read   n/a        0           not run   not run   b3d024e on attempt 9, one leaf
 ECO trial 3          c391129   signoff   +7.6     0       -7.0       0          0           not run   151.3     4c2de3f on attempt 9, SI hold
 ECO trial 4          c391129   signoff   +4.8     0       +8.7       0          0           1,895     152.5     1d47844 on attempt 9, PASS
+release 1.1 run      c391129   signoff   +4.8     0       +8.7       0          0           1,895     152.5     013365c, PASS, release_1_1.rst
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -72,7 +73,7 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 (clock tree and global route), ``first_signoff.rst`` (first full run),
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
-tree trials and the closure attempts), ``release_1_0.rst`` (the release
-runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+tree trials and the closure attempts), ``release_1_0.rst`` and ``release_1_1.rst`` (the
+release runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
 of release 1.1), ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -12,75 +12,74 @@ eight copies, one per geometry engine.
 
 <img src="runs/occ_routed.png" alt="Routed occ" width="420">
 
-The picture is the routed block of release 1.0 (closure attempt 5, commit
-3ae55bf), drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`. The
-packed floorplan is `runs/occ_attempt9_routed.png` (closure attempt 9).
+The picture is the routed block of release 1.1 (commit 013365c, its
+release run), drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`.
+Release 1.0's floorplan is `runs/occ_release_1_0_routed.png`.
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [pin order](doc/pin_order.rst),
-[design review](doc/design_review.rst); run records in [runs/](runs/).
+[design review](doc/design_review.rst); run records in [runs/](runs/),
+the release in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Status
 
-* **Release 1.0 is commit 3ae55bf**, the block to hand off. One clean
-  `make signoff NUM_CORES=8` of it read **SIGNOFF PASS**
-  (runs/release_1_0.rst), but its own bank-route check fails (205.6 um
-  against 165 um), so it is not signed off in full.
-* **Release 1.1 is not yet taken.** Main builds the packed floorplan by
-  default (commit b3d024e) with an ECO stage changed for the two misses of
-  closure attempt 9. Trial 4 of that stage (1d47844) on attempt 9's routed
-  database read **SIGNOFF PASS**, and every own script passed
-  (runs/closure_1_1.rst, section 12). Its views, pin order and record are
-  committed as the release candidate, commit 013365c, which also empties
-  `signoff/pending`. Release 1.1 is taken only from one clean
-  `make signoff NUM_CORES=8` of 013365c and `signoff run --release` beside
-  it; that run has not been recorded yet.
+* **Release 1.1 is commit 013365c**, the block to hand off, with the packed
+  floorplan of the specification, section 10.2. A clean `make signoff
+  NUM_CORES=8` of it read **SIGNOFF PASS** and every own script passed;
+  `signoff run --release` beside the lock read **SIGNOFF PASS**;
+  `signoff/pending` is empty (runs/release_1_1.rst). That run was stopped
+  in its last flow step by the end of a work session and its remaining
+  targets were run by hand; a second clean run, unattended from start to
+  end, had not ended when this README was written.
+* Release 1.0 (commit 3ae55bf) stays buildable from its commit. Its own
+  bank-route check fails (205.6 um against 165 um, runs/release_1_0.rst).
 
 ## Targets and results
 
 Each figure is from the routed database after the ECO stage, as judged by
-the run's own `signoff` run and the project's scripts.
+the run's own `signoff` run and the project's scripts. Release 1.0's
+column is its release run (closure attempt 5); release 1.1's is its
+release run (the first clean run of runs/release_1_1.rst).
 
-| Target | Bound | Release 1.0 (attempt 5, 3ae55bf) | Attempt 9, packed (2532e5e) | ECO trial 4 on attempt 9 (1d47844) | Source |
-|---|---|---|---|---|---|
-| Setup at SS, func | at least 0 ps | +7.5 ps | **-4.0 ps**, 4 verdict writes | +4.8 ps | signoff `slack` |
-| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.2 ps at FF | +8.7 ps at FF | signoff `slack` |
-| Data-pin slew | 320 ps | within | **330.3 ps**, 13 pins over | 305.8 ps (FF) | signoff `electrical` |
-| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 33.6 ps | 34.2 ps | signoff `clocks` |
-| Clock-pin slew | 60 ps at TT | 50.5 ps | 43.7 ps | 45.8 ps | signoff `clocks` |
-| Clock spread at SS / FF | 120 / 75 ps (plan) | 138.1 / 81.1 ps | 150.6 / 91.9 ps | 152.5 / 93.6 ps | `scripts/clock_report.tcl` |
-| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 151.9 um, every bank within | 152.1 um, every bank within | `scripts/bank_routes.tcl` |
-| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
-| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | 1.794 | bench `+test=workload` |
-| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,364 | 51,705, 55,399 | signoff `size`, `placement` |
-| SLVT share | at most 32% of cells | 6.1% | 7.0% | 7.0% | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
-| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
-| DRC, LVS | clean | 0, pass | 0, pass | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
-| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | pass | pass | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | not compared | 1,178 figures a corner within tolerance | runs/views.rst |
+| Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Source |
+|---|---|---|---|---|
+| Setup at SS, func | at least 0 ps | +7.5 ps | +4.8 ps | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.7 ps at FF | signoff `slack` |
+| Data-pin slew | 320 ps | within | 305.8 ps (FF) | signoff `electrical` |
+| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 34.2 ps | signoff `clocks` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | 45.8 ps | signoff `clocks` |
+| Clock spread at SS / FF | 120 / 75 ps (plan) | **138.1 / 81.1 ps** | **152.5 / 93.6 ps** | `scripts/clock_report.tcl` |
+| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 152.1 um, every bank within | `scripts/bank_routes.tcl` |
+| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
+| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | bench `+test=workload` |
+| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,399 | signoff `size`, `placement` |
+| SLVT share | at most 32% of cells | 6.1% | 7.0% | `scripts/slvt_share.tcl` |
+| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
+| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | signoff `power` |
+| DRC, LVS | clean | 0, pass | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
+| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff `mutants` |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | runs/views.rst |
 
 ## Closed and open
 
 Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
-every run); release 1.0, whose views, pin order and integration notes are
-those of its commit; on the packed floorplan, the fill
-control pins beside the fill logic, the slot registers at the centroid,
-every bank route within 165 um, and sign-off of the ECO stage's trial 4 on
-attempt 9's database, with its views committed and the integration notes
-written from it, section 11 of which lists the changes for the chip.
+every run); release 1.1 on the packed floorplan, with the fill control
+pins beside the fill logic, the slot registers at the channel centroid,
+every bank route within 165 um, and an ECO stage whose figures agree with
+sign-off's within 0.1 ps; its views, pin order, integration notes
+(section 11 lists the changes for the chip from 1.0) and records.
 
 Open:
 
-* Release 1.1: one clean `make signoff NUM_CORES=8` of the candidate
-  commit and `signoff run --release` beside it, then its release record
-  and the floorplan and views records from it.
-* The bank routes on release 1.0's floorplan (205.6 um, runs/release_1_0.rst).
-  `signoff/pending` is empty: main builds the packed floorplan, whose bank
-  routes pass (152.1 um, trial 4).
-* Clock spread above the plan: 138.1 ps at SS in release 1.0, 152.5 ps in
-  trial 4, where it rests on eight registers, seven behind wire-length
-  repeaters on gated leaves (runs/closure_1_1.rst, section 12).
+* Clock spread above the plan (120 ps at SS, 75 ps at FF): 152.5 ps and
+  93.6 ps in release 1.1. It rests on eight registers, seven of them behind
+  wire-length repeaters on gated leaves; without them 113.0 ps
+  (runs/closure_1_1.rst, section 12). No sign-off check fails on it.
+* Release 1.1's second clean `make signoff NUM_CORES=8`, unattended from
+  start to end, and `signoff run --release` on it, had not ended when this
+  README was written.
+* Release 1.0's bank routes (205.6 um): that floorplan is no longer the
+  default and is not repaired.
 
 ## Tools and commands
 
@@ -101,6 +100,6 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 | `make cells` | cell count by unit of the synthesized RTL |
 
 `build/` is not part of the repository; every result is rebuilt from the
-committed files. `make signoff NUM_CORES=8` takes about 3.5 hours, an
-hour of it in the ECO stage, with up to 30.1 GiB in one process (attempt 7;
-attempt 9 took 3 h 43 min to its verdict).
+committed files. `make signoff NUM_CORES=8` takes about 4 hours 20
+minutes, an hour and a half of it in the ECO stage, with up to 31.1 GiB in
+one process (release 1.1's first run, runs/release_1_1.rst, section 3).
