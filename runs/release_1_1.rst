@@ -8,14 +8,34 @@ order and record of the ECO stage's trial 4 on closure attempt 9's
 database (runs/closure_1_1.rst, section 12), committed in c96c0bd; 013365c
 empties ``signoff/pending``. The commits after it add records, documents
 and two report scripts (``scripts/clock_groups.tcl``,
-``scripts/reduction_slack.tcl``), which no run of the release reads.
+``scripts/reduction_slack.tcl``), which no target of the release runs.
 
 1. Runs
 -------
 
-Two runs of ``make signoff NUM_CORES=8`` were made from clean clones of
-013365c under the build cache, and ``signoff run --release`` was run on the
-first one's results.
+Two clean runs of ``make signoff NUM_CORES=8`` were made of 013365c, each
+in its own clone under the build cache, and ``signoff run --release`` was
+run beside the lock on the results of each. The second is the release run:
+it ran unattended from start to end.
+
+``make signoff NUM_CORES=8``, release run
+    Started at 13:56 on 27 December 2026 and left alone to its end, 3 h
+    45 min later. It rebuilt synthesis to the routed database, ran the ECO
+    stage, wrote the views, and ran sign-off and the own scripts. Sign-off
+    read **SIGNOFF PASS**: 29 checks passed, rebuilt (5 of 5) and record
+    (20 of 20) among them; lock, frozen, antenna, levels and faults not
+    applicable (lock because a clone in the build cache has no locked copy
+    to compare with; the next run compares it). Every own script passed,
+    so ``make signoff`` exited 0.
+
+``signoff run signoff/occ.toml --release`` on the release run
+    In a clean checkout of 013365c beside the lock folder, on the build
+    folder of the release run (linked as ``build``), with ``-D results=``
+    the ECO variant's results and ``-j 8``, started when ``make signoff``
+    ended. It read **SIGNOFF PASS** with 30 checks passed, the lock among
+    them (2 of 2), and frozen, antenna, levels and faults not applicable;
+    the report marks it as a release run, with no check left unrun.
+    ``signoff/pending`` is empty.
 
 ``make signoff NUM_CORES=8``, first run
     Started at 09:58 on 27 December 2026 and left alone. It rebuilt
@@ -27,35 +47,20 @@ first one's results.
     ECO variant's final report and GDS (the flow's ``do-6_report do-gds``
     with ``FLOW_VARIANT=eco``, as the ``eco-final`` target calls it),
     ``make views`` and ``make signoff-checks`` on the ECO variant's results.
-    Sign-off read **SIGNOFF PASS**: 29 checks passed, rebuilt (5 of 5) and
-    record (20 of 20) among them; lock, frozen, antenna, levels and faults
-    not applicable (lock because a clone in the build cache has no locked
-    copy to compare with; the next run compares it). Every own script
-    passed, so ``make signoff-checks`` exited 0. This run was therefore not
-    unattended from start to end.
+    Sign-off read **SIGNOFF PASS** (29 checks passed, as above) and every
+    own script passed. ``signoff run --release`` beside the lock on its
+    results read **SIGNOFF PASS** with 30 checks passed, the lock among
+    them.
 
-``signoff run signoff/occ.toml --release``
-    In a clean checkout of 013365c beside the lock folder, on the build
-    folder of the first run (linked as ``build``), with ``-D results=`` the
-    ECO variant's results and ``-j 8``, started when that run's checks
-    ended. It read **SIGNOFF PASS** with 30 checks passed, the lock among
-    them (2 of 2), and frozen, antenna, levels and faults not applicable;
-    the report marks it as a release run, with no check left unrun.
-    ``signoff/pending`` is empty.
-
-``make signoff NUM_CORES=8``, second run
-    Started at 13:56 on 27 December 2026 in another clean clone, to run
-    unattended from start to end, followed by ``signoff run --release`` on
-    its results. It had not ended when this record was written.
-
-The first run repeated closure attempt 9 up to the ECO stage and trial 4
-after it: the same logs of placement, the tree, global and detailed
-routing, the final report and the ECO stage apart from times and memory,
-the same netlist before and after the ECO stage, the same abstract, timing
-models and pin order byte for byte (so the committed views stand), the
-same 103 sign-off figures but the RTL simulation's run time, and the same
-results of every own script (bank-route table, hold buffers, clock
-reports, integration figures).
+The release run repeated the first run: the same logs of the ECO stage
+apart from times and memory, the same netlist after it, the same
+abstract, timing models and pin order byte for byte, the same 103
+sign-off figures but the RTL simulation's run time, and the same results
+of every own script. The first run repeated closure attempt 9 up to the
+ECO stage (the same logs of placement, the tree, global and detailed
+routing and the final report apart from times, and the same routed
+netlist) and trial 4 after it (the same ECO log, netlist, views and
+sign-off figures). The committed views therefore stand as built.
 
 2. Figures against the README
 -----------------------------
@@ -63,7 +68,7 @@ reports, integration figures).
 The README showed trial 4's figures for the candidate before the release
 run; its release 1.1 column now gives the release run's, which read the
 same. The release run's sign-off wrote the same 103 figures as trial 4's
-sign-off but the RTL simulation's run time.
+and the first run's sign-off but the RTL simulation's run time.
 
 =========================  ==============================  ==============================
 Figure                     README before (trial 4)         Release run
@@ -96,32 +101,39 @@ database.
 3. Wall time and peak memory
 ----------------------------
 
-By stage, for the first run, from ``scripts/stage_times.py`` on its logs
-(the ECO variant's final report from the part run by hand) and from
-``/usr/bin/time`` and the files' times for the rest:
+The release run's ``make signoff`` took 3 h 45 min 0 s of wall time
+(``/usr/bin/time -v``), with a largest resident set of 31.49 GiB in one
+process (the ECO stage, in its detailed route). By stage, from
+``scripts/stage_times.py`` on each run's logs and from ``/usr/bin/time``
+and the files' times for the rest (the first run's ECO report, views and
+checks are the part run by hand):
 
-===========================  ==========  ============
-Stage                        Wall (min)    Peak (GiB)
-===========================  ==========  ============
-synthesis (3 steps)                 1.8          0.80
-floorplan (4 steps)                 1.7          0.98
-placement (5 steps)                 9.6          1.56
-clock tree                         13.8          1.72
-global route                       15.5          3.07
-detailed route                     69.5         25.88
-fill, merge, final report           9.2          4.23
-ECO stage                          88.7         31.07
-ECO names, report, GDS              9.8          4.24
-views                               8.1      not read
-sign-off (checks, 8 jobs)          22.8          9.08
-own scripts                        10.6      not read
-===========================  ==========  ============
+===========================  ============  ============  ============
+Stage                        Release run   Peak (GiB)    First run
+                             wall (min)                  wall (min)
+===========================  ============  ============  ============
+synthesis (3 steps)                   2.2          0.80           1.8
+floorplan (4 steps)                   2.4          0.98           1.7
+placement (5 steps)                  12.0          1.56           9.6
+clock tree                           14.4          1.72          13.8
+global route                         13.7          3.08          15.5
+detailed route                       61.0         26.00          69.5
+fill, merge, final report             8.1          4.23           9.2
+ECO stage                            72.5         31.49          88.7
+ECO names, report, GDS                6.6          4.26           9.8
+views                                 5.3      not read           8.1
+sign-off (checks, 8 jobs)            17.0         11.20          22.8
+own scripts                           9.2      not read          10.6
+===========================  ============  ============  ============
 
-The flow's steps took 219.5 minutes. The first run's unattended part took
-3 h 32 min to its stop (09:58:37 to 13:31), at most 32.5 GB in use on the
-machine (``free`` every 30 s), of 47 GB; the part run by hand took 51 min,
-with the second run on the other cores. ``signoff run --release`` took
-21 min 8 s with a largest resident set of 8.97 GiB.
+The two runs shared the machine: the release run ran on cores 0 to 7 and
+the first run's remaining targets, its release and record runs and a
+continuous-integration run on cores 8 to 14. The machine had at most
+46.8 GB of its 47 GB in use (``free`` every 30 s), at 15:29, when the
+release run's detailed route (26 GiB) ran beside the first run's record
+run; with no other run beside it, the first run used at most 32.5 GB. The
+release run's ``signoff run --release`` took 16 min 32 s with a largest
+resident set of 11.74 GiB; the first run's took 21 min 8 s (8.97 GiB).
 
 4. Open at release
 ------------------
@@ -140,12 +152,20 @@ figure of the plan that no sign-off check judges:
 5. Figures recorded from the release run
 ----------------------------------------
 
-``runs/signoff.csv`` was written again from the first run's database,
-after the release run, by ``signoff run signoff/occ.toml --record`` with
+``runs/signoff.csv`` was written again from the release run's database,
+after its release run, by ``signoff run signoff/occ.toml --record`` with
 ``-D results=`` the ECO variant's results and ``-j 8``, in the clean
 checkout of 013365c beside the lock folder on that run's build folder. It
 read **SIGNOFF PASS** with 29 checks passed, the lock among them, and
-wrote 18 figures (record not applicable in a recording run), in 22 min 42 s
-with a largest resident set of 9.00 GiB. The file it wrote equals the
-committed one, written from trial 4, byte for byte, so no change was
-committed.
+wrote 18 figures (record not applicable in a recording run), in 18 min
+16 s with a largest resident set of 9.28 GiB. The same command on the
+first run's database had read the same (22 min 42 s). Both files equal the
+committed one, written from trial 4, byte for byte, so the renewed record
+brings no change to the repository.
+
+The records of the other documents were written from the first run's
+database and written again from the release run's, with the same result:
+the generated tables of the integration notes (committed from the release
+run), the views comparison and its tables, the read-back of the
+stand-alone constraints, the hold-buffer count, the reduction slack of
+R20 and the layout picture.

@@ -6,8 +6,8 @@ views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
 release 1.1 (commit 013365c). They were first written from the ECO stage's
 trial 4 on closure attempt 9's database (runs/closure_1_1.rst, section 12)
-and committed in c96c0bd; the release run of 013365c
-(runs/release_1_1.rst) wrote them again, and its abstract, three models
+and committed in c96c0bd; both clean runs of 013365c
+(runs/release_1_1.rst) wrote them again, and their abstract, three models
 and pin order equal the committed files byte for byte. Release 1.0's views
 are those of its commit, 3ae55bf. The tables of section 3 come from ``make
 views-compare`` on the release run's database, which writes every compared
@@ -151,8 +151,8 @@ the same clock-gate views as its own sign-off.
 
 On trial 4's database, with no other run on the machine, ``make views``
 took 6 min 23 s at 8 threads with a largest resident set of 3.29 GiB. In
-the release run it took 8 min 8 s at 8 threads, with a second run of the
-flow on the other cores, and ``make views-sdc-readback`` about two
+the release run it took 5 min 16 s at 8 threads (8 min 8 s in the first
+run, beside the release run), and ``make views-sdc-readback`` about two
 minutes for the two modes. In release 1.0's run ``make
 views`` took 5.3 minutes (runs/release_1_0.rst).
 

@@ -24,13 +24,11 @@ the release in [runs/release_1_1.rst](runs/release_1_1.rst).
 ## Status
 
 * **Release 1.1 is commit 013365c**, the block to hand off, with the packed
-  floorplan of the specification, section 10.2. A clean `make signoff
-  NUM_CORES=8` of it read **SIGNOFF PASS** and every own script passed;
+  floorplan of the specification, section 10.2. One clean, unattended
+  `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and every own
+  script passed, so it exited 0;
   `signoff run --release` beside the lock read **SIGNOFF PASS**;
-  `signoff/pending` is empty (runs/release_1_1.rst). That run was stopped
-  in its last flow step by the end of a work session and its remaining
-  targets were run by hand; a second clean run, unattended from start to
-  end, had not ended when this README was written.
+  `signoff/pending` is empty (runs/release_1_1.rst).
 * Release 1.0 (commit 3ae55bf) stays buildable from its commit. Its own
   bank-route check fails (205.6 um against 165 um, runs/release_1_0.rst).
 
@@ -39,7 +37,7 @@ the release in [runs/release_1_1.rst](runs/release_1_1.rst).
 Each figure is from the routed database after the ECO stage, as judged by
 the run's own `signoff` run and the project's scripts. Release 1.0's
 column is its release run (closure attempt 5); release 1.1's is its
-release run (the first clean run of runs/release_1_1.rst).
+release run (runs/release_1_1.rst).
 
 | Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Source |
 |---|---|---|---|---|
@@ -75,9 +73,6 @@ Open:
   93.6 ps in release 1.1. It rests on eight registers, seven of them behind
   wire-length repeaters on gated leaves; without them 113.0 ps
   (runs/closure_1_1.rst, section 12). No sign-off check fails on it.
-* Release 1.1's second clean `make signoff NUM_CORES=8`, unattended from
-  start to end, and `signoff run --release` on it, had not ended when this
-  README was written.
 * Release 1.0's bank routes (205.6 um): that floorplan is no longer the
   default and is not repaired.
 
@@ -100,6 +95,6 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 | `make cells` | cell count by unit of the synthesized RTL |
 
 `build/` is not part of the repository; every result is rebuilt from the
-committed files. `make signoff NUM_CORES=8` takes about 4 hours 20
-minutes, an hour and a half of it in the ECO stage, with up to 31.1 GiB in
-one process (release 1.1's first run, runs/release_1_1.rst, section 3).
+committed files. `make signoff NUM_CORES=8` takes about 3 h 45 min, 72
+minutes of it in the ECO stage, with up to 31.5 GiB in one process
+(release 1.1's release run, runs/release_1_1.rst, section 3).
