@@ -295,7 +295,7 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
        -4.0 ps on 4 endpoints, the miss of that run (attempt 7: +15.9,
        +17.6 and +24.3 ps). The verdict writes were clocked 31 to 36 ps
        before the mean; the ECO stage now clocks such registers later
-       (specification, section 10.5, step 8), and in ECO trial 3 on attempt
+       (specification, section 10.5, step 9), and in ECO trial 3 on attempt
        9's database sign-off read +7.6 ps of setup at SS, on a first-stage
        endpoint, with hold missed by 7.0 ps on the moved registers' scan
        inputs. Met in the release 1.1 run, which puts a delay cell ahead

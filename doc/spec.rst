@@ -475,7 +475,20 @@ around it, in the following order.
    58 ps early, so the whole group missed the port limit below.
 7. Long leaf nets get repeaters every 60 µm, and a tree buffer whose loads see
    more than 50 ps of slew at SS is upsized.
-8. On the routed layout, the ECO stage clocks a register whose setup slack at
+8. Two kinds of register fall outside the builder's balance, and the spread
+   target below is held by moving them. A few registers of a gate's group lie
+   on the far side of the crossbar region from the rest; the builder hangs
+   them on leaves of the near side, and the repeaters of step 7 on those
+   leaf nets are stages that it did not balance. A new repeater whose
+   registers arrive more than 40 ps after the mean at SS is driven from the
+   net above its leaf buffer, up to two levels, where a buffer drives that
+   net. The builder also hangs a lone register on a branch net, one level
+   above the leaves; such a register more than 60 ps before the mean gets a
+   BUFx4 ahead of its clock pin, up to two. In the release 1.1 run seven
+   registers of lane 1's reduction came 60 to 76 ps after the mean behind
+   such repeaters, and one crossbar register 77 ps before it, which set the
+   spread at 152.5 ps at SS (closure record, section 13).
+9. On the routed layout, the ECO stage clocks a register whose setup slack at
    SS stays below its 20 ps margin after sizing, and whose clock arrives at
    least 20 ps before the mean, like the leaf of its own gate or root within
    40 µm whose registers arrive nearest the mean, provided that this gains

@@ -170,8 +170,132 @@ foreach inst [$block getInsts] {
 puts "Clock slew: $gates_moved gates moved to their loads"
 estimate_parasitics -placement
 
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
+# Clock spread
+#------------------------------------------------------------------------------
+# The plan holds the register arrivals of clk within 120 ps at SS (75 ps at
+# FF). Two kinds of register fall outside the tree builder's balance.
+#
+# A few registers of a gate's group lie on the far side of the crossbar
+# region from the rest, and the builder hangs them on leaves of the near
+# side; the leaf buffers are legalized out of the region. The wire-length
+# repair then puts one or two repeaters on such a leaf net, each a stage
+# that the builder did not balance. In the release 1.1 run the seven latest
+# registers, of lane 1's reduction 47 to 60 um south of their leaves, came
+# 60 to 76 ps after the mean. A new repeater whose registers arrive more
+# than balance_late after the mean is driven from the net above its leaf
+# buffer, up to two levels, as long as a buffer drives that net: a gate's
+# output is not loaded with the long wire.
+#
+# The builder hangs a lone register on a branch net of the tree, one level
+# above the leaves. In the release 1.1 run one crossbar register so came
+# 77 ps before the mean, 13 ps before any other. A register on a net that
+# also drives tree buffers, and that arrives more than spread_early before
+# the mean, gets a buffer ahead of its clock pin, up to two.
+set spread_early  60.0
+set spread_buffer BUFx4_ASAP7_75t_L
+
+proc buffer_sinks {inst} {
+  set sinks {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set cell [[$load getMaster] getName]
+      if {[regexp {^BUF} $cell]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $cell]} {
+        lappend sinks [get_pins "[$load getName]/CLK"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc is_clock_buffer {inst} {
+  if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} { return 0 }
+  return [expr {[[$inst findITerm Y] getNet] ne "NULL"}]
+}
+
+set clk_mean [mean_arrival $clk_sinks]
+set raised_repeaters 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]] || ![is_clock_buffer $inst]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [clock_root_port $input] ne "clk"} continue
+  set sinks [buffer_sinks $inst]
+  if {![llength $sinks]} continue
+  set before [mean_arrival $sinks]
+  set levels 0
+  while {$levels < 2} {
+    set mean [mean_arrival $sinks]
+    if {$mean eq {} || $mean - $clk_mean <= $balance_late} break
+    set leaf  [$input getFirstDriverInst]
+    if {![is_clock_buffer $leaf]} break
+    set upper [[$leaf findITerm A] getNet]
+    if {![is_clock_buffer [$upper getFirstDriverInst]]} break
+    set pin [$inst findITerm A]
+    $pin disconnect
+    $pin connect $upper
+    estimate_parasitics -placement
+    set input $upper
+    incr levels
+  }
+  if {$levels} {
+    puts [format "Clock spread: %s, %d registers %.1f ps late, raised %d levels, now %.1f ps" \
+      [$inst getName] [llength $sinks] [expr {$before - $clk_mean}] $levels \
+      [expr {[mean_arrival $sinks] - $clk_mean}]]
+    incr raised_repeaters
+  }
+}
+
+set clk_mean [mean_arrival $clk_sinks]
+set delayed_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![is_clock_buffer [$net getFirstDriverInst]]} continue
+  if {[clock_root_port $net] ne "clk"} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} continue
+  set name    [$inst getName]
+  set pin     [get_pins "$name/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  set before [expr {$clk_mean - $arrival}]
+  set added 0
+  while {$clk_mean - $arrival > $spread_early && $added < 2} {
+    lassign [$inst getLocation] x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $spread_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clock_spread_buffer -net_name clock_spread_net
+    estimate_parasitics -placement
+    incr added
+    set arrival [get_property $pin arrival_max_rise]
+  }
+  if {$added} {
+    puts [format "Clock spread: %s %.1f ps early, %d buffers ahead, now %.1f ps" $name $before $added \
+      [expr {$clk_mean - $arrival}]]
+    incr delayed_registers
+  }
+}
+puts [format "Clock spread: mean %.1f ps, %d repeaters raised, %d registers delayed" $clk_mean \
+  $raised_repeaters $delayed_registers]
 
 set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 

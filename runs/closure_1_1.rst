@@ -635,7 +635,7 @@ Data-pin slew
     29.2 fF of wire against 29.6 fF before.
 
 The stage changes accordingly (``flow/eco.tcl``; specification, section
-10.5, step 8):
+10.5, step 9):
 
 * After sizing, a register whose setup slack at SS is still below the 20 ps
   margin and whose clock arrives at least ``ECO_EARLY_CAPTURE`` (20 ps)
