@@ -114,6 +114,7 @@ ECO_PORT_SKEW        = 35
 ECO_PORT_MOVES       = 24
 ECO_EARLY_CAPTURE    = 20
 ECO_SI_DELAY_CELL    = HB4xp67_ASAP7_75t_L
+ECO_REROUTE_FILE     = $(CURDIR)/flow/eco_reroute_nets.txt
 STAGE_TIME           = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.'
 
 eco:
@@ -131,9 +132,16 @@ eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-final
 
 # Names are made unique before the final report, since the netlist that it
-# writes is read by Yosys in sign-off (flow/unique_names.tcl).
+# writes is read by Yosys in sign-off (flow/unique_names.tcl). The routed
+# database is then routed again with the boxes of ECO_REROUTE_FILE kept out,
+# where sign-off's routing check found a wire too close to another shape
+# that the router had passed (flow/eco_reroute.tcl); an empty list leaves
+# it as it is.
 eco-final:
 	UNIQUE_DB=$(ECO_RESULTS)/6_1_fill.odb $(STAGE_TIME) env $(OPENROAD) flow/unique_names.tcl 2>&1 | tee $(ECO_LOGS)/6_0_unique_names.log
+	FLOW_VARS=$(FLOW_VARS) REROUTE_DB=$(ECO_RESULTS)/6_1_fill.odb REROUTE_LIST=$(ECO_REROUTE_FILE) \
+	REROUTE_REPORTS=$(ECO_REPORTS) $(STAGE_TIME) env $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/6_0_eco_reroute.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 #------------------------------------------------------------------------------
