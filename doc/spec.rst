@@ -437,6 +437,12 @@ comes in from bumps on a 50 µm pitch for each rail, and each bump feeds M9 at
 several points on the straps beneath it, because a single feed point per bump
 gives about 5% drop.
 
+Where sign-off's routing check, which reads the layout back, finds a signal
+wire too close to a supply via that the detailed router's own check passed,
+the ECO stage routes the layout again from its guides with that spot kept
+out on the wire's layer (``flow/eco_reroute.tcl``, listed in
+``flow/eco_reroute_nets.txt`` with the reason).
+
 10.5 Clock distribution
 -----------------------
 
