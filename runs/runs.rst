@@ -66,6 +66,11 @@ ECO trial 1          c391129   eco       -3.6     n/r     not read   n/a        
 ECO trial 3          c391129   signoff   +7.6     0       -7.0       0          0           not run   151.3     4c2de3f on attempt 9, SI hold
 ECO trial 4          c391129   signoff   +4.8     0       +8.7       0          0           1,895     152.5     1d47844 on attempt 9, PASS
 release 1.1 run      c391129   signoff   +4.8     0       +8.7       0          0           1,895     152.5     013365c, PASS, release_1_1.rst
+spread trial tree    c391129   cts       -2.2     -0.022  +3.1       n/a        n/a         not run   106.4     86820be on release 1.1 placement
+spread trial route   c391129   grt       -12.3    -0.21   +4.0       0          n/a         not run   not run   as above
+spread trial routed  c391129   route     -17.4    -0.28   -8.9       0          0           not run   115.8     before the ECO stage
+spread trial ECO     c391129   signoff   +5.4     0       +7.5       0          1           not run   116.2     SIGNOFF FAIL, routing 1 marker
+spread trial reroute c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, candidate 1.1.1
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -75,5 +80,6 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
 tree trials and the closure attempts), ``release_1_0.rst`` and ``release_1_1.rst`` (the
 release runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
-of release 1.1), ``floorplan_record.rst`` (bank route
+of release 1.1, and the clock-spread trial of candidate 1.1.1 in section 13),
+``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -29,6 +29,14 @@ the release in [runs/release_1_1.rst](runs/release_1_1.rst).
   script passed, so it exited 0;
   `signoff run --release` beside the lock read **SIGNOFF PASS**;
   `signoff/pending` is empty (runs/release_1_1.rst).
+* **Candidate 1.1.1, commit ef284ac,** is release 1.1 with the clock spread within the plan
+  (specification, section 10.5, step 8) and a second ECO route that keeps
+  one spot clear, which sign-off's routing check found in its trial
+  (section 10.4). Its trial, from the tree stage on release 1.1's
+  placement, read **SIGNOFF PASS** with every own script passing, and its
+  views and record are committed (runs/closure_1_1.rst, section 13). Its
+  clean release run and `--release` have not been made. The views in
+  `views/` are the candidate's; release 1.1's are those of 013365c.
 * Release 1.0 (commit 3ae55bf) stays buildable from its commit. Its own
   bank-route check fails (205.6 um against 165 um, runs/release_1_0.rst).
 
@@ -37,26 +45,27 @@ the release in [runs/release_1_1.rst](runs/release_1_1.rst).
 Each figure is from the routed database after the ECO stage, as judged by
 the run's own `signoff` run and the project's scripts. Release 1.0's
 column is its release run (closure attempt 5); release 1.1's is its
-release run (runs/release_1_1.rst).
+release run (runs/release_1_1.rst); the candidate's is its trial run
+(runs/closure_1_1.rst, section 13), not yet a release run.
 
-| Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Source |
-|---|---|---|---|---|
-| Setup at SS, func | at least 0 ps | +7.5 ps | +4.8 ps | signoff `slack` |
-| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.7 ps at FF | signoff `slack` |
-| Data-pin slew | 320 ps | within | 305.8 ps (FF) | signoff `electrical` |
-| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 34.2 ps | signoff `clocks` |
-| Clock-pin slew | 60 ps at TT | 50.5 ps | 45.8 ps | signoff `clocks` |
-| Clock spread at SS / FF | 120 / 75 ps (plan) | **138.1 / 81.1 ps** | **152.5 / 93.6 ps** | `scripts/clock_report.tcl` |
-| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 152.1 um, every bank within | `scripts/bank_routes.tcl` |
-| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
-| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | bench `+test=workload` |
-| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,399 | signoff `size`, `placement` |
-| SLVT share | at most 32% of cells | 6.1% | 7.0% | `scripts/slvt_share.tcl` |
-| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
-| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | signoff `power` |
-| DRC, LVS | clean | 0, pass | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
-| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | runs/views.rst |
+| Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Candidate 1.1.1 (ef284ac), trial | Source |
+|---|---|---|---|---|---|
+| Setup at SS, func | at least 0 ps | +7.5 ps | +4.8 ps | +6.2 ps | signoff `slack` |
+| Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.7 ps at FF | +7.5 ps at FF | signoff `slack` |
+| Data-pin slew | 320 ps | within | 305.8 ps (FF) | 285.7 ps (FF) | signoff `electrical` |
+| Port skew | 44.45 ps (5% of the period) | 34.5 ps | 34.2 ps | 33.2 ps | signoff `clocks` |
+| Clock-pin slew | 60 ps at TT | 50.5 ps | 45.8 ps | 44.1 ps | signoff `clocks` |
+| Clock spread at SS / FF | 120 / 75 ps (plan) | **138.1 / 81.1 ps** | **152.5 / 93.6 ps** | 116.2 / 68.2 ps | `scripts/clock_report.tcl` |
+| Bank route to the crossbar | 165 um | **205.6 um**, banks 0, 8, 12 over | 152.1 um, every bank within | 150.8 um (bank 8) | `scripts/bank_routes.tcl` |
+| Latency, every bank | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | bench `+test=latency,pair` |
+| Sustained rate | at least 1.6 clusters per cycle | 1.794 (model 1.802) | 1.794 | 1.794 | bench `+test=workload` |
+| Cell count | about 50,000 | 51,705 synthesized, 54,971 routed | 51,705, 55,399 | 51,705, 55,471 | signoff `size`, `placement` |
+| SLVT share | at most 32% of cells | 6.1% | 7.0% | 7.0% | `scripts/slvt_share.tcl` |
+| Static IR drop | 3% (21 mV) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | 12.9 mV (1.84%) | signoff `ir` |
+| Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
+| DRC, LVS | clean | 0, pass | 0, pass; routing 0 violations | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
+| Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff `mutants` |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance (`make views-compare`) | runs/views.rst |
 
 ## Closed and open
 
@@ -69,10 +78,13 @@ sign-off's within 0.1 ps; its views, pin order, integration notes
 
 Open:
 
-* Clock spread above the plan (120 ps at SS, 75 ps at FF): 152.5 ps and
-  93.6 ps in release 1.1. It rests on eight registers, seven of them behind
-  wire-length repeaters on gated leaves; without them 113.0 ps
-  (runs/closure_1_1.rst, section 12). No sign-off check fails on it.
+* Clock spread above the plan (120 ps at SS, 75 ps at FF) in release 1.1:
+  152.5 ps and 93.6 ps, from eight registers outside the tree builder's
+  balance. Candidate 1.1.1 (ef284ac) moves them after the tree and read
+  116.2 ps and 68.2 ps in its trial (runs/closure_1_1.rst, section 13).
+  Its clean `make signoff NUM_CORES=8` and `signoff run --release` are
+  the next step; until then release 1.1 stays 013365c. No sign-off check
+  fails on the spread.
 * Release 1.0's bank routes (205.6 um): that floorplan is no longer the
   default and is not repaired.
 
@@ -88,13 +100,14 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan target check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow/` |
-| `make eco` | the ECO stage on the routed database: timing, slew and port-skew repair, detailed routing from the guides, extraction and timing one corner a session, then the final report and GDS of the flow variant `eco` |
+| `make eco` | the ECO stage on the routed database: timing, slew and port-skew repair, detailed routing from the guides, extraction and timing one corner a session, a second detailed route with the spots of `flow/eco_reroute_nets.txt` kept out, then the final report and GDS of the flow variant `eco` |
 | `make views`, `make views-compare`, `make views-sdc-readback` | hand-off views under `build/views/`, each timing model timed against the block, the stand-alone SDC read back |
 | `make signoff` | clean rebuild to GDS, the ECO stage, the views, then `signoff run signoff/occ.toml` and the project's own scripts |
 | `make signoff-checks` | the same checks on the layout in `RESULTS`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make cells` | cell count by unit of the synthesized RTL |
 
 `build/` is not part of the repository; every result is rebuilt from the
-committed files. `make signoff NUM_CORES=8` takes about 3 h 45 min, 72
-minutes of it in the ECO stage, with up to 31.5 GiB in one process
-(release 1.1's release run, runs/release_1_1.rst, section 3).
+committed files. `make signoff NUM_CORES=8` took 3 h 45 min for release
+1.1, 72 minutes of it in the ECO stage, with up to 31.5 GiB in one process
+(runs/release_1_1.rst, section 3); candidate 1.1.1's second route adds
+about 55 minutes at 25.5 GiB (its trial).
