@@ -70,7 +70,7 @@ spread trial tree    c391129   cts       -2.2     -0.022  +3.1       n/a        
 spread trial route   c391129   grt       -12.3    -0.21   +4.0       0          n/a         not run   not run   as above
 spread trial routed  c391129   route     -17.4    -0.28   -8.9       0          0           not run   115.8     before the ECO stage
 spread trial ECO     c391129   signoff   +5.4     0       +7.5       0          1           not run   116.2     SIGNOFF FAIL, routing 1 marker
-spread trial reroute c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, candidate 1.1.1
+spread trial final   c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, candidate 1.1.1
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
