@@ -15,14 +15,16 @@ registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
 The measured figures in these notes come from the routed database of
-release 1.1 (commit 013365c), built by its release run, a clean ``make
+release 1.1.1 (commit ef284ac), built by its release run, a clean ``make
 signoff NUM_CORES=8`` with the packed floorplan of the specification,
-section 10.2 (release record of 1.1). Its sign-off read SIGNOFF PASS, with
-4.8 ps of setup slack at SS and 8.7 ps of hold slack at FF, and its views
-and pin order are committed. The generated tables name the run in their
-own text, and every other figure from it is marked "release 1.1". The
-notes of release 1.0 (commit 3ae55bf) are those of its commit. Section 11
-lists what changes for the chip from release 1.0.
+section 10.2, and the clock tree of section 10.5 (release record of
+1.1.1). Its sign-off read SIGNOFF PASS, with 6.2 ps of setup slack at SS
+and 7.5 ps of hold slack at FF, and its views and pin order are committed.
+The generated tables name the run in their own text, and every other
+figure from it is marked "release 1.1.1". The notes of release 1.0 (commit
+3ae55bf) and release 1.1 (commit 013365c) are those of their commits.
+Section 11 lists what changes for the chip from release 1.0 and from
+release 1.1.
 
 1 Outline and placement
 =======================
@@ -60,7 +62,7 @@ The reserved stripes run over the whole height of the block, so a flip about
 the x axis leaves them in place. They are not symmetric about the centre line
 of the block. The first stripe starts 5.056 µm from the west edge and the last
 ends 5.858 µm from the east edge, so a flip about the y axis moves every
-stripe 0.802 µm east (section 6, release 1.1). That is 12.5 M7 pitches,
+stripe 0.802 µm east (section 6, release 1.1.1). That is 12.5 M7 pitches,
 so the stripes of a flipped copy lie neither on those of an unflipped copy
 nor on the same tracks. The copies of a column that carry the same
 vertical top-level buses must therefore keep one orientation about the y
@@ -109,7 +111,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-148.0 ps between SS and FF (release 1.1), so a tree balanced at one
+148.3 ps between SS and FF (release 1.1.1), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -206,12 +208,12 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +8.7 ps (release 1.1),
-from an issue register to the scan input of the next register of its chain;
-the hold of the paths into the SRAM pins rests on the typical-only SRAM view
-(section 9). The ECO stage repairs hold to a 10 ps margin on the block's
-own extraction, and sign-off reads 8.7 ps, which is the margin left for the
-difference of flat timing. The timing models hold no path inside
+block timed alone. The block's own worst hold at FF is +7.5 ps (release 1.1.1),
+from an issue register to a write data pin of data bank 3; the hold of the
+paths into the SRAM pins rests on the typical-only SRAM view (section 9).
+The ECO stage repairs hold to a 10 ps margin on the block's own extraction,
+and sign-off reads 7.5 ps, which is the margin left for the difference of
+flat timing. The timing models hold no path inside
 the block, so the chip must time the eight copies flat at FF, from the
 block's netlist and its parasitics, to see hold inside them.
 
@@ -260,19 +262,19 @@ In a hierarchy the drops of the levels add, so the 3% bound of each rail
 (21 mV at 0.70 V) is divided between the block and the chip. Sign-off measures
 the block's own static drop with ideal supplies at the feed points, at the
 power of the workload run at TT, which includes the stated macro powers. The
-next table gives the drop of release 1.1 and of run6 after ECO round 2, which had
+next table gives the drop of release 1.1.1 and of run6 after ECO round 2, which had
 the M5 and M6 straps on a 5.4 µm pitch.
 
 =====  ==========  ==============================  ================  ==================
 Rail   Bound       Block's drop,                   Block's drop,     Left to the chip,
-                   release 1.1                     run6 ECO round 2  release 1.1
+                   release 1.1.1                   run6 ECO round 2  release 1.1.1
 =====  ==========  ==============================  ================  ==================
 VDD    3%, 21 mV   1.21%, 8.5 mV                   1.70%, 11.9 mV    1.79%, 12.5 mV
 VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 mV
 =====  ==========  ==============================  ================  ==================
 
 The chip's bumps and grid down to the feed points of each copy may drop at
-most the bound less the block's drop in this table. The power of release 1.1
+most the bound less the block's drop in this table. The power of release 1.1.1
 on the workload was 82.1 mW at TT, against about 128 mW with every macro
 clocked every cycle (section 9), so the drop at full rate is larger than in
 the table. The own estimate at full rate reads 19.5 mV on VSS and 16.2 mV on
@@ -320,7 +322,7 @@ Total                                                         about 128 mW
 =======================================  ===================  =============
 
 Eight copies therefore take about 1.0 W at full rate. On the workload,
-release 1.1 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
+release 1.1.1 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
 0.66 W for eight copies.
 
 The figures that rest on the typical-only SRAM views are estimates. They are
@@ -365,16 +367,21 @@ chains traced in the database, or when a table would be empty. Figures
 quoted in the text of these notes and marked with their run are then
 replaced by hand, as is the final drop of section 7.3.
 
-11 Changes from release 1.0
-===========================
+11 Changes from release 1.0 and release 1.1
+===========================================
 
-Release 1.1 changes the floorplan and nothing else of what the
+Release 1.1 changed the floorplan and nothing else of what the
 chip sees: the RTL, the ports, the outline, the supply pins, the reserved M7
-stripes and the constraints are those of release 1.0. A chip that placed
-release 1.0 must take the new abstract, timing models, netlist and
+stripes and the constraints are those of release 1.0. Release 1.1.1 keeps
+the floorplan, placement and pins of release 1.1 and changes its clock tree
+(specification, section 10.5, step 8) and the last route of its ECO stage
+(section 10.4), so its wires, abstract obstructions, timing models,
+netlist and parasitics differ from those of 1.1. A chip that placed
+release 1.0 or 1.1 must take the new abstract, timing models, netlist and
 parasitics together, and check the three changes below. The release 1.0
 figures are those of its release run (closure attempt 5, which repeated
-attempt 4); the new ones are those of release 1.1's release run.
+attempt 4), the release 1.1 figures those of its release run, and the new
+ones those of release 1.1.1's release run.
 
 11.1 Pin positions
 ------------------
@@ -389,7 +396,7 @@ table, as x in µm from the west edge of the block, from the pin order of
 each run.
 
 =====================  ======  ====  ===================  ===================
-Interface              Edge    Pins  Release 1.0          Release 1.1
+Interface              Edge    Pins  Release 1.0          Release 1.1, 1.1.1
 =====================  ======  ====  ===================  ===================
 Fill slice 0           north   64    21.804 to 29.676     43.020 to 50.892
 Fill control           north   30    50.748 to 65.724     88.476 to 90.924
@@ -408,7 +415,9 @@ Fill slice j is ``fill_data[64*j+63:64*j]``; the fill control pins are
 The north-edge pins now span 160.3 µm instead of 202.8 µm, and the 94 pins
 of the fill control and fill slice 1 lie within 7.9 µm, at a mean pitch of
 0.085 µm and at least 0.048 µm on M5. The top-level fill bus of each copy
-must be routed again to the new spans.
+must be routed again to the new spans. Release 1.1.1's pins are those of
+release 1.1: the pin sections of the two abstracts are the same text, and
+so is the pin order.
 
 11.2 Abstract
 -------------
@@ -417,8 +426,9 @@ The outline, the ``CLASS``, ``SYMMETRY``, the 602 pins (600 signal pins and
 the two supplies) with their layers, and the obstructions of M1 to M6, M8
 and M9 are unchanged. The M7 obstructions, which are drawn from the block's
 own M7 wires and leave the reserved stripes open, grow from 190 to 771
-rectangles: the packed floorplan routes more of its long nets on M7 between
-the stripes. The chip's own M7 wires over the block must therefore keep to
+rectangles in release 1.1 and to 804 in release 1.1.1: the packed
+floorplan routes more of its long nets on M7 between the stripes, and the
+route of 1.1.1 differs from that of 1.1. The chip's own M7 wires over the block must therefore keep to
 the reserved stripes, which the abstract leaves open as before.
 
 11.3 Insertion delays
@@ -426,24 +436,29 @@ the reserved stripes, which the abstract leaves open as before.
 
 The tree of the packed floorplan is longer, so the clock of the registers
 arrives later, as the next table gives, in ps at the mean over the sinks
-(section 2 gives the minimum and maximum).
+(section 2 gives the minimum and maximum). The last column is the change
+from release 1.0 to release 1.1.1.
 
-=============  =========  ======  ===========  ==============  ======
-Clock          Sinks      Corner  Release 1.0  Release 1.1     Change
-=============  =========  ======  ===========  ==============  ======
-``clk``        registers  SS      321.6        373.0           +51.4
-``clk``        registers  TT      239.1        278.5           +39.4
-``clk``        registers  FF      192.6        225.0           +32.4
-``clk``        macros     SS      317.7        338.1           +20.4
-``clk``        macros     TT      236.8        250.9           +14.1
-``clk``        macros     FF      191.2        201.3           +10.1
-``reg_clk``    registers  SS      130.4        122.8           -7.6
-``reg_clk``    registers  TT      94.9         90.6            -4.3
-``reg_clk``    registers  FF      74.7         72.2            -2.5
-=============  =========  ======  ===========  ==============  ======
+=============  =========  ======  ===========  ===========  =============  ======
+Clock          Sinks      Corner  Release 1.0  Release 1.1  Release 1.1.1  Change
+=============  =========  ======  ===========  ===========  =============  ======
+``clk``        registers  SS      321.6        373.0        372.2          +50.6
+``clk``        registers  TT      239.1        278.5        277.5          +38.4
+``clk``        registers  FF      192.6        225.0        223.9          +31.3
+``clk``        macros     SS      317.7        338.1        337.6          +19.9
+``clk``        macros     TT      236.8        250.9        250.2          +13.4
+``clk``        macros     FF      191.2        201.3        200.5          +9.3
+``reg_clk``    registers  SS      130.4        122.8        123.0          -7.4
+``reg_clk``    registers  TT      94.9         90.6         90.7           -4.2
+``reg_clk``    registers  FF      74.7         72.2         72.3           -2.4
+=============  =========  ======  ===========  ===========  =============  ======
 
 A chip tree balanced to release 1.0 must reach the ``clk`` pin of each copy
-51.4 ps earlier at SS and 32.4 ps earlier at FF than before, so that the
+50.6 ps earlier at SS and 31.3 ps earlier at FF than before, so that the
 block's registers are clocked with the chip's; the port budgets of section 4
-count from these means. The timing models carry the new figures in their
+count from these means. From release 1.1 the means move by at most 1.1 ps,
+within which a chip tree balanced to 1.1 may stay. The spread of the
+``clk`` registers narrows: their latest arrival falls from 444.6 to
+417.6 ps at SS and from 267.9 to 250.7 ps at FF, and their earliest rises
+from 303.4 to 308.9 ps at SS. The timing models carry the new figures in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
