@@ -4,15 +4,16 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-release 1.1 (commit 013365c). They were first written from the ECO stage's
-trial 4 on closure attempt 9's database (runs/closure_1_1.rst, section 12)
-and committed in c96c0bd; both clean runs of 013365c
-(runs/release_1_1.rst) wrote them again, and their abstract, three models
-and pin order equal the committed files byte for byte. Release 1.0's views
-are those of its commit, 3ae55bf. The tables of section 3 come from ``make
-views-compare`` on the release run's database, which writes every compared
-figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them
-into ``runs/views_tables.rst``, which equals the file written from trial 4::
+release 1.1.1 (commit ef284ac). They were first written from the
+clock-spread trial (runs/closure_1_1.rst, section 13) and committed in
+ef284ac; the clean run of ef284ac (runs/release_1_1_1.rst) wrote them
+again, and its abstract, three models and pin order equal the committed
+files byte for byte. The views of release 1.0 and release 1.1 are those of
+their commits, 3ae55bf and 013365c. The tables of section 3 come from
+``make views-compare`` on the release run's database, which writes every
+compared figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py``
+wrote them into ``runs/views_tables.rst``, which equals the file written
+from the trial::
 
     make views-compare NUM_CORES=4 RESULTS=build/flow/results/asap7/occ/eco
     python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
@@ -59,8 +60,8 @@ obstructions, so a stock abstract blocked exactly the tracks kept for the
 chip's buses, and ``-bloat_occupied_layers`` blocked all of M7.
 ``flow/views_abstract.tcl`` removes the stripes in its own session, blocks
 the implants and M1 to M6 over the whole outline, and writes M7 to M9 as
-drawn (``-bloat_factor 0``). The abstract then holds 771 M7 obstructions
-(190 in release 1.0), the straps and the block's own wires, none of them in
+drawn (``-bloat_factor 0``). The abstract then holds 804 M7 obstructions
+(771 in release 1.1, 190 in release 1.0), the straps and the block's own wires, none of them in
 a stripe. The script
 fails when one is: kept in a trial, the stripes gave::
 
@@ -77,7 +78,7 @@ orientation about the y axis.
 Each model is written in an OpenROAD session of its own, with only that
 corner's Liberty (typical for the SRAMs), its own extraction, and a copy of
 ``func.sdc`` without ``set_driving_cell``. The clock-to-output of
-``cin_ready`` is 532.8 ps at SS and 306.0 ps at FF in the models, so no
+``cin_ready`` is 526.5 ps at SS and 301.0 ps at FF in the models, so no
 corner took another's. No path from an input or to an output
 passes through an SRAM, so the typical-only SRAM views enter no arc.
 ``write_timing_model`` gives the two timing groups of ``rst_n``, one for
@@ -89,7 +90,7 @@ pin's timing groups, and two runs gave the same file.
 will, with 5 fF on every output, and the block at the same corner, both
 from the clock edge at the port with no driving cell, no uncertainty and
 zero port delays. Setup, hold and latency agree within 0.002 ps on all 1,178
-figures at each corner (release 1.1). A model with the driving cell left in
+figures at each corner (release 1.1.1). A model with the driving cell left in
 failed the comparison on 829 figures at TT (up to 8 ps on input setup and
 5 ps on latency), and the SS model judged at FF failed on 1,104 (both in
 the first trial).
@@ -122,12 +123,12 @@ figures, beside sign-off's of the same database (``slack`` items), in ps.
 Mode and corner    ``occ_*.sdc``      Sign-off
                    setup / hold       setup / hold
 =================  =================  ===============
-func, SS           +4.84 / +17.61     +4.85 / +17.21
-func, TT           +112.53 / +11.92   +112.36 / +12.09
-func, FF           +166.03 / +8.66    +166.16 / +8.66
-shift, SS          +735.48 / +21.06   +317.98 / +17.21
-shift, TT          +786.03 / +8.29    +485.54 / +12.09
-shift, FF          +812.91 / +1.77    +580.90 / +8.66
+func, SS           +6.17 / +21.19     +6.17 / +21.19
+func, TT           +120.90 / +13.96   +120.96 / +13.96
+func, FF           +171.84 / +7.45    +172.20 / +7.45
+shift, SS          +734.60 / +19.00   +292.77 / +21.19
+shift, TT          +785.40 / +6.79    +464.44 / +13.96
+shift, FF          +812.50 / +0.43    +561.84 / +7.45
 =================  =================  ===============
 
 In func the figures agree within 0.4 ps, because one reference register
@@ -136,12 +137,13 @@ shift, setup reads better from the copy because the kit's clock-gate
 Liberty has a ``when`` condition on its CLK to GCLK arc, so ``scan_en`` at
 1 stops the clock in the gates and the gated registers have no shift
 paths; sign-off uses clock-gate views without that condition. Shift hold,
-however, reads worse from the copy at TT and FF (+1.77 against +8.66 ps at
-FF), where release 1.0's copy read better (+8.73 against +8.20 ps). The
+however, reads worse from the copy at SS, TT and FF (+0.43 against
++7.45 ps at FF; release 1.1's copy read +1.77 against +8.66 ps), where
+release 1.0's copy read better (+8.73 against +8.20 ps). The
 copy's worst shift hold at FF runs from ``cin_valid[0]`` to
 ``u_input.count[0]``: its input delay counts from the copy's one reference
-register, clocked at 197.3 ps at FF, while the capturing register is
-clocked at 235.3 ps, so the copy reads that input's hold from an earlier
+register, clocked at 193.7 ps at FF, while the capturing register is
+clocked at 232.8 ps, so the copy reads that input's hold from an earlier
 reference than sign-off, which picks one at each corner. The copy is
 therefore pessimistic there, and both figures are positive. A chip team that times shift mode from the copy should use
 the same clock-gate views as its own sign-off.
@@ -149,12 +151,13 @@ the same clock-gate views as its own sign-off.
 5. Run time
 -----------
 
-On trial 4's database, with no other run on the machine, ``make views``
-took 6 min 23 s at 8 threads with a largest resident set of 3.29 GiB. In
-the release run it took 5 min 16 s at 8 threads (8 min 8 s in the first
-run, beside the release run), and ``make views-sdc-readback`` about two
-minutes for the two modes. In release 1.0's run ``make
-views`` took 5.3 minutes (runs/release_1_0.rst).
+In release 1.1.1's release run ``make views`` took about 5 min 30 s at
+8 threads (from the times of the ECO stage's GDS, 04:10:35, and of the
+last view written, 04:16:02), and ``make views-sdc-readback`` about two
+minutes for the two modes. On trial 4's database of release 1.1, with no
+other run on the machine, it took 6 min 23 s with a largest resident set
+of 3.29 GiB, and 5 min 16 s in release 1.1's release run; in release
+1.0's run it took 5.3 minutes (runs/release_1_0.rst).
 
 6. Open items
 -------------
@@ -162,13 +165,13 @@ views`` took 5.3 minutes (runs/release_1_0.rst).
 The models carry no on-chip-variation derates. ``write_timing_model`` times
 the block without them, so each model gives the nominal figures. The last
 table of section 3 gives how far the models read better than the signed-off
-block over all ports, with the port where they do so most: 32.5 ps of
-input setup, 29.0 ps of input hold, 17.8 ps of latest and 55.5 ps of
-earliest clock-to-output at SS (release 1.1). The clock-to-output also has one
+block over all ports, with the port where they do so most: 32.1 ps of
+input setup, 28.7 ps of input hold, 17.8 ps of latest and 55.2 ps of
+earliest clock-to-output at SS (release 1.1.1). The clock-to-output also has one
 table for early and late, and carries the wire from each output buffer to
 its port as pin capacitance, so even against the nominal block it reads up
-to 13.9 ps late for the latest and 27.6 ps late for the earliest at SS
-(6.5 and 14.8 ps at FF). The chip must allow for these figures on its paths
+to 13.9 ps late for the latest and 27.5 ps late for the earliest at SS
+(6.5 and 14.7 ps at FF, from ``compared_CORNER.tsv``). The chip must allow for these figures on its paths
 to and from the block, or hold at the block's outputs will look better than
 it is.
 
