@@ -41,7 +41,9 @@ of release 1.1. Its three whole runs, closure attempts 6, 7 and 9, each
 missed sign-off; the ECO stage's trial 4 on attempt 9's routed database
 (runs/closure_1_1.rst, section 12) read SIGNOFF PASS. The status of R16 to
 R20 gives what the release run of release 1.1 read (the clean ``make
-signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
+signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst) and what
+the release run of release 1.1.1 read (the same of commit ef284ac,
+runs/release_1_1_1.rst), which changes the clock tree and the routes.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +235,8 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
        floorplan record, section 7), but attempt 9 missed setup at SS by
        4.0 ps. Closed in the release 1.1 run: the check passes at
        152.1 µm (bank 0), with SIGNOFF PASS (floorplan record, section
-       8).
+       8). Release 1.1.1 run: passes at 150.8 µm (bank 8), with SIGNOFF
+       PASS (floorplan record, section 9).
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -258,6 +261,8 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
        section 7; closure record, section 8). The release 1.1 run keeps
        that placement: slot registers at (125.272, 88.950) µm, 2.1 µm from
        the centroid, and 152.1 µm at most (floorplan record, section 8).
+       The release 1.1.1 run keeps it: slot registers at (125.273,
+       88.953) µm and 150.8 µm at most (floorplan record, section 9).
    * - R18
      - medium
      - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
@@ -271,6 +276,7 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
      - release 1.1 run: sign-off 12.9 mV (1.84%) on VSS and 8.5 mV
        (1.21%) on VDD on the workload, within 21 mV; the own estimate at
        the floorplan 19.5 mV on VSS and 16.2 mV on VDD, within 21 mV.
+       Release 1.1.1 run: the same four figures.
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -280,7 +286,7 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
        of the supply changes little between the two voltages.
      - ``signoff`` ir
      - release 1.1 run: sign-off ``ir`` passes (2 of 2), 12.9 mV
-       (1.84%).
+       (1.84%). Release 1.1.1 run: the same.
    * - R20
      - low
      - The last reduction cycle holds two compare levels and the depth
@@ -302,8 +308,12 @@ signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst).
        of those scan inputs (as trial 4): ``scripts/reduction_slack.tcl``
        read at SS with the run's extraction first stage +4.8 ps (the
        design's worst), second stage +20.0 ps, verdict write +15.7 ps and
-       bank read +45.3 ps, with SIGNOFF PASS. Release 1.0 (3ae55bf) meets
-       it (+7.5 ps worst, on a port path).
+       bank read +45.3 ps, with SIGNOFF PASS. Release 1.1.1 run, with the
+       new tree: first stage +11.7 ps, second stage +22.4 ps, verdict write
+       +10.0 ps and bank read +23.3 ps, with SIGNOFF PASS; the design's
+       worst, +6.2 ps, runs from a second-stage register of lane 1 to
+       ``u_regs.cull_pending[1]``. Release 1.0 (3ae55bf) meets it (+7.5 ps
+       worst, on a port path).
    * - Mutant 18
      - low
      - With 11 clusters queued, a new lane-0 cluster compared with position 10

@@ -251,3 +251,41 @@ Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Attempt 9 (um)
 
 Every bank is within the bound, the longest net being 152.1 um (bank 0);
 the reroute moved no net by more than 0.6 um from attempt 9.
+
+9. Release 1.1.1
+----------------
+
+Release 1.1.1 (commit ef284ac) keeps release 1.1's placement, with the
+slot registers' centre at (125.273, 88.953) um (the legalization after
+the tree moves cells by a few sites), and changes the clock tree
+(specification, section 10.5, step 8) and, from it on, every route
+(runs/closure_1_1.rst, section 13). Its release run
+(runs/release_1_1_1.rst) read SIGNOFF PASS, and ``scripts/bank_routes.tcl``
+on its database, at the 165 um bound, gave the next table, the same line
+for line as on the clock-spread trial's database:
+
+====  ==  ==  ==============  =============  =======  ===================
+Bank  qx  qy  Mean net (um)   Longest (um)   Verdict  Release 1.1 (um)
+====  ==  ==  ==============  =============  =======  ===================
+0     0   0   125.2           145.9          within   152.1
+1     1   0   68.0            102.7          within   103.5
+2     2   0   55.6            90.8           within   91.2
+3     3   0   70.9            109.8          within   109.3
+4     0   1   107.3           130.6          within   126.1
+5     1   1   64.0            111.1          within   113.1
+6     2   1   56.4            90.0           within   90.0
+7     3   1   81.3            120.4          within   120.8
+8     0   2   124.7           150.8          within   147.8
+9     1   2   68.9            116.2          within   120.9
+10    2   2   60.6            91.8           within   92.3
+11    3   2   74.6            121.8          within   120.2
+12    0   3   107.0           133.8          within   133.8
+13    1   3   65.6            107.3          within   107.8
+14    2   3   61.3            94.8           within   94.2
+15    3   3   84.7            130.4          within   130.2
+====  ==  ==  ==============  =============  =======  ===================
+
+Every bank is within the bound, the longest net being 150.8 um (bank 8).
+The longest nets moved by up to 6.2 um from release 1.1 (bank 0, from
+152.1 to 145.9 um), as the tree's new buffers and the new route took other
+tracks; the placement of the banks and the slot registers did not change.
