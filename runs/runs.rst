@@ -71,6 +71,7 @@ spread trial route   c391129   grt       -12.3    -0.21   +4.0       0          
 spread trial routed  c391129   route     -17.4    -0.28   -8.9       0          0           not run   115.8     before the ECO stage
 spread trial ECO     c391129   signoff   +5.4     0       +7.5       0          1           not run   116.2     SIGNOFF FAIL, routing 1 marker
 spread trial final   c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, candidate 1.1.1
+release 1.1.1 run    c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, release 1.1.1
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -78,8 +79,8 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 (clock tree and global route), ``first_signoff.rst`` (first full run),
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
-tree trials and the closure attempts), ``release_1_0.rst`` and ``release_1_1.rst`` (the
-release runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+tree trials and the closure attempts), ``release_1_0.rst``, ``release_1_1.rst`` and
+``release_1_1_1.rst`` (the release runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
 of release 1.1, and the clock-spread trial of candidate 1.1.1 in section 13),
 ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -12,43 +12,40 @@ eight copies, one per geometry engine.
 
 <img src="runs/occ_routed.png" alt="Routed occ" width="420">
 
-The picture is the routed block of release 1.1 (commit 013365c, its
+The picture is the routed block of release 1.1.1 (commit ef284ac, its
 release run), drawn by `scripts/layout_image.tcl` with `SHOW_ROUTING=1`.
 Release 1.0's floorplan is `runs/occ_release_1_0_routed.png`.
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [pin order](doc/pin_order.rst),
 [design review](doc/design_review.rst); run records in [runs/](runs/),
-the release in [runs/release_1_1.rst](runs/release_1_1.rst).
+the release in [runs/release_1_1_1.rst](runs/release_1_1_1.rst).
 
 ## Status
 
-* **Release 1.1 is commit 013365c**, the block to hand off, with the packed
-  floorplan of the specification, section 10.2. One clean, unattended
-  `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and every own
-  script passed, so it exited 0;
-  `signoff run --release` beside the lock read **SIGNOFF PASS**;
-  `signoff/pending` is empty (runs/release_1_1.rst).
-* **Candidate 1.1.1, commit ef284ac,** is release 1.1 with the clock spread within the plan
-  (specification, section 10.5, step 8) and a second ECO route that keeps
-  one spot clear, which sign-off's routing check found in its trial
-  (section 10.4). Its trial, from the tree stage on release 1.1's
-  placement, read **SIGNOFF PASS** with every own script passing, and its
-  views and record are committed (runs/closure_1_1.rst, section 13). Its
-  clean release run and `--release` have not been made. The views in
-  `views/` are the candidate's; release 1.1's are those of 013365c.
-* Release 1.0 (commit 3ae55bf) stays buildable from its commit. Its own
-  bank-route check fails (205.6 um against 165 um, runs/release_1_0.rst).
+* **Release 1.1.1 is commit ef284ac**, the block to hand off: the packed
+  floorplan of the specification, section 10.2, with the clock spread
+  within the plan (section 10.5, step 8) and an ECO stage that ends with a
+  second route keeping one listed spot clear (section 10.4). One clean,
+  unattended `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and
+  every own script passed, so it exited 0; `signoff run --release` beside
+  the lock read **SIGNOFF PASS**; `signoff/pending` is empty
+  (runs/release_1_1_1.rst). The views in `views/` are its own.
+* Release 1.1 (commit 013365c) met every sign-off check with the spread
+  above the plan (runs/release_1_1.rst). Release 1.0 (commit 3ae55bf)
+  stays buildable from its commit; its own bank-route check fails
+  (205.6 um against 165 um, runs/release_1_0.rst).
 
 ## Targets and results
 
-Each figure is from the routed database after the ECO stage, as judged by
-the run's own `signoff` run and the project's scripts. Release 1.0's
-column is its release run (closure attempt 5); release 1.1's is its
-release run (runs/release_1_1.rst); the candidate's is its trial run
-(runs/closure_1_1.rst, section 13), not yet a release run.
+Each figure is from the routed database after the ECO stage of a release
+run, a clean `make signoff NUM_CORES=8` of the commit named in the column,
+as judged by that run's own `signoff` run and the project's scripts:
+release 1.0's is closure attempt 5 (runs/release_1_0.rst), release 1.1's
+and release 1.1.1's are their release runs (runs/release_1_1.rst,
+runs/release_1_1_1.rst).
 
-| Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Candidate 1.1.1 (ef284ac), trial | Source |
+| Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Release 1.1.1 (ef284ac) | Source |
 |---|---|---|---|---|---|
 | Setup at SS, func | at least 0 ps | +7.5 ps | +4.8 ps | +6.2 ps | signoff `slack` |
 | Hold, every corner and mode | at least 0 ps | +8.2 ps at FF | +8.7 ps at FF | +7.5 ps at FF | signoff `slack` |
@@ -65,26 +62,31 @@ release run (runs/release_1_1.rst); the candidate's is its trial run
 | Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
 | DRC, LVS | clean | 0, pass | 0, pass; routing 0 violations | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
 | Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance (`make views-compare`) | runs/views.rst |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | runs/views.rst |
 
 ## Closed and open
 
 Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
-every run); release 1.1 on the packed floorplan, with the fill control
+every run); release 1.1.1 on the packed floorplan, with the fill control
 pins beside the fill logic, the slot registers at the channel centroid,
-every bank route within 165 um, and an ECO stage whose figures agree with
-sign-off's within 0.1 ps; its views, pin order, integration notes
-(section 11 lists the changes for the chip from 1.0) and records.
+every bank route within 165 um, the clock spread within the plan at SS
+and FF, and an ECO stage whose figures agree with sign-off's within
+0.1 ps on the database they read; its views, pin order, integration
+notes (section 11 lists the changes for the chip from 1.0 and 1.1) and
+records.
 
 Open:
 
-* Clock spread above the plan (120 ps at SS, 75 ps at FF) in release 1.1:
-  152.5 ps and 93.6 ps, from eight registers outside the tree builder's
-  balance. Candidate 1.1.1 (ef284ac) moves them after the tree and read
-  116.2 ps and 68.2 ps in its trial (runs/closure_1_1.rst, section 13).
-  Its clean `make signoff NUM_CORES=8` and `signoff run --release` are
-  the next step; until then release 1.1 stays 013365c. No sign-off check
-  fails on the spread.
+* The ECO stage's second route keeps out a spot listed by hand from one
+  run (`flow/eco_reroute_nets.txt`): a change that moves that wire makes
+  the entry stale, and the stage then stops (FLW-0974) until the list is
+  made again from that run's sign-off. The second route adds about
+  55 minutes to `make signoff`, and the ECO stage's own figures are those
+  from before it (setup +5.4 ps at SS, where sign-off read +6.2 ps after
+  it).
+* The stand-alone shift-mode constraints read hold at FF at +0.43 ps,
+  against +7.45 ps in sign-off, because their port delays count from one
+  reference register for all corners (runs/views.rst, section 4).
 * Release 1.0's bank routes (205.6 um): that floorplan is no longer the
   default and is not repaired.
 
@@ -107,7 +109,6 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 | `make cells` | cell count by unit of the synthesized RTL |
 
 `build/` is not part of the repository; every result is rebuilt from the
-committed files. `make signoff NUM_CORES=8` took 3 h 45 min for release
-1.1, 72 minutes of it in the ECO stage, with up to 31.5 GiB in one process
-(runs/release_1_1.rst, section 3); candidate 1.1.1's second route adds
-about 55 minutes at 25.5 GiB (its trial).
+committed files. `make signoff NUM_CORES=8` took 4 h 10 min for release
+1.1.1, 63 minutes of it in the ECO stage and 56 in its second route, with
+up to 31.1 GiB in one process (runs/release_1_1_1.rst, section 3).
