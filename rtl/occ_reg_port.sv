@@ -35,6 +35,8 @@ module occ_reg_port (
   logic   reset;
   logic   acknowledge_sync;
   logic   released;
+  logic   core_released;
+  logic   issue;
   logic   completing;
   logic   holding;
 
@@ -54,10 +56,22 @@ module occ_reg_port (
   // An access is kept until the host has seen its acknowledge and dropped
   // reg_req. A core reset seen before then sends it back to ISSUE, so it is
   // carried out again once the core is out of reset.
+  //
+  // An access issues only after the core reset has been seen released at two
+  // edges in a row, and only while the synchronized register-port reset is
+  // low. A register-port reset that falls before the core reset rises is
+  // therefore seen before the access could issue, even when its synchronizer
+  // resolves one edge later than that of the core reset, and the access is
+  // dropped with the register side.
+  always_ff @(posedge reg_clk) begin
+    core_released <= ~core_in_reset;
+  end
+
+  assign issue = ~reset_request & ~core_in_reset & core_released & ~acknowledge_sync;
+
   always_ff @(posedge reg_clk) begin
     if (reset) begin
       state <= IDLE;
-      request <= 1'b0;
       released <= 1'b0;
     end else begin
       case (state)
@@ -71,18 +85,15 @@ module occ_reg_port (
           end
         end
         ISSUE: begin
-          if (~core_in_reset & ~acknowledge_sync) begin
+          if (issue) begin
             state <= WAIT;
-            request <= 1'b1;
           end
         end
         WAIT: begin
           if (core_in_reset) begin
             state <= ISSUE;
-            request <= 1'b0;
           end else if (acknowledge_sync) begin
             state <= DONE;
-            request <= 1'b0;
             reg_rdata <= read_data;
           end
         end
@@ -98,6 +109,14 @@ module occ_reg_port (
         released <= 1'b1;
       end
     end
+  end
+
+  // The request to the core is high only in WAIT, from the issue of an access
+  // until its acknowledge or a reset of either side. It is low in every other
+  // state, so no start state of the register side leaves one behind.
+  always_ff @(posedge reg_clk) begin
+    request <= ~reset & ~reset_request & ~core_in_reset & ~acknowledge_sync &
+               (((state == ISSUE) & issue) | ((state == WAIT) & request));
   end
 
   // ---------------------------------------------------------------------------
