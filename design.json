@@ -42,10 +42,10 @@
       "+test=latency,pair,backpressure,backlog",
       "+test=conflict,regport,arrival",
       "+test=refill,sweep",
-      "+test=reset,scan",
+      "+test=reset,scan,overlap",
       "+test=start +first=core +seed=164 +verilator+rand+reset+2 +verilator+seed+164",
       "+test=start +first=register +seed=655 +verilator+rand+reset+2 +verilator+seed+655",
-      "+test=start +first=both +seed=655 +verilator+rand+reset+2 +verilator+seed+655",
+      "+test=start +first=both +seed=69844 +verilator+rand+reset+2 +verilator+seed+69844",
       "+test=start +first=scan +seed=571 +verilator+rand+reset+2 +verilator+seed+571"
     ]
   },

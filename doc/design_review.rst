@@ -208,14 +208,26 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
      - After scan, a core reset alone left the register side in its shifted
        state, so it could carry out a random write once the core left reset.
      - Both resets, overlapping and each for at least its minimum length, are
-       required before functional operation after scan.
-     - ``+test=scan``; ``+test=start +first=scan`` (every flip-flop and
-       memory from a random state, as a random scan state leaves them at RTL,
-       then both resets); ``+test=start`` with each reset alone and both
-       together
-     - passes (release run, seed 571 for ``+first=scan``); the random scan state is that of
-       the RTL, where the scan ports are tied, and the gate-level chains are
-       flushed by the own scan shift simulation
+       required before functional operation after scan. With any overlap the
+       register side holds no access after them: it issues an access only
+       while its synchronized reset is low and after it has seen the core
+       reset released at two edges in a row, and its request to the core is
+       high only while an issued access waits (Yoakum-OCC Specification,
+       section 7).
+     - ``+test=overlap`` (a write in flight, both resets at 40 ns with 1 to
+       8 ns of overlap and the core released first, at 20 ``reg_clk``
+       phases for each overlap, every register read back);
+       ``+test=start +first=scan`` and ``+first=both`` (every flip-flop and
+       memory from a random state, the register side in IDLE with a write
+       request high with seed 571 and in DONE with one with seed 69844, then
+       both resets with 1 to 8 ns of overlap, the core released first);
+       ``scripts/reset_xsim.tcl``, sequence ``core_first`` (four-state, from
+       the unknown state); ``+test=scan``; ``+test=start`` with each reset
+       alone
+     - passes on the RTL (bench) and, for ``scripts/reset_xsim.tcl``, on the
+       synthesized netlist; the random scan state is that of the RTL, where
+       the scan ports are tied, and the gate-level chains are flushed by the
+       own scan shift simulation
    * - R16
      - high
      - The first bank reach of about 135 µm lies below the least reach of a

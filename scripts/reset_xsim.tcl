@@ -70,38 +70,43 @@ puts "reset_xsim: built in [expr {[clock seconds] - $start}] s"
 #------------------------------------------------------------------------------
 # Run
 #------------------------------------------------------------------------------
-set start [clock seconds]
-if {[catch {exec vvp -n $work/reset_xsim.vvp > $work/run.log 2>@1}]} {
-  fail "the simulation stopped with an error, see $work/run.log"
-}
-puts "reset_xsim: ran in [expr {[clock seconds] - $start}] s"
-
+# Each reset sequence of the bench runs from the unknown state, and each
+# must leave every output known from the second release to the end.
 set expected {cin_ready fill_ready vout_valid reg_ack scan_out}
-set verdicts [dict create]
-set ended 0
-set file [open $work/run.log]
-while {[gets $file line] >= 0} {
-  if {![string match "reset_xsim:*" $line]} continue
-  puts $line
-  if {[regexp {^reset_xsim: (\w+)\s+(PASS|FAIL)\s} $line -> name verdict]} {
-    dict set verdicts $name $verdict
-  }
-  if {$line eq "reset_xsim: end"} {
-    set ended 1
-  }
-}
-close $file
-
-if {!$ended} {
-  fail "the simulation did not reach its end, see $work/run.log"
-}
 set failed 0
-foreach name $expected {
-  if {![dict exists $verdicts $name]} {
-    puts "reset_xsim: $name has no result"
-    incr failed
-  } elseif {[dict get $verdicts $name] ne "PASS"} {
-    incr failed
+foreach sequence {together core_first} {
+  set start [clock seconds]
+  set log $work/run_$sequence.log
+  if {[catch {exec vvp -n $work/reset_xsim.vvp +sequence=$sequence > $log 2>@1}]} {
+    fail "the simulation of sequence $sequence stopped with an error, see $log"
+  }
+  puts "reset_xsim: sequence $sequence ran in [expr {[clock seconds] - $start}] s"
+
+  set verdicts [dict create]
+  set ended 0
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {![string match "reset_xsim:*" $line]} continue
+    puts $line
+    if {[regexp {^reset_xsim: (\w+)\s+(PASS|FAIL)\s} $line -> name verdict]} {
+      dict set verdicts $name $verdict
+    }
+    if {$line eq "reset_xsim: end"} {
+      set ended 1
+    }
+  }
+  close $file
+
+  if {!$ended} {
+    fail "the simulation of sequence $sequence did not reach its end, see $log"
+  }
+  foreach name $expected {
+    if {![dict exists $verdicts $name]} {
+      puts "reset_xsim: $name has no result in sequence $sequence"
+      incr failed
+    } elseif {[dict get $verdicts $name] ne "PASS"} {
+      incr failed
+    }
   }
 }
 if {$failed} {

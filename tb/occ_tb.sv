@@ -3676,6 +3676,57 @@ module occ_tb;
 
   // --------------------------------------------------------------------------
 
+  // Both resets at their minimum length, the core reset falling 'delay' ns
+  // after a write of 'value' to BASE_LEVEL raises reg_req, and reg_rst_n
+  // falling 'overlap' ns before rst_n rises, so that the core is released
+  // first. The host is reset with the port. No access from before the resets
+  // may take effect, so every register reads its reset value.
+  task automatic overlap_try(real delay, real overlap, int value);
+    int        ticket;
+    bit [7:0]  addresses [5];
+    bit [31:0] read_value;
+    wait_host_idle();
+    @(posedge reg_clk);
+    ticket = tickets_issued;
+    access_now(1, REG_BASE, 32'(value));
+    while (!ticket_request_time.exists(ticket))
+      #0.1;
+    #(delay);
+    fork
+      core_reset_pulse(RESET_NS);
+      begin
+        #(RESET_NS - overlap);
+        register_reset_pulse(RESET_NS);
+      end
+    join
+    wait_ready();
+    wait_host_idle();
+    wait_reg_edges(4);
+    addresses = '{REG_CONTROL, REG_BASE, REG_MISS, REG_CULL, REG_CONFLICT};
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], read_value);
+      if (read_value !== 32'h0)
+        fail($sformatf("register %h reads %h after both resets with %0.1f ns of overlap, the core reset falling %0.1f ns after a write of %h to BASE_LEVEL",
+                       addresses[i], read_value, overlap, delay, value));
+    end
+    resolve_settings();
+  endtask
+
+  // A write in flight when both resets come with 1 to 8 ns of overlap, the
+  // core released first, at 20 phases of reg_clk for each overlap
+  task automatic test_overlap();
+    int tries;
+    watchdog_edges = 400000;
+    tries = 0;
+    for (int overlap = 1; overlap <= 8; overlap++) begin
+      for (int phase = 0; phase < 20; phase++) begin
+        overlap_try(5.0 + 0.5 * phase + 0.05 * overlap, real'(overlap), 1 + tries % 15);
+        tries++;
+      end
+    end
+    note($sformatf("%0d short overlaps of both resets, core released first, each with a write in flight", tries));
+  endtask
+
   // Tiles under the template clusters of lookups_after_reset
   function automatic void template_tiles(output bit [25:0] tiles [4]);
     tiles[0] = tile_address(0, 1, 1);
@@ -3817,6 +3868,21 @@ module occ_tb;
     join
   endtask
 
+  // Both resets for exactly their minimum length, the core reset first and
+  // released first, with 1 to 8 ns of overlap at a random reg_clk phase
+  task automatic short_overlap_resets();
+    real overlap;
+    overlap = random_range(1000, 8000) / 1000.0;
+    note($sformatf("both resets with %0.3f ns of overlap, the core released first", overlap));
+    fork
+      core_reset_pulse(RESET_NS);
+      begin
+        #(RESET_NS - overlap);
+        register_reset_pulse(RESET_NS);
+      end
+    join
+  endtask
+
   // A core reset alone leaves the register side in its random state, which
   // may hold an access that is carried out once after the reset. At most one
   // core register can therefore differ from its reset value.
@@ -3865,17 +3931,21 @@ module occ_tb;
   // Each run starts from the random state that the simulator gives every
   // flip-flop and memory (+verilator+rand+reset+2 with the run's seed), with
   // both resets released. '+first' selects what meets that state: the core
-  // reset alone, the register-port reset alone, both together, or both after
-  // scan shift. Note that Verilator gives every word of one memory, and every
-  // entry of one unpacked array, the same random value.
+  // reset alone, the register-port reset alone, both resets with 1 to 8 ns of
+  // overlap and the core released first, or the same after scan shift. Note
+  // that Verilator gives every word of one memory, and every entry of one
+  // unpacked array, the same random value.
   //
   // Most seeds start a reset synchronizer at its asserted level, so that its
   // domain resets itself before the bench acts. The seeds of the run list
-  // avoid that: with 655 the core keeps its random state until its reset,
-  // and with 164 and 571 the register side holds a random access, so a run
-  // fails when the reset of that domain is left out. Verilator derives each
-  // start value from the seed and the register's name, so recheck the seeds
-  // when those names change.
+  // avoid that for the register side, and each starts it holding an access:
+  // with 164 and 571 it starts in IDLE with a write request high (to
+  // MISS_COUNT and BASE_LEVEL), with 69844 in DONE with a write request high
+  // (to MISS_COUNT), and with 655 in ISSUE with a write, while the core keeps
+  // its random state until its reset. A run fails when the reset of a domain
+  // is left out, or when a request from the start state outlives both
+  // resets. Verilator derives each start value from the seed and the
+  // register's name, so recheck the seeds when those names change.
   task automatic test_start();
     string        first;
     bit [31:0]    status;
@@ -3897,7 +3967,7 @@ module occ_tb;
       end
       "both": begin
         wait_edges(random_range(0, 40));
-        overlapping_resets();
+        short_overlap_resets();
       end
       "scan": begin
         // Scan is inserted in the layout and the RTL ties its ports, so at
@@ -3908,7 +3978,7 @@ module occ_tb;
         wait_edges(random_range(100, 400));
         scan_en = 0;
         wait_edges(20);
-        overlapping_resets();
+        short_overlap_resets();
         host_enabled = 1;
       end
       default: fail($sformatf("unknown first reset %s", first));
@@ -4108,6 +4178,7 @@ module occ_tb;
       "reset":        test_reset();
       "scan":         test_scan();
       "start":        test_start();
+      "overlap":      test_overlap();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

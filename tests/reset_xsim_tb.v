@@ -134,12 +134,38 @@ module reset_xsim_tb;
   // ===========================================================================
   // Reset and idle
   // ===========================================================================
+  // +sequence=together holds both resets low from the start and releases
+  // them together at 40 ns. +sequence=core_first holds rst_n low from 0 to
+  // 40 ns and reg_rst_n from 36 to 76 ns, so both last their minimum length,
+  // they overlap by 4 ns and the core is released first: the reg_clk edge at
+  // 45 ns is the first to sample reg_rst_n low and rst_n high. Outputs are
+  // judged from the release of the second reset on.
+  localparam real OVERLAP_NS = 4.0;
+  reg [8*16-1:0] sequence_name;
+
   initial begin
-    #(RESET_NS);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
+    if (!$value$plusargs("sequence=%s", sequence_name)) begin
+      sequence_name = "together";
+    end
+    if (sequence_name == "together") begin
+      #(RESET_NS);
+      rst_n     = 1'b1;
+      reg_rst_n = 1'b1;
+    end else if (sequence_name == "core_first") begin
+      reg_rst_n = 1'b1;
+      #(RESET_NS - OVERLAP_NS);
+      reg_rst_n = 1'b0;
+      #(OVERLAP_NS);
+      rst_n = 1'b1;
+      #(RESET_NS - OVERLAP_NS);
+      reg_rst_n = 1'b1;
+    end else begin
+      $display("reset_xsim: unknown sequence %0s", sequence_name);
+      $finish;
+    end
     released  = 1'b1;
-    $display("reset_xsim: both resets released at %0.3f ns", $realtime);
+    $display("reset_xsim: sequence %0s, rst_n released at %0.3f ns, reg_rst_n at %0.3f ns",
+      sequence_name, RESET_NS, $realtime);
 
     repeat (IDLE_CYCLES) @(posedge clk);
     @(negedge clk);
