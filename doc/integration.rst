@@ -195,6 +195,17 @@ whatever this slack is.
 gates ahead of ``scan_out`` are not timed in that mode. Section 8 gives the
 scan ports in shift mode.
 
+The timing models (``views/occ_*.lib``) carry no derate: they are written
+without sign-off's 5% on-chip-variation derates and the 10% SRAM derate.
+The chip must apply its own derate to their arcs or add the margins of the
+next table, by which the models read better than the signed-off block over
+all ports, in ps (the port in brackets; runs/views.rst, section 6). This
+matters most for hold at the block's outputs.
+
+.. include:: ../runs/views_tables.rst
+   :start-after: .. margins: start
+   :end-before: .. margins: end
+
 5 Hold margin for flat timing
 =============================
 

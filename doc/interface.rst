@@ -125,12 +125,18 @@ Register port
     ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req``
     again only after it has seen ``reg_ack`` low. While ``reg_ack`` is high
     for a write, ``reg_rdata`` shows the data of the last read, which it holds
-    until the next read completes.
+    until the next read completes. After power-up or a register-port reset,
+    ``reg_rdata`` is undefined until a read completes.
 
     With ``reg_clk`` at 10 ns, ``clk`` at 0.889 ns and both resets released,
     ``reg_ack`` rises at the fourth ``reg_clk`` edge after the first edge that
-    samples ``reg_req`` high. This holds for every access, including one whose
-    ``reg_req`` rises in the ``reg_clk`` cycle right after ``reg_ack`` falls.
+    samples ``reg_req`` high, also for an access whose ``reg_req`` rises in
+    the ``reg_clk`` cycle right after ``reg_ack`` falls. Counting from the
+    first ``reg_clk`` edge that samples both reset inputs high, this holds for
+    an access first sampled at the ninth edge or later, and an earlier access
+    is acknowledged by the thirteenth edge (one later if a synchronizer
+    resolves late). ``scripts/reg_release.py`` measures both edges on the
+    netlist.
 
 4 Registers
 ===========
@@ -190,7 +196,7 @@ rate and in CONFLICT_COUNT.
 A fill beat and a cluster that need the same bank or tag memory never use it
 at the same edge. The fill beat wins its banks and tag memories, except that
 the oldest cluster wins after it has lost to fill beats in four consecutive
-cycles. A cluster that reads the slot of a tile being filled sees the whole old
+cycles as the oldest cluster in the issue queue. A cluster that reads the slot of a tile being filled sees the whole old
 tile, a miss, or the whole new tile, never a mix.
 
 5.3 Refill of a resident tile
@@ -243,11 +249,12 @@ The sweep starts at one core edge between the rise of ``reg_req`` and the
 rise of ``reg_ack``, and ends the tile in progress. Clusters issued before it
 starts read the old cache. Clusters not yet issued when it starts wait and
 read the cache after it, so they miss unless their tiles have been filled
-again since. ``fill_ready`` is low during the sweep, and ``cin_ready`` can stay
-high. A fill beat accepted at the edge at which the sweep starts, or still
-waiting in the fill buffer then, is written after the sweep, so a beat 0 among
-them starts a new tile. A second command during a sweep restarts it, and the sweep then ends 64
-cycles after the restart. ``sweep_active`` in STATUS shows whether a sweep is
+again since. ``cin_ready`` and ``fill_ready`` are low during every sweep,
+including one restarted by a second command. A fill beat accepted at the
+edge at which the sweep starts, or still waiting in the fill buffer then, is
+written after the sweep, so a beat 0 among them starts a new tile. A second
+command during a sweep restarts it, and the sweep then ends 64 cycles after
+the restart. ``sweep_active`` in STATUS shows whether a sweep is
 running.
 
 5.7 Output beat grouping

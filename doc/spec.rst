@@ -160,7 +160,7 @@ and 3, and every out-of-sequence beat, also write the tag memory of the tile
 parity in both lanes. A fill beat blocks every cluster that needs one of its
 four banks or a tag memory that it writes. The fill beat wins, except that
 the oldest cluster wins after it has lost to fill beats in four consecutive
-cycles. In that cycle the beat is not written, so it blocks neither lane, and
+cycles as the oldest cluster in the issue queue. In that cycle the beat is not written, so it blocks neither lane, and
 it is written in a later cycle. The fill write path captures a beat into the memories within a bounded
 number of edges after it is accepted (Yoakum-OCC Interface, section 5.8).
 
@@ -186,9 +186,9 @@ old tile, a miss, or the whole new tile.
 After every core reset, and when software writes the invalidate bit of
 CONTROL, ``occ_fill`` writes all 64 entries of all 8 tag memories invalid, one
 index per cycle, in 64 cycles. During the sweep no cluster issues and
-``fill_ready`` is low. A sweep command during a sweep restarts it. Clusters
-can be accepted during a sweep started by software, but not during the sweep
-after a reset.
+``fill_ready`` is low. A sweep command during a sweep restarts it.
+``cin_ready`` and ``fill_ready`` are low during every sweep, including one
+restarted by a second command.
 
 5 Registers
 ===========
@@ -271,7 +271,14 @@ flip-flops and the reset register, plus up to one period for the phase of
 ``rst_n`` against ``reg_clk``) see the reset, so the register side drops its
 request and keeps its access. The core itself needs the same three edges of
 ``clk``, 2.7 ns. For ``reg_rst_n`` the same count clears the register side.
-The resets can be released in either order. After scan shift both resets must
+The resets can be released in either order. When both overlap, by any
+amount, no access from before them, from power-up or from scan shift takes
+effect after them:
+the register side raises its request to the core only while its own
+synchronized reset is low and after it has seen the core reset released at
+two edges in a row, so a register-port reset that falls before the core reset
+rises is seen first, and the request is high only while an issued access
+waits for its acknowledge. After scan shift both resets must
 be asserted, overlapping and each for at least its minimum length, before
 functional operation.
 
@@ -392,13 +399,9 @@ first figure of 135 µm lay below the least reach of any placement of this
 bank arrangement (135.7 µm even with no centre gap), so no floorplan could
 meet it.
 
-The packed rows were planned for release 1.1 and are built with
-``BANK_CENTRE_GAP=16 CROSSBAR_REGION=1``. Their three whole runs each missed
-sign-off, the last (closure attempt 9) by 4.0 ps of setup at SS with every
-read net within 165 µm (151.9 µm longest), so release 1.1 was not taken and
-``flow/config.mk`` builds the spread rows of release 1.0 by default, whose
-longest read net was 205.6 µm. Release 1.0 is built from its own commit,
-3ae55bf.
+``flow/config.mk`` builds the packed rows by default
+(``BANK_CENTRE_GAP=16``, ``CROSSBAR_REGION=1``). The spread rows of
+release 1.0 are built from its own commit, 3ae55bf.
 
 10.3 Pins
 ---------
@@ -638,11 +641,12 @@ was fixed before the RTL was measured and is not tuned to the target.
   centre is the previous one plus a step uniform in −8 to +8 texels in x and
   in y, clamped to the region.
 * Each box has a half-width and a half-height each uniform in 2 to 16 texels,
-  so boxes are 4 to 32 texels wide. The depth is uniform over 16 bits, and IDs
-  count up.
+  so boxes are 4 to 32 texels wide. A box spans centre − half-size to
+  centre + half-size − 1 on each axis, clipped to the region. The depth is
+  uniform over 16 bits, and IDs count up.
 * The pyramid builder pushes one tile every 32 cycles, as four beats on
-  consecutive cycles when they are accepted. The tile is the one under the box
-  centre of the latest accepted cluster, at the level of that cluster. No tile
+  consecutive cycles when they are accepted. The tile is the one under the
+  midpoint of the latest accepted box, at the level of that cluster. No tile
   is filled beforehand.
 * ``cin_valid`` is 2'b11 in every cycle and ``vout_ready`` is 1.
 * The window is the 4,000 cycles after the first 1,000, which let the cache

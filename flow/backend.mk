@@ -193,6 +193,8 @@ signoff-checks:
 	  2>&1 | tee $(CHECKS)/bank_routes_run.txt || status=1; \
 	tclsh scripts/reset_xsim.tcl $(RESULTS)/6_final.v $(CHECKS)/reset_xsim \
 	  2>&1 | tee $(CHECKS)/reset_xsim.txt || status=1; \
+	python3 scripts/reg_release.py $(RESULTS)/6_final.v $(CHECKS)/reg_release --from 9 --by 13 -j $(NUM_CORES) \
+	  2>&1 | tee $(CHECKS)/reg_release.txt || status=1; \
 	STAGE_DB=$(RESULTS)/2_floorplan.odb IR_WORK=$(CHECKS)/ir $(OPENROAD) scripts/ir_estimate.tcl \
 	  2>&1 | tee $(CHECKS)/ir_estimate.txt || status=1; \
 	exit $$status

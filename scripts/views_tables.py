@@ -122,7 +122,11 @@ def main():
         body.append(cells)
     print("How far the model reads better than the signed-off block, over all ports, in ps:")
     print()
+    print(".. margins: start")
+    print()
     print(table(["Figure", *corners], body))
+    print()
+    print(".. margins: end")
 
 
 if __name__ == "__main__":
