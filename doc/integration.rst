@@ -24,7 +24,7 @@ The generated tables name the run in their own text, and every other
 figure from it is marked "release 1.1.1". The notes of release 1.0 (commit
 3ae55bf) and release 1.1 (commit 013365c) are those of their commits.
 Section 11 lists what changes for the chip from release 1.0 and from
-release 1.1.
+release 1.1, and what the register-port fix after release 1.1.1 changes.
 
 1 Outline and placement
 =======================
@@ -473,3 +473,16 @@ within which a chip tree balanced to 1.1 may stay. The spread of the
 417.6 ps at SS and from 267.9 to 250.7 ps at FF, and their earliest rises
 from 303.4 to 308.9 ps at SS. The timing models carry the new figures in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+11.4 Register port after release 1.1.1
+--------------------------------------
+
+The RTL after release 1.1.1 changes the register port alone (Yoakum-OCC
+Specification, section 7): after both resets, with any overlap and either
+release order, no access from before them, from power-up or from scan
+shift takes effect, and an access raised near a reset release is
+acknowledged by ``reg_clk`` edge 13, counting the first edge that samples
+both reset inputs high as edge 1 (Yoakum-OCC Interface, section 3). The
+ports and the sequence of section 3 are unchanged. The layout of this RTL
+is not yet signed off, so the views in ``views/`` and the figures of these
+notes are still those of release 1.1.1, whose register port lacks the fix.

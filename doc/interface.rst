@@ -131,10 +131,10 @@ Register port
     With ``reg_clk`` at 10 ns, ``clk`` at 0.889 ns and both resets released,
     ``reg_ack`` rises at the fourth ``reg_clk`` edge after the first edge that
     samples ``reg_req`` high, also for an access whose ``reg_req`` rises in
-    the ``reg_clk`` cycle right after ``reg_ack`` falls. Counting from the
-    first ``reg_clk`` edge that samples both reset inputs high, this holds for
-    an access first sampled at the ninth edge or later, and an earlier access
-    is acknowledged by the thirteenth edge (one later if a synchronizer
+    the ``reg_clk`` cycle right after ``reg_ack`` falls. Counting the first
+    ``reg_clk`` edge that samples both reset inputs high as edge 1, this
+    holds for an access first sampled at edge 9 or later, and an earlier
+    access is acknowledged by edge 13 (one edge later if a synchronizer
     resolves late). ``scripts/reg_release.py`` measures both edges on the
     netlist.
 
@@ -196,8 +196,9 @@ rate and in CONFLICT_COUNT.
 A fill beat and a cluster that need the same bank or tag memory never use it
 at the same edge. The fill beat wins its banks and tag memories, except that
 the oldest cluster wins after it has lost to fill beats in four consecutive
-cycles as the oldest cluster in the issue queue. A cluster that reads the slot of a tile being filled sees the whole old
-tile, a miss, or the whole new tile, never a mix.
+cycles as the oldest cluster in the issue queue. A cluster that reads the
+slot of a tile being filled sees the whole old tile, a miss, or the whole
+new tile, never a mix.
 
 5.3 Refill of a resident tile
 -----------------------------

@@ -160,9 +160,10 @@ and 3, and every out-of-sequence beat, also write the tag memory of the tile
 parity in both lanes. A fill beat blocks every cluster that needs one of its
 four banks or a tag memory that it writes. The fill beat wins, except that
 the oldest cluster wins after it has lost to fill beats in four consecutive
-cycles as the oldest cluster in the issue queue. In that cycle the beat is not written, so it blocks neither lane, and
-it is written in a later cycle. The fill write path captures a beat into the memories within a bounded
-number of edges after it is accepted (Yoakum-OCC Interface, section 5.8).
+cycles as the oldest cluster in the issue queue. In that cycle the beat is not
+written, so it blocks neither lane, and it is written in a later cycle. The
+fill write path captures a beat into the memories within a bounded number of
+edges after it is accepted (Yoakum-OCC Interface, section 5.8).
 
 The beats of a tile come in order 0, 1, 2, 3, and the tile in progress follows
 them:
@@ -271,16 +272,15 @@ flip-flops and the reset register, plus up to one period for the phase of
 ``rst_n`` against ``reg_clk``) see the reset, so the register side drops its
 request and keeps its access. The core itself needs the same three edges of
 ``clk``, 2.7 ns. For ``reg_rst_n`` the same count clears the register side.
-The resets can be released in either order. When both overlap, by any
-amount, no access from before them, from power-up or from scan shift takes
-effect after them:
-the register side raises its request to the core only while its own
-synchronized reset is low and after it has seen the core reset released at
+The resets can be released in either order. When both overlap, by any amount,
+no access from before them, from power-up or from scan shift takes effect
+after them: the register side raises its request to the core only while its
+own synchronized reset is low and after it has seen the core reset released at
 two edges in a row, so a register-port reset that falls before the core reset
-rises is seen first, and the request is high only while an issued access
-waits for its acknowledge. After scan shift both resets must
-be asserted, overlapping and each for at least its minimum length, before
-functional operation.
+rises is seen first, and the request is high only while an issued access waits
+for its acknowledge. After scan shift both resets must be asserted,
+overlapping and each for at least its minimum length, before functional
+operation.
 
 8 Crossings
 ===========

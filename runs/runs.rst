@@ -72,6 +72,8 @@ spread trial routed  c391129   route     -17.4    -0.28   -8.9       0          
 spread trial ECO     c391129   signoff   +5.4     0       +7.5       0          1           not run   116.2     SIGNOFF FAIL, routing 1 marker
 spread trial final   c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, candidate 1.1.1
 release 1.1.1 run    c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, release 1.1.1
+fix run tree         91ddbff   cts       -18.2    -0.19   -0.7       n/a        n/a         not run   not run   register-port fix, 91ddbff
+fix run route        91ddbff   grt       -18.4    -0.85   +5.0       0          n/a         not run   not run   as above, register_port_fix.rst
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -80,7 +82,8 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 ``rtl_freeze.rst`` (frozen RTL, area and outline), ``second_signoff.rst``
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
 tree trials and the closure attempts), ``release_1_0.rst``, ``release_1_1.rst`` and
-``release_1_1_1.rst`` (the release runs), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+``release_1_1_1.rst`` (the release runs), ``register_port_fix.rst`` (tests of the
+register-port fix and its first layout run), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
 of release 1.1, and the clock-spread trial of candidate 1.1.1 in section 13),
 ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

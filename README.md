@@ -19,18 +19,36 @@ Release 1.0's floorplan is `runs/occ_release_1_0_routed.png`.
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [pin order](doc/pin_order.rst),
 [design review](doc/design_review.rst); run records in [runs/](runs/),
-the release in [runs/release_1_1_1.rst](runs/release_1_1_1.rst).
+the release in [runs/release_1_1_1.rst](runs/release_1_1_1.rst), the
+register-port fix and its first layout run in
+[runs/register_port_fix.rst](runs/register_port_fix.rst).
 
 ## Status
 
-* **Release 1.1.1 is commit ef284ac**, the block to hand off: the packed
-  floorplan of the specification, section 10.2, with the clock spread
-  within the plan (section 10.5, step 8) and an ECO stage that ends with a
-  second route keeping one listed spot clear (section 10.4). One clean,
-  unattended `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and
-  every own script passed, so it exited 0; `signoff run --release` beside
-  the lock read **SIGNOFF PASS**; `signoff/pending` is empty
-  (runs/release_1_1_1.rst). The views in `views/` are its own.
+* **The RTL at the head of main is that of release 1.1.1 with the
+  register-port fix** (commit 91ddbff): after both resets, with any
+  overlap and either release order, no access from before them, from
+  power-up or from scan shift takes effect (specification, section 7).
+  Before it, a write in flight could survive a short overlap with the core
+  released first, and a request left high by power-up or scan shift could
+  be carried out after the core reset (design review R15). The bench,
+  coverage and mutants pass on it, and the four-state reset simulation
+  passes on its synthesized netlist. **Its layout is not signed off**: no
+  `make signoff` of it has finished yet (runs/register_port_fix.rst), so
+  the views, records and figures below are still those of release 1.1.1,
+  and `signoff/pending` lists the rebuilt views and the record as open.
+* **Release 1.1.1 is commit ef284ac**, the last block signed off, built
+  from the RTL before the fix: the packed floorplan of the specification,
+  section 10.2, with the clock spread within the plan (section 10.5,
+  step 8) and an ECO stage that ends with a second route keeping one
+  listed spot clear (section 10.4). One clean, unattended
+  `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and every own
+  script passed; `signoff run --release` beside the lock read
+  **SIGNOFF PASS** (runs/release_1_1_1.rst). The views in `views/` are
+  its own. Its spot list runs at ef284ac, where it is
+  `flow/eco_reroute_nets.txt`; it is kept as
+  `flow/release_1_1_1/eco_reroute_nets.txt`, which neither the build nor
+  CI reads, and the ECO stage's list is now empty.
 * Release 1.1 (commit 013365c) met every sign-off check with the spread
   above the plan (runs/release_1_1.rst). Release 1.0 (commit 3ae55bf)
   stays buildable from its commit; its own bank-route check fails
@@ -43,7 +61,8 @@ run, a clean `make signoff NUM_CORES=8` of the commit named in the column,
 as judged by that run's own `signoff` run and the project's scripts:
 release 1.0's is closure attempt 5 (runs/release_1_0.rst), release 1.1's
 and release 1.1.1's are their release runs (runs/release_1_1.rst,
-runs/release_1_1_1.rst).
+runs/release_1_1_1.rst). All three are of the RTL before the
+register-port fix; the layout of the fix has no figures yet.
 
 | Target | Bound | Release 1.0 (3ae55bf) | Release 1.1 (013365c) | Release 1.1.1 (ef284ac) | Source |
 |---|---|---|---|---|---|
@@ -62,31 +81,32 @@ runs/release_1_1_1.rst).
 | Power at TT, workload | (recorded) | 81.1 mW | 82.1 mW | 82.1 mW | signoff `power` |
 | DRC, LVS | clean | 0, pass | 0, pass; routing 0 violations | 0, pass; routing 0 violations | signoff `drc`, `lvs`, `routing` |
 | Mutants | all caught or proven equivalent | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff `mutants` |
-| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | runs/views.rst |
+| Timing models | agree with the block | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance | 1,178 figures a corner within tolerance of the block without derates; the models carry no derate and read better than the signed-off block by up to 32.1 ps (input setup), 28.7 ps (input hold), 17.8 and 55.2 ps (latest and earliest clock-to-output) at SS, which the chip must add or cover by its own derate (integration notes, section 4) | runs/views.rst |
 
 ## Closed and open
 
-Closed: the RTL, testbench, coverage and mutants (they pass in CI and in
-every run); release 1.1.1 on the packed floorplan, with the fill control
-pins beside the fill logic, the slot registers at the channel centroid,
-every bank route within 165 um, the clock spread within the plan at SS
-and FF, and an ECO stage whose figures agree with sign-off's within
-0.1 ps on the database they read; its views, pin order, integration
-notes (section 11 lists the changes for the chip from 1.0 and 1.1) and
-records.
+Closed: the RTL with the register-port fix, the testbench, coverage and
+mutants (they pass in CI); the tests of both resets with a short overlap
+(`+test=overlap`, `+test=start +first=both` and `+first=scan`, and the
+sequence `core_first` of `scripts/reset_xsim.tcl`), each of which failed
+on the RTL before the fix; release 1.1.1 on the packed floorplan, with its
+views, pin order, integration notes and records.
 
 Open:
 
-* The ECO stage's second route keeps out a spot listed by hand from one
-  run (`flow/eco_reroute_nets.txt`): a change that moves that wire makes
-  the entry stale, and the stage then stops (FLW-0974) until the list is
-  made again from that run's sign-off. The second route adds about
-  55 minutes to `make signoff`, and the ECO stage's own figures are those
-  from before it (setup +5.4 ps at SS, where sign-off read +6.2 ps after
-  it).
-* The stand-alone shift-mode constraints read hold at FF at +0.43 ps,
-  against +7.45 ps in sign-off, because their port delays count from one
-  reference register for all corners (runs/views.rst, section 4).
+* The layout of the register-port fix: a new `make signoff NUM_CORES=8`
+  must finish and pass, and its views, integration notes, records and
+  picture must be written from it (runs/register_port_fix.rst gives how far
+  the first run got). Until then `signoff/pending` holds the rebuilt views
+  and the record.
+* Interface, section 3, bounds the register acknowledge near a reset
+  release by `scripts/reg_release.py` on the synthesized netlist of the fix
+  (edge 9 and edge 13); the one edge added when a synchronizer resolves
+  late is reasoned, not simulated.
+* The stand-alone shift-mode constraints of release 1.1.1 read hold at FF
+  at +0.43 ps, against +7.45 ps in sign-off, because their port delays
+  count from one reference register for all corners (runs/views.rst,
+  section 4).
 * Release 1.0's bank routes (205.6 um): that floorplan is no longer the
   default and is not repaired.
 
@@ -102,9 +122,9 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan target check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow/` |
-| `make eco` | the ECO stage on the routed database: timing, slew and port-skew repair, detailed routing from the guides, extraction and timing one corner a session, a second detailed route with the spots of `flow/eco_reroute_nets.txt` kept out, then the final report and GDS of the flow variant `eco` |
+| `make eco` | the ECO stage on the routed database: timing, slew and port-skew repair, detailed routing from the guides, extraction and timing one corner a session, a second detailed route with the spots of `flow/eco_reroute_nets.txt` kept out (none while the list is empty), then the final report and GDS of the flow variant `eco` |
 | `make views`, `make views-compare`, `make views-sdc-readback` | hand-off views under `build/views/`, each timing model timed against the block, the stand-alone SDC read back |
-| `make signoff` | clean rebuild to GDS, the ECO stage, the views, then `signoff run signoff/occ.toml` and the project's own scripts |
+| `make signoff` | clean rebuild to GDS, the ECO stage, the views, then `signoff run signoff/occ.toml` and the project's own scripts (scan shift, clock report, M7 reservation, floorplan, SLVT share, bank routes, four-state reset, register acknowledge near a reset release, IR estimate) |
 | `make signoff-checks` | the same checks on the layout in `RESULTS`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make cells` | cell count by unit of the synthesized RTL |
 
