@@ -80,21 +80,32 @@ floorplan                3.4           1.4
 placement                20.5          7.3
 clock tree               19.9          8.8
 global route             26.4          10.3
-detailed route           running       54.8
+detailed route           149.4         54.8
 =======================  ============  ===============
 
 The machine ran the bench builds, the seed search and a continuous
 integration run beside it until 18:57, and a probe build from 19:41 to
 19:51. The detailed route's first iteration took about 48 minutes and its
-second, with little else on the machine, about 43. Figures so far: after the tree, setup at SS -18.2 ps (TNS
--190.1 ps) and hold at FF -0.7 ps; at global route, no overflow, 22.02%
-of the routing resources, 669,696 um of wire, setup at SS -18.4 ps (TNS
--853.2 ps) and hold +12.8 ps at SS and +5.0 ps at FF, against -12.3 ps
-(TNS -207.4 ps) in release 1.1.1's trial at that stage. The ECO stage
-repairs setup with a 20 ps margin after the route. The detailed route left
-21,268, 3,982 and 3,168 violations after its first three iterations and
-was in its fourth at 20:20, when this record was written.
+second, with little else on the machine, about 43. Figures so far: after
+the tree, setup at SS -18.2 ps (TNS -190.1 ps) and hold at FF -0.7 ps; at
+global route, no overflow, 22.02% of the routing resources, 669,696 um of
+wire, setup at SS -18.4 ps (TNS -853.2 ps) and hold +12.8 ps at SS and +5.0
+ps at FF, against -12.3 ps (TNS -207.4 ps) in release 1.1.1's trial at that
+stage. The ECO stage repairs setup with a 20 ps margin after the route. The
+detailed route left 21,268, 3,982, 3,168, 123, 4 and 0 violations after its
+six iterations. The flow's report of the routed database read setup at SS
+-26.6 ps (TNS -146.8 ps) and hold at FF -10.6 ps (TNS -54.3 ps), against
+-17.4 ps (TNS -281.0 ps) and -8.9 ps in release 1.1.1's trial before its
+ECO stage. The ECO stage started at 20:53. On the routed database with its
+extraction it read setup at SS -23.2 ps and hold at FF -10.6 ps, and after
+its repair, by its own estimate before routing the changes, +15.7 ps and
++10.0 ps (``ECO repaired`` line of its log). Its detailed route of the
+repaired database left 21,745 violations after the first iteration and was
+still running at 21:55, when this record was last written; the run's later
+stages (the final report and GDS of the ECO variant, the views and the
+sign-off) had not started.
 
 At this rate ``make signoff`` of the fix takes more than six hours on
-this machine, so its result, the views, the integration notes, the
-records and the picture of the fix are left to a later run.
+this machine (about eight by the stages so far), so its result, the
+views, the integration notes, the records and the picture of the fix are
+left to a later run.

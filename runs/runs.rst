@@ -74,6 +74,7 @@ spread trial final   c391129   signoff   +6.2     0       +7.5       0          
 release 1.1.1 run    c391129   signoff   +6.2     0       +7.5       0          0           1,993     116.2     ef284ac, PASS, release 1.1.1
 fix run tree         91ddbff   cts       -18.2    -0.19   -0.7       n/a        n/a         not run   not run   register-port fix, 91ddbff
 fix run route        91ddbff   grt       -18.4    -0.85   +5.0       0          n/a         not run   not run   as above, register_port_fix.rst
+fix run routed       91ddbff   route     -26.6    -0.15   -10.6      0          0           not run   not run   before the ECO stage
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
