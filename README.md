@@ -28,15 +28,18 @@ register-port fix and its first layout run in
 * **The RTL at the head of main is that of release 1.1.1 with the
   register-port fix** (commit 91ddbff): after both resets, with any
   overlap and either release order, no access from before them, from
-  power-up or from scan shift takes effect (specification, section 7).
-  Before it, a write in flight could survive a short overlap with the core
-  released first, and a request left high by power-up or scan shift could
-  be carried out after the core reset (design review R15). The bench,
-  coverage and mutants pass on it, and the four-state reset simulation
-  passes on its synthesized netlist. **Its layout is not signed off**: no
-  `make signoff` of it has finished yet (runs/register_port_fix.rst), so
-  the views, records and figures below are still those of release 1.1.1,
-  and `signoff/pending` lists the rebuilt views and the record as open.
+  power-up or from scan shift takes effect (specification, section 7;
+  design review R15). The bench, coverage and mutants pass on it.
+  **Its layout is built but not yet signed off**: the release run of the
+  fix, `make signoff NUM_CORES=15` of commit 369f1af run as the recipe's
+  stages (`make clean gds eco views`, then `make signoff-checks`), ended
+  its layout and views at 06:46 on 29 December 2026. The flow's own report
+  after its ECO stage read setup +16.0 ps at SS and hold +8.0 ps at FF,
+  with 0 detailed-route violations; these are the flow's figures, not
+  sign-off's. Its views are committed (c4d5408); its sign-off checks
+  (`make signoff-checks` with `SIGNOFF_FLAGS=--record`) had not ended at
+  this commit, so the figures below are still release 1.1.1's and
+  `signoff/pending` holds the record as open.
 * **Release 1.1.1 is commit ef284ac**, the last block signed off, built
   from the RTL before the fix: the packed floorplan of the specification,
   section 10.2, with the clock spread within the plan (section 10.5,
@@ -44,8 +47,7 @@ register-port fix and its first layout run in
   listed spot clear (section 10.4). One clean, unattended
   `make signoff NUM_CORES=8` of it read **SIGNOFF PASS** and every own
   script passed; `signoff run --release` beside the lock read
-  **SIGNOFF PASS** (runs/release_1_1_1.rst). The views in `views/` are
-  its own. Its spot list runs at ef284ac, where it is
+  **SIGNOFF PASS** (runs/release_1_1_1.rst). Its spot list runs at ef284ac, where it is
   `flow/eco_reroute_nets.txt`; it is kept as
   `flow/release_1_1_1/eco_reroute_nets.txt`, which neither the build nor
   CI reads, and the ECO stage's list is now empty.
