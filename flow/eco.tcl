@@ -5,8 +5,8 @@
 # ECO_SPEF (the flow's extraction of that layout, the one sign-off makes),
 # ECO_DB_OUT (its extraction is written beside it as .spef), ECO_REPORTS,
 # ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_LIMIT, ECO_SLEW_BUFFER,
-# ECO_PORT_SKEW, ECO_PORT_MOVES, ECO_EARLY_CAPTURE and ECO_SI_DELAY_CELL; optional
-# ECO_CLOCK_MOVES. Times in ps.
+# ECO_PORT_SKEW, ECO_PORT_MOVES, ECO_EARLY_CAPTURE, ECO_SI_DELAY_CELL and
+# ECO_CLOCK_SLEW_LIMIT; optional ECO_CLOCK_MOVES. Times in ps.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 set sdc_file $::env(PROJECT_SDC)
@@ -37,6 +37,40 @@ if {[info exists ::env(ECO_CORNER)]} {
   set ::sta_gated_clock_checks_enabled 1
   puts [format "ECO corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -max] [worst_slack -min]]
+  exit
+}
+
+#------------------------------------------------------------------------------
+# Clock-pin slew at the typical corner
+#------------------------------------------------------------------------------
+# Before any change the stage runs this script again with ECO_CLOCK_SLEW
+# naming a file, into which it writes each register or clock gate whose
+# clock pin, on the routed database and its extraction, has more slew at the
+# typical corner than ECO_CLOCK_SLEW_LIMIT: the instance, then the slew.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_DB_IN)
+  read_spef $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ECO_SPEF)
+  set file [open $::env(ECO_CLOCK_SLEW) w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::env(ECO_CLOCK_SLEW_LIMIT)} {
+      puts $file [list [$inst getName] $slew]
+      incr count
+    }
+  }
+  close $file
+  puts "ECO clock slew: $count clock pins over $::env(ECO_CLOCK_SLEW_LIMIT) ps at the typical corner"
   exit
 }
 
@@ -268,6 +302,51 @@ proc move_to_leaf {inst leaf distance} {
   }
 }
 
+# Gives registers a leaf of their own: a copy of their leaf's buffer, named
+# PREFIX_INDEX, driven from the same net and placed at their centre, on the
+# new net PREFIX_net_INDEX. Repeaters left without load are removed.
+proc new_leaf {leaf insts prefix index} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [$leaf getFirstDriverInst]
+  set master [$driver getMaster]
+  set source [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+  set net [odb::dbNet_create $block ${prefix}_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $buffer setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  set driver_name [$driver getName]
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    puts "ECO: [$inst getName] moved from [$old getName] to ${prefix}_net_$index"
+    while {[llength [$old getITerms]] == 1} {
+      set repeater [$old getFirstDriverInst]
+      if {$repeater eq "NULL" || ![regexp {^BUF} [[$repeater getMaster] getName]]} break
+      set upstream [[$repeater findITerm A] getNet]
+      puts "ECO: repeater [$repeater getName] removed"
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $old
+      set old $upstream
+    }
+  }
+  puts [format "ECO: %s_%d (%s) beside %s, from %s, clocks %d registers, at (%.1f, %.1f) um" $prefix $index \
+    [$master getName] $driver_name [$source getName] [llength $insts] \
+    [expr {double($sx) / [llength $insts] / $dbu}] [expr {double($sy) / [llength $insts] / $dbu}]]
+}
+
 foreach name $moves {
   set name [string trim $name]
   if {$name eq ""} continue
@@ -278,6 +357,70 @@ foreach name $moves {
   set found [mean_leaf $inst]
   if {$found ne {}} { move_to_leaf $inst {*}[lrange $found 0 1] }
 }
+
+#------------------------------------------------------------------------------
+# Clock-pin slew
+#------------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps of slew at the typical corner.
+# ECO_CLOCK_SLEW_LIMIT lies under it, since the reroute after the stage
+# changes the clock wires too: in the register-port fix's layout run,
+# clknet_leaf_9__48238_ clocked six registers 40 um west of its driver
+# besides eleven beside it, their clock pins read 60.3 to 61.1 ps on the
+# routed database and 61.9 to 63.0 ps after the reroute, while the
+# driver's output read 21.5 ps: the wire, not the driver, sets the slew.
+# The registers over the limit on a leaf, with every other load of it that
+# lies nearer to them than to the leaf's buffer, therefore get a leaf of
+# their own (new_leaf), read at the typical corner in a session of its own.
+set clock_list $::env(ECO_REPORTS)/eco_clock_slew.txt
+set clock_log $::env(ECO_REPORTS)/eco_clock_slew.log
+file delete $clock_list
+if {[catch {exec env ECO_CLOCK_SLEW=$clock_list [info nameofexecutable] -no_init -exit -threads 1 \
+      [file normalize [info script]] >& $clock_log}] || ![file readable $clock_list]} {
+  utl::error FLW 961 "the clock-pin slew at the typical corner was not read ($clock_log)."
+}
+set clock_over [dict create]
+set file [open $clock_list]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} continue
+  lassign $line name slew
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string is double -strict $slew]} {
+    utl::error FLW 962 "$clock_list: unread line: $line"
+  }
+  dict lappend clock_over [[$inst findITerm CLK] getNet] $inst
+  puts [format "ECO: clock pin of %s at %.1f ps at the typical corner" $name $slew]
+}
+close $file
+set clock_leaf 0
+dict for {leaf insts} $clock_over {
+  set driver [$leaf getFirstDriverInst]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    utl::warn FLW 963 "Clock net [$leaf getName] over the slew limit has no buffer driving it; left alone."
+    continue
+  }
+  set cx 0
+  set cy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr cx $x
+    incr cy $y
+  }
+  set cx [expr {$cx / [llength $insts]}]
+  set cy [expr {$cy / [llength $insts]}]
+  lassign [$driver getLocation] dx dy
+  set taken $insts
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[lsearch -exact $taken $load] >= 0} continue
+    lassign [$load getLocation] x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} { lappend taken $load }
+  }
+  puts "ECO: [$leaf getName] split, [llength $taken] of [expr {[llength [$leaf getITerms]] - 1}] loads on eco_clock_leaf_$clock_leaf"
+  new_leaf $leaf $taken eco_clock_leaf $clock_leaf
+  incr clock_leaf
+}
+puts "ECO: $clock_leaf clock leaves split for slew"
 
 #------------------------------------------------------------------------------
 # Slew
@@ -447,45 +590,8 @@ foreach move $early_moves {
   dict lappend early_leaves $leaf $inst
 }
 set new_leaf 0
-set dbu [$block getDbUnitsPerMicron]
 dict for {leaf insts} $early_leaves {
-  set driver [$leaf getFirstDriverInst]
-  set master [$driver getMaster]
-  set source [[$driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $master eco_leaf_$new_leaf]
-  set net [odb::dbNet_create $block eco_leaf_net_$new_leaf]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  set sx 0
-  set sy 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr sx $x
-    incr sy $y
-  }
-  $buffer setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
-  $buffer setPlacementStatus PLACED
-  foreach inst $insts {
-    set pin [$inst findITerm CLK]
-    set old [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    puts "ECO: [$inst getName] moved from [$old getName] to eco_leaf_net_$new_leaf"
-    # Repeaters left without load
-    while {[llength [$old getITerms]] == 1} {
-      set repeater [$old getFirstDriverInst]
-      if {$repeater eq "NULL" || ![regexp {^BUF} [[$repeater getMaster] getName]]} break
-      set upstream [[$repeater findITerm A] getNet]
-      puts "ECO: repeater [$repeater getName] removed"
-      odb::dbInst_destroy $repeater
-      odb::dbNet_destroy $old
-      set old $upstream
-    }
-  }
-  puts [format "ECO: eco_leaf_%d (%s) beside %s, from %s, clocks %d registers, at (%.1f, %.1f) um" $new_leaf \
-    [$master getName] [$driver getName] [$source getName] [llength $insts] \
-    [expr {double($sx) / [llength $insts] / $dbu}] [expr {double($sy) / [llength $insts] / $dbu}]]
+  new_leaf $leaf $insts eco_leaf $new_leaf
   incr new_leaf
 }
 # A new leaf's wire is not timed until it is routed, so the hold of the
