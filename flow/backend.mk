@@ -116,6 +116,7 @@ ECO_EARLY_CAPTURE    = 20
 ECO_SI_DELAY_CELL    = HB4xp67_ASAP7_75t_L
 ECO_CLOCK_SLEW_LIMIT = 54
 ECO_SWAP_SLEW_LIMIT  = 300
+ECO_SWAP_HOLD_MARGIN = 5
 ECO_REROUTE_FILE     = $(CURDIR)/flow/eco_reroute_nets.txt
 STAGE_TIME           = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.'
 
@@ -140,15 +141,17 @@ eco:
 # that the router had passed (flow/eco_reroute.tcl); an empty list leaves
 # it as it is. Last, a net whose slew at SS is over ECO_SWAP_SLEW_LIMIT, 20 ps
 # under Liberty's 320 ps, gets a faster threshold voltage on its driver,
-# which keeps the wires (flow/eco_swap.tcl).
+# and an endpoint under ECO_SWAP_HOLD_MARGIN of hold at FF gets slower ones
+# on its path; both keep the wires (flow/eco_swap.tcl).
 eco-final:
 	UNIQUE_DB=$(ECO_RESULTS)/6_1_fill.odb $(STAGE_TIME) env $(OPENROAD) flow/unique_names.tcl 2>&1 | tee $(ECO_LOGS)/6_0_unique_names.log
 	FLOW_VARS=$(FLOW_VARS) REROUTE_DB=$(ECO_RESULTS)/6_1_fill.odb REROUTE_LIST=$(ECO_REROUTE_FILE) \
 	REROUTE_REPORTS=$(ECO_REPORTS) $(STAGE_TIME) env $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_0_eco_reroute.log
 	FLOW_VARS=$(FLOW_VARS) SWAP_SDC_DIR=$(CURDIR)/constraints SWAP_DB=$(ECO_RESULTS)/6_1_fill.odb \
-	SWAP_REPORTS=$(ECO_REPORTS) SWAP_SLEW_LIMIT=$(ECO_SWAP_SLEW_LIMIT) $(STAGE_TIME) env $(OPENROAD) flow/eco_swap.tcl 2>&1 \
-	  | grep -v 'STA-11[14]' | tee $(ECO_LOGS)/6_0_eco_swap.log
+	SWAP_REPORTS=$(ECO_REPORTS) SWAP_SLEW_LIMIT=$(ECO_SWAP_SLEW_LIMIT) SWAP_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
+	  $(STAGE_TIME) env $(OPENROAD) flow/eco_swap.tcl 2>&1 \
+	  | grep --line-buffered -v 'STA-11[14]' | tee $(ECO_LOGS)/6_0_eco_swap.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 #------------------------------------------------------------------------------

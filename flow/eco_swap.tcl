@@ -1,10 +1,10 @@
 #==============================================================================
-# eco_swap.tcl    Slew repair of the ECO stage's routed database by
-#                 threshold-voltage swaps, which leave the wires as they are
+# eco_swap.tcl    Slew and hold repair of the ECO stage's routed database
+#                 by threshold-voltage swaps, which leave the wires as they are
 #==============================================================================
 # Environment: FLOW_HOME, FLOW_VARS, SWAP_SDC_DIR (the folder of func.sdc and
 # shift.sdc), SWAP_DB (read and written in place), SWAP_REPORTS,
-# SWAP_SLEW_LIMIT (ps).
+# SWAP_SLEW_LIMIT and SWAP_HOLD_MARGIN (ps).
 #
 # The ECO stage chooses its hold buffers before their nets have wires, so it
 # times their loads without wire (EST-0027). In the register-port fix's
@@ -31,55 +31,161 @@
 # mode (its delay serves a bank's address pin) and brought the pins of its
 # net to 283.6 ps.
 #
+# Hold is then read at FF in the functional mode, in a session of its own.
+# The ECO stage repairs hold to 10 ps before its reroute, but times a new
+# clock leaf without wire: in the release 1.1.2 run the reroute took the
+# chip enable of bank 0, whose clock gate it had moved to a new leaf, to
+# -2.9 ps. For each endpoint under SWAP_HOLD_MARGIN, the cells of its worst
+# path, delay cells first and then the rest in path order, take their
+# regular-threshold twin (_L to _R), one a path and round, which is slower
+# with the same outline and pins, until the endpoint reaches the margin.
+#
 # The stage fails when a driver over the limit has no faster twin, when a
 # pin is still over the limit after the swaps, or when setup or hold is
-# negative at those outputs at a corner and mode after them. A database with no pin over the
-# limit is left as it is.
+# negative at those outputs at a corner and mode after them, or when an
+# endpoint is still under 0 ps of hold at FF. A database that needs no swap
+# is left as it is.
 
 set ::env(FLOW_HOME) [file normalize $::env(FLOW_HOME)]
 source $::env(FLOW_VARS)
 source $::env(PLATFORM_TCL)
 
-#------------------------------------------------------------------------------
-# Timing of one corner and mode
-#------------------------------------------------------------------------------
-# Run with SWAP_CORNER (slow or fast), SWAP_MODE (func or shift), SWAP_SPEF
-# and SWAP_PINS (a file of pin names, one a line) set.
-if {[info exists ::env(SWAP_CORNER)]} {
-  set corner $::env(SWAP_CORNER)
-  foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+# The database, its extraction and one mode's constraints at one corner.
+proc load_corner {corner mode} {
+  set files [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+  foreach lib $::env($files) {
     read_liberty $lib
   }
   read_db $::env(SWAP_DB)
   read_spef $::env(SWAP_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(SWAP_SDC_DIR)/$::env(SWAP_MODE).sdc
+  read_sdc $::env(SWAP_SDC_DIR)/$mode.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(SWAP_SPEF)
+}
+
+# The twin of a cell at another threshold voltage, or NULL.
+proc twin {master from to} {
+  if {![regexp "^(.*)_ASAP7_75t_$from\$" [$master getName] -> base]} { return NULL }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+}
+
+#------------------------------------------------------------------------------
+# Timing of one corner and mode
+#------------------------------------------------------------------------------
+# Run with SWAP_CORNER (slow or fast), SWAP_MODE (func or shift), SWAP_SPEF
+# and SWAP_CELLS (a file of the swapped instances, one a line) set. The
+# judged pins are the outputs of the swapped cells and of the drivers of
+# their inputs.
+if {[info exists ::env(SWAP_CORNER)]} {
+  load_corner $::env(SWAP_CORNER) $::env(SWAP_MODE)
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
+  set block [ord::get_db_block]
+  set pins [dict create]
+  set file [open $::env(SWAP_CELLS)]
+  foreach name [split [string trim [read $file]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name" }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      if {[$iterm isOutputSignal]} {
+        dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      } elseif {[$iterm isInputSignal]} {
+        set upstream [[$iterm getNet] getFirstDriverInst]
+        if {$upstream eq "NULL"} continue
+        foreach out [$upstream getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] eq [$iterm getNet]} {
+            dict set pins "[$upstream getName]/[[$out getMTerm] getName]" 1
+          }
+        }
+      }
+    }
+  }
+  close $file
   set setup {}
   set hold {}
-  set file [open $::env(SWAP_PINS)]
-  foreach name [split [string trim [read $file]] \n] {
+  foreach name [dict keys $pins] {
     foreach {list property} {setup slack_max hold slack_min} {
       set slack [get_property [get_pins $name] $property]
       if {[string is double -strict $slack] && abs($slack) < 1e20} { lappend $list $slack }
     }
   }
-  close $file
+  set label "ECO swap corner $::env(SWAP_CORNER) mode $::env(SWAP_MODE)"
   if {![llength $setup] || ![llength $hold]} {
-    puts "ECO swap corner $::env(SWAP_CORNER) mode $::env(SWAP_MODE): no timed path through the swapped cells"
+    puts [format "%s: no timed path through the swapped cells; design setup WNS %.1f ps, hold WNS %.1f ps" \
+      $label [worst_slack -max] [worst_slack -min]]
     exit
   }
-  puts [format "ECO swap corner %s mode %s: setup %.1f ps, hold %.1f ps through the swapped cells; design setup WNS %.1f ps, hold WNS %.1f ps" \
-    $corner $::env(SWAP_MODE) [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] \
-    [worst_slack -max] [worst_slack -min]]
+  puts [format "%s: setup %.1f ps, hold %.1f ps through the swapped cells; design setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] [worst_slack -max] [worst_slack -min]]
   exit
 }
 
 #------------------------------------------------------------------------------
-# Slew at SS and the swaps
+# Hold at FF
+#------------------------------------------------------------------------------
+# Run with SWAP_HOLD (the file for the swapped instances) and SWAP_SPEF set.
+if {[info exists ::env(SWAP_HOLD)]} {
+  load_corner fast func
+  set margin $::env(SWAP_HOLD_MARGIN)
+  set swapped [dict create]
+  set stuck [dict create]
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set changed 0
+    foreach path $paths {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $stuck $end]} continue
+      set delays {}
+      set others {}
+      foreach point [lrange [get_property $path points] 1 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]]
+        if {[dict exists $swapped $inst]} continue
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF|ICG)} [$master getName]] || [twin $master L R] eq "NULL"} continue
+        if {[regexp {^HB} [$master getName]]} {
+          if {[lsearch -exact $delays $inst] < 0} { lappend delays $inst }
+        } elseif {[lsearch -exact $others $inst] < 0} {
+          lappend others $inst
+        }
+      }
+      set candidates [concat $delays $others]
+      if {![llength $candidates]} {
+        dict set stuck $end 1
+        puts [format "ECO swap: hold at %s %.1f ps, no cell left to swap" $end [get_property $path slack]]
+        continue
+      }
+      set inst [lindex $candidates 0]
+      set from [[$inst getMaster] getName]
+      $inst swapMaster [twin [$inst getMaster] L R]
+      dict set swapped $inst 1
+      incr changed
+      puts [format "ECO swap: round %d, hold at %s %.1f ps: %s %s to %s" $round $end \
+        [get_property $path slack] [$inst getName] $from [[$inst getMaster] getName]]
+    }
+    if {!$changed} break
+  }
+  set left [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $left {
+    puts [format "ECO swap: hold at %s %.1f ps after the swaps" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+  set file [open $::env(SWAP_HOLD) w]
+  foreach inst [dict keys $swapped] { puts $file [$inst getName] }
+  close $file
+  if {[dict size $swapped]} {
+    write_db $::env(SWAP_DB)
+  }
+  puts [format "ECO swap hold: %d cells swapped, hold WNS %.1f ps at FF" [dict size $swapped] [worst_slack -min]]
+  exit
+}
+
+#------------------------------------------------------------------------------
+# Slew at SS
 #------------------------------------------------------------------------------
 set limit $::env(SWAP_SLEW_LIMIT)
 
@@ -89,7 +195,6 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(SWAP_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set db    [ord::get_db]
 
 # The rules and via resistances of the ECO stage's final extraction.
 define_process_corner -ext_model_index 0 X
@@ -124,10 +229,6 @@ proc over_limit {} {
 
 set over [over_limit]
 puts "ECO swap: [llength $over] pins over $limit ps of slew at SS"
-if {![llength $over]} {
-  puts "ECO swap: nothing to swap, database left as it is"
-  exit
-}
 set drivers [dict create]
 foreach item $over {
   lassign $item pin slew net
@@ -140,43 +241,15 @@ foreach item $over {
 }
 foreach driver [dict keys $drivers] {
   set from [[$driver getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_L$} $from -> base]} {
+  set master [twin [$driver getMaster] L SL]
+  if {$master eq "NULL"} {
     utl::error FLW 981 "[$driver getName] ($from) drives a net over the slew limit and has no faster twin."
   }
-  set master [$db findMaster ${base}_ASAP7_75t_SL]
-  if {$master eq "NULL"} {
-    utl::error FLW 982 "[$driver getName] ($from): ${base}_ASAP7_75t_SL is not in the libraries."
-  }
   if {![$driver swapMaster $master]} {
-    utl::error FLW 983 "[$driver getName] could not take ${base}_ASAP7_75t_SL."
+    utl::error FLW 983 "[$driver getName] could not take [$master getName]."
   }
   puts "ECO swap: [$driver getName] $from to [$master getName]"
 }
-
-# The outputs of the swapped cells and of the drivers of their inputs.
-set pins [dict create]
-foreach driver [dict keys $drivers] {
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-    if {[$iterm isOutputSignal]} {
-      dict set pins [get_full_name [get_pins "[$driver getName]/[[$iterm getMTerm] getName]"]] 1
-    } elseif {[$iterm isInputSignal]} {
-      set upstream [[$iterm getNet] getFirstDriverInst]
-      if {$upstream eq "NULL"} continue
-      foreach out [$upstream getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] eq [$iterm getNet]} {
-          dict set pins [get_full_name [get_pins "[$upstream getName]/[[$out getMTerm] getName]"]] 1
-        }
-      }
-    }
-  }
-}
-set pin_file $::env(SWAP_REPORTS)/eco_swap_pins.txt
-set file [open $pin_file w]
-puts $file [join [dict keys $pins] \n]
-close $file
-puts "ECO swap: [dict size $pins] output pins judged after the swaps"
-
 set left [over_limit]
 foreach item $left {
   lassign $item pin slew net
@@ -190,27 +263,62 @@ foreach item $over {
   set slew [get_property [get_pins [lindex $item 0]] slew_max]
   if {$slew > $worst} { set worst $slew }
 }
-puts [format "ECO swap: %d cells swapped; their nets' pins now at most %.1f ps" [dict size $drivers] $worst]
-write_db $::env(SWAP_DB)
-puts "ECO swap: written [file tail $::env(SWAP_DB)]"
+if {[dict size $drivers]} {
+  puts [format "ECO swap: %d cells swapped for slew; their nets' pins now at most %.1f ps" [dict size $drivers] $worst]
+  write_db $::env(SWAP_DB)
+}
 
 #------------------------------------------------------------------------------
-# Setup and hold after the swaps
+# Hold, then setup and hold through every swapped cell
 #------------------------------------------------------------------------------
 set script [file normalize [info script]]
+proc session {log args} {
+  global script spef
+  set status [catch {
+    exec env SWAP_SPEF=$spef {*}$args [info nameofexecutable] -no_init -exit -threads 1 $script >& $log
+  }]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  return [list $status $text]
+}
+
+set hold_cells $::env(SWAP_REPORTS)/eco_swap_hold_cells.txt
+file delete $hold_cells
+lassign [session $::env(SWAP_REPORTS)/eco_swap_hold.log SWAP_HOLD=$hold_cells] status text
+if {$status || ![regexp {ECO swap hold: (\d+) cells swapped, hold WNS (\S+) ps at FF} $text -> hold_swaps hold_wns]} {
+  utl::error FLW 988 "the hold session failed ($::env(SWAP_REPORTS)/eco_swap_hold.log)."
+}
+foreach line [split $text \n] {
+  if {[string match "ECO swap:*" $line]} { puts $line }
+}
+puts "ECO swap: $hold_swaps cells swapped for hold; hold WNS $hold_wns ps at FF"
+if {$hold_wns < 0} {
+  utl::error FLW 989 "hold at FF is still $hold_wns ps after the swaps."
+}
+
+set cells [dict keys $drivers]
+set file [open $hold_cells]
+set names [split [string trim [read $file]] \n]
+close $file
+set cell_file $::env(SWAP_REPORTS)/eco_swap_cells.txt
+set file [open $cell_file w]
+foreach driver [dict keys $drivers] { puts $file [$driver getName] }
+foreach name $names { if {$name ne ""} { puts $file $name } }
+close $file
+if {![dict size $drivers] && !$hold_swaps} {
+  puts "ECO swap: nothing to swap, database left as it is"
+  exit
+}
+
 set worst_slack {}
 foreach corner {slow fast} {
   foreach mode {func shift} {
     set log $::env(SWAP_REPORTS)/eco_swap_${corner}_$mode.log
-    set status [catch {
-      exec env SWAP_CORNER=$corner SWAP_MODE=$mode SWAP_SPEF=$spef SWAP_PINS=$pin_file \
-        [info nameofexecutable] -no_init -exit -threads 1 $script >& $log
-    }]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {!$status && [regexp "ECO swap corner $corner mode $mode: no timed path" $text]} {
-      puts "ECO swap final: $corner $mode: no timed path through the swapped cells"
+    lassign [session $log SWAP_CORNER=$corner SWAP_MODE=$mode SWAP_CELLS=$cell_file] status text
+    if {!$status && [regexp "ECO swap corner $corner mode $mode: no timed path through the swapped cells; design setup WNS (\\S+) ps, hold WNS (\\S+) ps" \
+        $text -> design_setup design_hold]} {
+      puts "ECO swap final: $corner $mode: no timed path through the swapped cells; design setup WNS $design_setup ps, hold WNS $design_hold ps"
       continue
     }
     if {$status || ![regexp "ECO swap corner $corner mode $mode: setup (\\S+) ps, hold (\\S+) ps through the swapped cells; design setup WNS (\\S+) ps, hold WNS (\\S+) ps" \
@@ -220,11 +328,12 @@ foreach corner {slow fast} {
     puts [format "ECO swap final: %s %s: setup %.1f ps, hold %.1f ps through the swapped cells; design setup WNS %.1f ps, hold WNS %.1f ps" \
       $corner $mode $setup $hold $design_setup $design_hold]
     lappend worst_slack $setup $hold
+    if {$mode eq "func"} { lappend worst_slack $design_hold }
   }
 }
 if {![llength $worst_slack]} {
   utl::error FLW 987 "no corner or mode times a path through the swapped cells."
 }
 if {[tcl::mathfunc::min {*}$worst_slack] < 0} {
-  utl::error FLW 986 "setup or hold through the swapped cells is negative after the swaps."
+  utl::error FLW 986 "setup or hold through the swapped cells, or the functional hold, is negative after the swaps."
 }
