@@ -511,6 +511,16 @@ around it, in the following order.
    clocked 31 to 36 ps before the mean on the ungated branch, against
    launch registers of the reduction 31 ps after it behind their gate
    (closure record, section 11).
+10. On the routed layout, before its repairs, the ECO stage reads the clock
+    pins at TT in a session of its own. Where a leaf's registers or clock
+    gates read more than 54 ps, they and every other load of that leaf
+    nearer to them than to its buffer get a copy of the buffer, driven from
+    the same net and placed at their centre. The 6 ps under the limit below
+    cover the reroute that follows. The register-port fix's first routed
+    layout hung six bank write-data registers 40 µm from their leaf buffer,
+    beside eleven next to it. The buffer's output read 21.5 ps, but the far
+    pins read 60.3 to 61.1 ps before the ECO reroute and up to 63.0 ps
+    after it, so the wire sets that slew, not the driver.
 
 The targets follow from the timing budget (section 11) and from hold. The budget
 counts 30 ps of clock OCV, which with the 5% derates and the common path
@@ -533,7 +543,16 @@ The scan chains are ordered clock group by clock group, so that neighbours on a
 chain share a gate and the skew between gates does not appear as hold on the
 shift path. Hold is repaired after the tree with a 5 ps margin, with the HB
 delay cells allowed for that step alone, and the ECO stage repairs what remains
-on the extracted layout.
+on the extracted layout. That repair chooses its delay cells before their
+nets have wires, so after its route the stage extracts the layout again. A
+net that then reads more than 300 ps of slew at SS (Liberty allows 320 ps)
+gets its driver swapped for the SLVT twin, which has the same outline and
+pins, so no wire moves. An endpoint then under 5 ps of hold at FF gets the
+RVT twins of the delay cells on its worst path, and then of its other
+cells, one a round (``flow/eco_swap.tcl``). A moved clock gate's new leaf
+is timed without wire before the reroute: in the release 1.1.2 run the
+reroute took bank 0's chip enable to -2.9 ps of hold at FF, and two delay
+cells swapped to RVT brought it to +5.5 ps.
 
 11 Timing budget
 ================
