@@ -40,6 +40,14 @@
 # regular-threshold twin (_L to _R), one a path and round, which is slower
 # with the same outline and pins, until the endpoint reaches the margin.
 #
+# No session that extracts the layout writes the database: extract_parasitics
+# drops the detailed router's patch shapes from the wires. A first version
+# of this stage wrote the database after its extraction and lost all
+# 100,791 patches of the release 1.1.2 layout, which sign-off then read as
+# 25,086 V1 enclosure markers and 8 wires missing from the GDS. The swaps
+# are therefore listed, and a session of their own that only reads the
+# database applies them and writes it.
+#
 # The stage fails when a driver over the limit has no faster twin, when a
 # pin is still over the limit after the swaps, or when setup or hold is
 # negative at those outputs at a corner and mode after them, or when an
@@ -71,6 +79,31 @@ proc twin {master from to} {
 }
 
 #------------------------------------------------------------------------------
+# Swaps applied
+#------------------------------------------------------------------------------
+# Run with SWAP_APPLY, a file of swaps, one "instance master" a line.
+if {[info exists ::env(SWAP_APPLY)]} {
+  read_db $::env(SWAP_DB)
+  set block [ord::get_db_block]
+  set count 0
+  set file [open $::env(SWAP_APPLY)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      error "cannot give $name the master $master_name"
+    }
+    incr count
+  }
+  close $file
+  write_db $::env(SWAP_DB)
+  puts "ECO swap apply: $count cells"
+  exit
+}
+
+#------------------------------------------------------------------------------
 # Timing of one corner and mode
 #------------------------------------------------------------------------------
 # Run with SWAP_CORNER (slow or fast), SWAP_MODE (func or shift), SWAP_SPEF
@@ -84,7 +117,8 @@ if {[info exists ::env(SWAP_CORNER)]} {
   set block [ord::get_db_block]
   set pins [dict create]
   set file [open $::env(SWAP_CELLS)]
-  foreach name [split [string trim [read $file]] \n] {
+  foreach line [split [string trim [read $file]] \n] {
+    set name [lindex $line 0]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no instance $name" }
     foreach iterm [$inst getITerms] {
@@ -175,11 +209,8 @@ if {[info exists ::env(SWAP_HOLD)]} {
       [get_property $path slack]]
   }
   set file [open $::env(SWAP_HOLD) w]
-  foreach inst [dict keys $swapped] { puts $file [$inst getName] }
+  foreach inst [dict keys $swapped] { puts $file [list [$inst getName] [[$inst getMaster] getName]] }
   close $file
-  if {[dict size $swapped]} {
-    write_db $::env(SWAP_DB)
-  }
   puts [format "ECO swap hold: %d cells swapped, hold WNS %.1f ps at FF" [dict size $swapped] [worst_slack -min]]
   exit
 }
@@ -188,6 +219,27 @@ if {[info exists ::env(SWAP_HOLD)]} {
 # Slew at SS
 #------------------------------------------------------------------------------
 set limit $::env(SWAP_SLEW_LIMIT)
+
+set script [file normalize [info script]]
+proc session {log args} {
+  global script spef
+  set status [catch {
+    exec env SWAP_SPEF=$spef {*}$args [info nameofexecutable] -no_init -exit -threads 1 $script >& $log
+  }]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  return [list $status $text]
+}
+
+# Applies a file of swaps to the database in a session of its own.
+proc apply_swaps {list_file} {
+  lassign [session $::env(SWAP_REPORTS)/eco_swap_apply.log SWAP_APPLY=$list_file] status text
+  if {$status || ![regexp {ECO swap apply: (\d+) cells} $text -> count]} {
+    utl::error FLW 990 "the swaps of $list_file were not applied ($::env(SWAP_REPORTS)/eco_swap_apply.log)."
+  }
+  puts "ECO swap: $count swaps of [file tail $list_file] written to the database"
+}
 
 foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
@@ -263,25 +315,18 @@ foreach item $over {
   set slew [get_property [get_pins [lindex $item 0]] slew_max]
   if {$slew > $worst} { set worst $slew }
 }
+set slew_cells $::env(SWAP_REPORTS)/eco_swap_slew_cells.txt
+set file [open $slew_cells w]
+foreach driver [dict keys $drivers] { puts $file [list [$driver getName] [[$driver getMaster] getName]] }
+close $file
 if {[dict size $drivers]} {
   puts [format "ECO swap: %d cells swapped for slew; their nets' pins now at most %.1f ps" [dict size $drivers] $worst]
-  write_db $::env(SWAP_DB)
+  apply_swaps $slew_cells
 }
 
 #------------------------------------------------------------------------------
 # Hold, then setup and hold through every swapped cell
 #------------------------------------------------------------------------------
-set script [file normalize [info script]]
-proc session {log args} {
-  global script spef
-  set status [catch {
-    exec env SWAP_SPEF=$spef {*}$args [info nameofexecutable] -no_init -exit -threads 1 $script >& $log
-  }]
-  set file [open $log]
-  set text [read $file]
-  close $file
-  return [list $status $text]
-}
 
 set hold_cells $::env(SWAP_REPORTS)/eco_swap_hold_cells.txt
 file delete $hold_cells
@@ -296,15 +341,19 @@ puts "ECO swap: $hold_swaps cells swapped for hold; hold WNS $hold_wns ps at FF"
 if {$hold_wns < 0} {
   utl::error FLW 989 "hold at FF is still $hold_wns ps after the swaps."
 }
+if {$hold_swaps} {
+  apply_swaps $hold_cells
+}
 
-set cells [dict keys $drivers]
-set file [open $hold_cells]
-set names [split [string trim [read $file]] \n]
-close $file
 set cell_file $::env(SWAP_REPORTS)/eco_swap_cells.txt
 set file [open $cell_file w]
-foreach driver [dict keys $drivers] { puts $file [$driver getName] }
-foreach name $names { if {$name ne ""} { puts $file $name } }
+foreach list_file [list $slew_cells $hold_cells] {
+  set in [open $list_file]
+  foreach line [split [string trim [read $in]] \n] {
+    if {$line ne ""} { puts $file $line }
+  }
+  close $in
+}
 close $file
 if {![dict size $drivers] && !$hold_swaps} {
   puts "ECO swap: nothing to swap, database left as it is"
