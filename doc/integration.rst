@@ -15,16 +15,20 @@ registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
 The measured figures in these notes come from the routed database of
-release 1.1.1 (commit ef284ac), built by its release run, a clean ``make
-signoff NUM_CORES=8`` with the packed floorplan of the specification,
-section 10.2, and the clock tree of section 10.5 (release record of
-1.1.1). Its sign-off read SIGNOFF PASS, with 6.2 ps of setup slack at SS
-and 7.5 ps of hold slack at FF, and its views and pin order are committed.
-The generated tables name the run in their own text, and every other
-figure from it is marked "release 1.1.1". The notes of release 1.0 (commit
-3ae55bf) and release 1.1 (commit 013365c) are those of their commits.
-Section 11 lists what changes for the chip from release 1.0 and from
-release 1.1, and what the register-port fix after release 1.1.1 changes.
+candidate 1.1.2, the layout of the register-port fix (record of
+candidate 1.1.2), built with the packed floorplan of the specification,
+section 10.2, and the clock tree of section 10.5. **It is not signed
+off**: its sign-off passed slack (+10.8 ps of setup at SS, +5.5 ps of
+hold at FF), electrical, clocks and 22 other checks, and failed routing,
+drc and lvs, because a step of its flow lost the detailed router's patch
+shapes, which the flow now keeps; the layout is to be built again. Its
+views and pin order are committed, since the register port of release
+1.1.1's views lacks the fix. The generated tables name the run in their
+own text, and every other figure from it is marked "candidate 1.1.2".
+The notes of release 1.0 (commit 3ae55bf), release 1.1 (commit 013365c)
+and release 1.1.1 (commit ef284ac), the last release signed off, are
+those of their commits. Section 11 lists what changes for the chip from
+release 1.0, 1.1 and 1.1.1.
 
 1 Outline and placement
 =======================
@@ -111,7 +115,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-148.3 ps between SS and FF (release 1.1.1), so a tree balanced at one
+141.5 ps between SS and FF (candidate 1.1.2), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -219,12 +223,12 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +7.5 ps (release 1.1.1),
-from an issue register to a write data pin of data bank 3; the hold of the
+block timed alone. The block's own worst hold at FF is +5.5 ps (candidate 1.1.2),
+from an issue register to the chip enable of data bank 0; the hold of the
 paths into the SRAM pins rests on the typical-only SRAM view (section 9).
-The ECO stage repairs hold to a 10 ps margin on the block's own extraction,
-and sign-off reads 7.5 ps, which is the margin left for the difference of
-flat timing. The timing models hold no path inside
+The ECO stage repairs hold to a 10 ps margin on the block's own extraction
+before its reroute and to 5 ps after it, and sign-off reads 5.5 ps, which
+is the margin left for the difference of flat timing. The timing models hold no path inside
 the block, so the chip must time the eight copies flat at FF, from the
 block's netlist and its parasitics, to see hold inside them.
 
@@ -378,8 +382,8 @@ chains traced in the database, or when a table would be empty. Figures
 quoted in the text of these notes and marked with their run are then
 replaced by hand, as is the final drop of section 7.3.
 
-11 Changes from release 1.0 and release 1.1
-===========================================
+11 Changes from release 1.0, 1.1 and 1.1.1
+==========================================
 
 Release 1.1 changed the floorplan and nothing else of what the
 chip sees: the RTL, the ports, the outline, the supply pins, the reserved M7
@@ -389,10 +393,14 @@ the floorplan, placement and pins of release 1.1 and changes its clock tree
 (section 10.4), so its wires, abstract obstructions, timing models,
 netlist and parasitics differ from those of 1.1. A chip that placed
 release 1.0 or 1.1 must take the new abstract, timing models, netlist and
-parasitics together, and check the three changes below. The release 1.0
-figures are those of its release run (closure attempt 5, which repeated
-attempt 4), the release 1.1 figures those of its release run, and the new
-ones those of release 1.1.1's release run.
+parasitics together, and check the three changes below. Candidate 1.1.2
+changes the RTL of the register port (section 11.4) and was built anew
+from it, so its cells, tree, wires, abstract obstructions, timing models,
+netlist and parasitics differ from those of 1.1.1, while its outline,
+pins, supply pins, reserved stripes and constraints are those of 1.1.1.
+The release 1.0 figures are those of its release run (closure attempt 5,
+which repeated attempt 4), and those of the later releases those of
+their release runs.
 
 11.1 Pin positions
 ------------------
@@ -407,7 +415,7 @@ table, as x in µm from the west edge of the block, from the pin order of
 each run.
 
 =====================  ======  ====  ===================  ===================
-Interface              Edge    Pins  Release 1.0          Release 1.1, 1.1.1
+Interface              Edge    Pins  Release 1.0          Release 1.1 to 1.1.2
 =====================  ======  ====  ===================  ===================
 Fill slice 0           north   64    21.804 to 29.676     43.020 to 50.892
 Fill control           north   30    50.748 to 65.724     88.476 to 90.924
@@ -426,9 +434,9 @@ Fill slice j is ``fill_data[64*j+63:64*j]``; the fill control pins are
 The north-edge pins now span 160.3 µm instead of 202.8 µm, and the 94 pins
 of the fill control and fill slice 1 lie within 7.9 µm, at a mean pitch of
 0.085 µm and at least 0.048 µm on M5. The top-level fill bus of each copy
-must be routed again to the new spans. Release 1.1.1's pins are those of
-release 1.1: the pin sections of the two abstracts are the same text, and
-so is the pin order.
+must be routed again to the new spans. The pins of releases 1.1.1 and
+1.1.2 are those of release 1.1: the pin sections of the abstracts are the
+same text, and so is the pin order.
 
 11.2 Abstract
 -------------
@@ -437,52 +445,53 @@ The outline, the ``CLASS``, ``SYMMETRY``, the 602 pins (600 signal pins and
 the two supplies) with their layers, and the obstructions of M1 to M6, M8
 and M9 are unchanged. The M7 obstructions, which are drawn from the block's
 own M7 wires and leave the reserved stripes open, grow from 190 to 771
-rectangles in release 1.1 and to 804 in release 1.1.1: the packed
-floorplan routes more of its long nets on M7 between the stripes, and the
-route of 1.1.1 differs from that of 1.1. The chip's own M7 wires over the block must therefore keep to
+rectangles in release 1.1, to 804 in release 1.1.1 and to 787 in release
+1.1.2: the packed floorplan routes more of its long nets on M7 between the
+stripes, and each release's route differs from the one before. The chip's own M7 wires over the block must therefore keep to
 the reserved stripes, which the abstract leaves open as before.
 
 11.3 Insertion delays
 ---------------------
 
 The tree of the packed floorplan is longer, so the clock of the registers
-arrives later, as the next table gives, in ps at the mean over the sinks
-(section 2 gives the minimum and maximum). The last column is the change
-from release 1.0 to release 1.1.1.
+arrives later than in release 1.0, as the next table gives, in ps at the
+mean over the sinks (section 2 gives the minimum and maximum). The last
+two columns are the changes from release 1.0 and from release 1.1.1 to
+candidate 1.1.2.
 
-=============  =========  ======  ===========  ===========  =============  ======
-Clock          Sinks      Corner  Release 1.0  Release 1.1  Release 1.1.1  Change
-=============  =========  ======  ===========  ===========  =============  ======
-``clk``        registers  SS      321.6        373.0        372.2          +50.6
-``clk``        registers  TT      239.1        278.5        277.5          +38.4
-``clk``        registers  FF      192.6        225.0        223.9          +31.3
-``clk``        macros     SS      317.7        338.1        337.6          +19.9
-``clk``        macros     TT      236.8        250.9        250.2          +13.4
-``clk``        macros     FF      191.2        201.3        200.5          +9.3
-``reg_clk``    registers  SS      130.4        122.8        123.0          -7.4
-``reg_clk``    registers  TT      94.9         90.6         90.7           -4.2
-``reg_clk``    registers  FF      74.7         72.2         72.3           -2.4
-=============  =========  ======  ===========  ===========  =============  ======
+=============  =========  ======  =======  =======  =======  =======  ========  ========
+Clock          Sinks      Corner  1.0      1.1      1.1.1    1.1.2    From 1.0  From 1.1.1
+=============  =========  ======  =======  =======  =======  =======  ========  ========
+``clk``        registers  SS      321.6    373.0    372.2    353.5    +31.9     -18.7
+``clk``        registers  TT      239.1    278.5    277.5    263.1    +24.0     -14.4
+``clk``        registers  FF      192.6    225.0    223.9    212.0    +19.4     -11.9
+``clk``        macros     SS      317.7    338.1    337.6    344.5    +26.8     +6.9
+``clk``        macros     TT      236.8    250.9    250.2    255.1    +18.3     +4.9
+``clk``        macros     FF      191.2    201.3    200.5    204.6    +13.4     +4.1
+``reg_clk``    registers  SS      130.4    122.8    123.0    122.0    -8.4      -1.0
+``reg_clk``    registers  TT      94.9     90.6     90.7     90.0     -4.9      -0.7
+``reg_clk``    registers  FF      74.7     72.2     72.3     71.7     -3.0      -0.6
+=============  =========  ======  =======  =======  =======  =======  ========  ========
 
-A chip tree balanced to release 1.0 must reach the ``clk`` pin of each copy
-50.6 ps earlier at SS and 31.3 ps earlier at FF than before, so that the
-block's registers are clocked with the chip's; the port budgets of section 4
-count from these means. From release 1.1 the means move by at most 1.1 ps,
-within which a chip tree balanced to 1.1 may stay. The spread of the
-``clk`` registers narrows: their latest arrival falls from 444.6 to
-417.6 ps at SS and from 267.9 to 250.7 ps at FF, and their earliest rises
-from 303.4 to 308.9 ps at SS. The timing models carry the new figures in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+A chip tree balanced to release 1.0 must reach the ``clk`` pin of each
+copy 31.9 ps earlier at SS and 19.4 ps earlier at FF than before, and one
+balanced to release 1.1.1 18.7 ps later at SS and 11.9 ps later at FF
+(to release 1.1, 19.5 and 13.0 ps later), so that the block's registers are clocked with the chip's; the port
+budgets of section 4 count from these means. The ``clk`` registers of
+candidate 1.1.2 arrive from 309.0 to 426.9 ps at SS and from 182.9 to
+252.1 ps at FF (1.1.1: 308.9 to 417.6 and 188.3 to 250.7 ps). The timing
+models carry the new figures in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
 
-11.4 Register port after release 1.1.1
---------------------------------------
+11.4 Register port of candidate 1.1.2
+-------------------------------------
 
-The RTL after release 1.1.1 changes the register port alone (Yoakum-OCC
+Candidate 1.1.2 changes the RTL of the register port alone (Yoakum-OCC
 Specification, section 7): after both resets, with any overlap and either
 release order, no access from before them, from power-up or from scan
 shift takes effect, and an access raised near a reset release is
 acknowledged by ``reg_clk`` edge 13, counting the first edge that samples
 both reset inputs high as edge 1 (Yoakum-OCC Interface, section 3). The
-ports and the sequence of section 3 are unchanged. The layout of this RTL
-is not yet signed off, so the views in ``views/`` and the figures of these
-notes are still those of release 1.1.1, whose register port lacks the fix.
+ports and the sequence of section 3 are unchanged. Release 1.1.1's register
+port lacks the fix, so a chip that placed it must take candidate 1.1.2's
+views together.

@@ -33,7 +33,7 @@
 #
 # Hold is then read at FF in the functional mode, in a session of its own.
 # The ECO stage repairs hold to 10 ps before its reroute, but times a new
-# clock leaf without wire: in the release 1.1.2 run the reroute took the
+# clock leaf without wire: in the candidate 1.1.2 run the reroute took the
 # chip enable of bank 0, whose clock gate it had moved to a new leaf, to
 # -2.9 ps. For each endpoint under SWAP_HOLD_MARGIN, the cells of its worst
 # path, delay cells first and then the rest in path order, take their
@@ -43,7 +43,7 @@
 # No session that extracts the layout writes the database: extract_parasitics
 # drops the detailed router's patch shapes from the wires. A first version
 # of this stage wrote the database after its extraction and lost all
-# 100,791 patches of the release 1.1.2 layout, which sign-off then read as
+# 100,791 patches of the candidate 1.1.2 layout, which sign-off then read as
 # 25,086 V1 enclosure markers and 8 wires missing from the GDS. The swaps
 # are therefore listed, and a session of their own that only reads the
 # database applies them and writes it.

@@ -75,6 +75,9 @@ release 1.1.1 run    c391129   signoff   +6.2     0       +7.5       0          
 fix run tree         91ddbff   cts       -18.2    -0.19   -0.7       n/a        n/a         not run   not run   register-port fix, 91ddbff
 fix run route        91ddbff   grt       -18.4    -0.85   +5.0       0          n/a         not run   not run   as above, register_port_fix.rst
 fix run routed       91ddbff   route     -26.6    -0.15   -10.6      0          0           not run   not run   before the ECO stage
+fix run ECO          91ddbff   signoff   +16.0    0       +8.0       0          0           2,353     124.3     369f1af, FAIL electrical, clocks
+candidate ECO        91ddbff   eco       +10.8    0       -2.9       n/a        0           not run   not run   7551674, leaves split, bank 0 hold
+candidate 1.1.2      91ddbff   signoff   +10.8    0       +5.5       0          27,721      2,350     124.1     34280e3, FAIL routing, drc, lvs
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -84,7 +87,8 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 (run6), ``eco.rst`` (ECO rounds on run6), ``closure.rst`` (changes by class,
 tree trials and the closure attempts), ``release_1_0.rst``, ``release_1_1.rst`` and
 ``release_1_1_1.rst`` (the release runs), ``register_port_fix.rst`` (tests of the
-register-port fix and its first layout run), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+register-port fix and its first layout run), ``candidate_1_1_2.rst`` (the
+fix's layout with the new ECO steps, not signed off), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
 of release 1.1, and the clock-spread trial of candidate 1.1.1 in section 13),
 ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -4,19 +4,23 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-release 1.1.1 (commit ef284ac). They were first written from the
-clock-spread trial (runs/closure_1_1.rst, section 13) and committed in
-ef284ac; the clean run of ef284ac (runs/release_1_1_1.rst) wrote them
-again, and its abstract, three models and pin order equal the committed
-files byte for byte. The views of release 1.0 and release 1.1 are those of
-their commits, 3ae55bf and 013365c. The tables of section 3 come from
-``make views-compare`` on the release run's database, which writes every
-compared figure to ``compared_CORNER.tsv``; ``scripts/views_tables.py``
-wrote them into ``runs/views_tables.rst``, which equals the file written
-from the trial::
+candidate 1.1.2, the layout of the register-port fix, which is **not
+signed off** (runs/candidate_1_1_2.rst: its routing, drc and lvs failed
+on patch shapes that a flow step lost; its timing passed). ``make
+views-commit`` wrote them from that run's database after its ECO stage
+(commit 973cf5d). The views of release 1.1.1, the last release signed
+off, are those of ef284ac; they lack the register-port fix. Those of
+release 1.0 and release 1.1 are those of their commits, 3ae55bf and
+013365c. The tables of section 3 come from ``make views-compare`` on the
+candidate's database, which writes every compared figure to
+``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them into
+``runs/views_tables.rst``::
 
-    make views-compare NUM_CORES=4 RESULTS=build/flow/results/asap7/occ/eco
+    make views-compare NUM_CORES=15 RESULTS=build/flow/results/asap7/occ/eco
     python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
+
+The other figures of this record, marked with their release, are release
+1.1.1's unless they say otherwise.
 
 It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
 
