@@ -43,7 +43,9 @@ missed sign-off; the ECO stage's trial 4 on attempt 9's routed database
 R20 gives what the release run of release 1.1 read (the clean ``make
 signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst) and what
 the release run of release 1.1.1 read (the same of commit ef284ac,
-runs/release_1_1_1.rst), which changes the clock tree and the routes.
+runs/release_1_1_1.rst), which changes the clock tree and the routes, and
+what candidate 1.1.2, the layout of the register-port fix, read
+(runs/candidate_1_1_2.rst; not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,8 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
        4.0 ps. Closed in the release 1.1 run: the check passes at
        152.1 µm (bank 0), with SIGNOFF PASS (floorplan record, section
        8). Release 1.1.1 run: passes at 150.8 µm (bank 8), with SIGNOFF
-       PASS (floorplan record, section 9).
+       PASS (floorplan record, section 9). Candidate 1.1.2, the layout of
+       the register-port fix, not signed off: passes at 153.0 µm (bank 0).
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -275,6 +278,8 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
        the centroid, and 152.1 µm at most (floorplan record, section 8).
        The release 1.1.1 run keeps it: slot registers at (125.273,
        88.953) µm and 150.8 µm at most (floorplan record, section 9).
+       Candidate 1.1.2: crossbar centre from the slot registers at
+       (124.305, 89.380) µm and 153.0 µm at most.
    * - R18
      - medium
      - The packed half-rows draw about 4.4 W/mm² against a grid sized for an
@@ -288,7 +293,8 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
      - release 1.1 run: sign-off 12.9 mV (1.84%) on VSS and 8.5 mV
        (1.21%) on VDD on the workload, within 21 mV; the own estimate at
        the floorplan 19.5 mV on VSS and 16.2 mV on VDD, within 21 mV.
-       Release 1.1.1 run: the same four figures.
+       Release 1.1.1 run: the same four figures. Candidate 1.1.2:
+       sign-off 13.0 mV (1.86%) on VSS and 8.5 mV (1.21%) on VDD.
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -298,7 +304,8 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
        of the supply changes little between the two voltages.
      - ``signoff`` ir
      - release 1.1 run: sign-off ``ir`` passes (2 of 2), 12.9 mV
-       (1.84%). Release 1.1.1 run: the same.
+       (1.84%). Release 1.1.1 run: the same. Candidate 1.1.2: passes,
+       13.0 mV (1.86%).
    * - R20
      - low
      - The last reduction cycle holds two compare levels and the depth
@@ -324,7 +331,11 @@ runs/release_1_1_1.rst), which changes the clock tree and the routes.
        new tree: first stage +11.7 ps, second stage +22.4 ps, verdict write
        +10.0 ps and bank read +23.3 ps, with SIGNOFF PASS; the design's
        worst, +6.2 ps, runs from a second-stage register of lane 1 to
-       ``u_regs.cull_pending[1]``. Release 1.0 (3ae55bf) meets it (+7.5 ps
+       ``u_regs.cull_pending[1]``. Candidate 1.1.2, the layout of the
+       register-port fix (not signed off; its slack check passed): first
+       stage +20.0 ps, second stage +17.3 ps, verdict write +23.8 ps and
+       bank read +43.7 ps; the design's worst, +10.8 ps, ends at
+       ``u_verdict.vout_data[7]``. Release 1.0 (3ae55bf) meets it (+7.5 ps
        worst, on a port path).
    * - Mutant 18
      - low
