@@ -167,11 +167,13 @@ The failures, and their cause:
   spacing markers in the judged rules;
 * lvs: the same 8 missing wires.
 
-The database held 30 rectangles in its wires where the ECO stage's
-database of 369f1af held 100,791: the detailed router's patches, which
-it adds at vias and short segments to meet minimum area and enclosure.
-A session that read that database, ran ``extract_parasitics`` and wrote
-a DEF kept 69 of 100,830; one that only read and wrote it kept all. The
+The DEF of this database held 30 RECT lines, the 30 placement
+blockages, where that of the ECO stage's database of 369f1af held
+100,791: the rest are the detailed router's patches, which it adds at
+vias and short segments to meet minimum area and enclosure. A session
+that read the latter database, ran ``extract_parasitics`` and wrote a
+DEF gave 69 RECT lines; one that only read it and wrote a DEF gave
+100,830. The
 swap step of 4432629 and 34280e3 wrote the database after extracting it
 (the slew swap, in the ``eco-final`` of 4432629), so the patches were lost
 there. The 8 missing wires are segments that KLayout joined while
@@ -180,7 +182,8 @@ begin or end segments" on M2, one for each), where the router's patch
 no longer covered the joint. Commit 82840c7 lists the swaps and applies
 them in a session that only reads and writes the database; on the ECO
 database of 369f1af it swapped one cell for slew and three for hold
-(margin 9 ps, to exercise it) and kept all 100,830 patches.
+(margin 9 ps, to exercise it), and the DEF of the result gave 100,830
+RECT lines.
 
 The timing, electrical, clock and power figures of this run do not
 depend on the patches, so the views in ``views/`` (973cf5d) and the

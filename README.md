@@ -42,11 +42,12 @@ layout runs of the register-port fix in
   electrical and clocks, which had failed on the first ECO stage of this
   layout; routing, drc and lvs failed, because the swap step wrote the
   database after extracting it, and extract_parasitics had dropped the
-  detailed route's patch shapes (its DEF kept 30 wire rectangles, where
-  that of the first ECO stage held 100,791; runs/candidate_1_1_2.rst).
+  detailed route's patch shapes (its DEF held 30 RECT lines, the
+  placement blockages, where that of the first ECO stage held 100,791;
+  runs/candidate_1_1_2.rst).
   Commit 82840c7 applies the swaps in a session that only reads and
   writes the database; on the first ECO database of this layout its DEF
-  kept the 100,830 rectangles of a plain read and write. Its layout run (the ECO stage again,
+  kept the 100,830 RECT lines of a plain read and write. Its layout run (the ECO stage again,
   then the views and the sign-off checks, about three hours here) had not
   ended at this commit. `signoff/pending` lists routing, drc, lvs and the
   record as open for this reason.
