@@ -41,7 +41,7 @@ after another, and left alone while each ran:
   GDS; then ``make views`` with the ECO variant's results.
 * Once the views were committed (973cf5d), ``make signoff-checks`` with
   the ECO variant's results and ``SIGNOFF_FLAGS=--record`` at 973cf5d,
-  18:16 to 19:26. It failed, so its record was not committed.
+  18:16 to 19:42. It failed, so its record was not committed.
 
 The swap step's slew swap and its hold swaps therefore ran in two
 sessions, where a clean run runs them in one. The
@@ -152,8 +152,9 @@ in one process. The ECO stage of 369f1af, the first on this routed
 database, took 102.3 min (33.93 GiB), and the first final steps of
 4432629, which were stopped in their report, 12.6 min to the end of
 their swap step. ``make views-commit`` then took 3.5 min and
-``make signoff-checks`` 70 min, 53 of them in the routing check, which
-read the lost patches as over 31,000 violations.
+``make signoff-checks`` 86 min: 53.6 min for the ``signoff`` run
+(10.2 GiB at most), whose routing check took 21 min and read the lost
+patches as over 31,000 violations, and 32 min for the own scripts.
 
 4. The failures of this run
 ---------------------------

@@ -148,7 +148,7 @@ with pytest and docutils (pytest is installed by `.ci/run`).
 `build/` is not part of the repository; every result is rebuilt from the
 committed files. On this machine at `NUM_CORES=15`, candidate 1.1.2's
 stages took 315 min to the final database, 124 of them in the ECO stage,
-with up to 34.0 GiB in one process, then 11 min for the views and 70 min
-for the sign-off checks, 53 of them in a routing check that read the
+with up to 34.0 GiB in one process, then 11 min for the views and 86 min
+for the sign-off checks, 21 of them in a routing check that read the
 lost patches (runs/candidate_1_1_2.rst, section 3). `make signoff
 NUM_CORES=8` took 4 h 10 min for release 1.1.1 on a faster machine.
