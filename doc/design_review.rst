@@ -44,8 +44,9 @@ R20 gives what the release run of release 1.1 read (the clean ``make
 signoff NUM_CORES=8`` of commit 013365c, runs/release_1_1.rst) and what
 the release run of release 1.1.1 read (the same of commit ef284ac,
 runs/release_1_1_1.rst), which changes the clock tree and the routes, and
-what candidate 1.1.2, the layout of the register-port fix, read
-(runs/candidate_1_1_2.rst; not signed off).
+what release 1.1.2, the layout of the register-port fix, read (the
+clean run of commit 49992e1 and the sign-off checks of its layout,
+runs/release_1_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +251,9 @@ what candidate 1.1.2, the layout of the register-port fix, read
        4.0 ps. Closed in the release 1.1 run: the check passes at
        152.1 µm (bank 0), with SIGNOFF PASS (floorplan record, section
        8). Release 1.1.1 run: passes at 150.8 µm (bank 8), with SIGNOFF
-       PASS (floorplan record, section 9). Candidate 1.1.2, the layout of
-       the register-port fix, not signed off: passes at 153.0 µm (bank 0).
+       PASS (floorplan record, section 9). Release 1.1.2, the layout of
+       the register-port fix: passes at 153.0 µm (bank 0), with SIGNOFF
+       PASS.
    * - R17
      - medium
      - The 64 bit slices of the crossbar cannot all sit at the centroid. A
@@ -278,7 +280,7 @@ what candidate 1.1.2, the layout of the register-port fix, read
        the centroid, and 152.1 µm at most (floorplan record, section 8).
        The release 1.1.1 run keeps it: slot registers at (125.273,
        88.953) µm and 150.8 µm at most (floorplan record, section 9).
-       Candidate 1.1.2: crossbar centre from the slot registers at
+       Release 1.1.2: crossbar centre from the slot registers at
        (124.305, 89.380) µm and 153.0 µm at most.
    * - R18
      - medium
@@ -293,8 +295,9 @@ what candidate 1.1.2, the layout of the register-port fix, read
      - release 1.1 run: sign-off 12.9 mV (1.84%) on VSS and 8.5 mV
        (1.21%) on VDD on the workload, within 21 mV; the own estimate at
        the floorplan 19.5 mV on VSS and 16.2 mV on VDD, within 21 mV.
-       Release 1.1.1 run: the same four figures. Candidate 1.1.2:
-       sign-off 13.0 mV (1.86%) on VSS and 8.5 mV (1.21%) on VDD.
+       Release 1.1.1 run: the same four figures. Release 1.1.2:
+       sign-off 13.0 mV (1.86%) on VSS and 8.5 mV (1.21%) on VDD; the own
+       estimate 19.5 mV on VSS and 16.2 mV on VDD.
    * - R19
      - low
      - The 3% bound is taken at 0.70 V (21 mV), while the timing corner runs
@@ -304,7 +307,7 @@ what candidate 1.1.2, the layout of the register-port fix, read
        of the supply changes little between the two voltages.
      - ``signoff`` ir
      - release 1.1 run: sign-off ``ir`` passes (2 of 2), 12.9 mV
-       (1.84%). Release 1.1.1 run: the same. Candidate 1.1.2: passes,
+       (1.84%). Release 1.1.1 run: the same. Release 1.1.2: passes,
        13.0 mV (1.86%).
    * - R20
      - low
@@ -331,8 +334,8 @@ what candidate 1.1.2, the layout of the register-port fix, read
        new tree: first stage +11.7 ps, second stage +22.4 ps, verdict write
        +10.0 ps and bank read +23.3 ps, with SIGNOFF PASS; the design's
        worst, +6.2 ps, runs from a second-stage register of lane 1 to
-       ``u_regs.cull_pending[1]``. Candidate 1.1.2, the layout of the
-       register-port fix (not signed off; its slack check passed): first
+       ``u_regs.cull_pending[1]``. Release 1.1.2, the layout of the
+       register-port fix, with SIGNOFF PASS: first
        stage +20.0 ps, second stage +17.3 ps, verdict write +23.8 ps and
        bank read +43.7 ps; the design's worst, +10.8 ps, ends at
        ``u_verdict.vout_data[7]``. Release 1.0 (3ae55bf) meets it (+7.5 ps

@@ -15,20 +15,14 @@ registers are specified in the Yoakum-OCC Interface, and the function, clocks,
 resets and budgets in the Yoakum-OCC Specification.
 
 The measured figures in these notes come from the routed database of
-candidate 1.1.2, the layout of the register-port fix (record of
-candidate 1.1.2), built with the packed floorplan of the specification,
-section 10.2, and the clock tree of section 10.5. **It is not signed
-off**: its sign-off passed slack (+10.8 ps of setup at SS, +5.5 ps of
-hold at FF), electrical, clocks and 22 other checks, and failed routing,
-drc and lvs, because a step of its flow lost the detailed router's patch
-shapes, which the flow now keeps; the layout is to be built again. Its
-views and pin order are committed, since the register port of release
-1.1.1's views lacks the fix. The generated tables name the run in their
-own text, and every other figure from it is marked "candidate 1.1.2".
-The notes of release 1.0 (commit 3ae55bf), release 1.1 (commit 013365c)
-and release 1.1.1 (commit ef284ac), the last release signed off, are
-those of their commits. Section 11 lists what changes for the chip from
-release 1.0, 1.1 and 1.1.1.
+release 1.1.2 (record of release 1.1.2), the layout of the register-port
+fix, built with the packed floorplan of the specification, section 10.2,
+and the clock tree of section 10.5, by the clean sign-off run of commit
+49992e1. The generated tables name the run in their own text, and every
+other figure from it is marked "release 1.1.2". The notes of release 1.0
+(commit 3ae55bf), release 1.1 (commit 013365c) and release 1.1.1 (commit
+ef284ac) are those of their commits. Section 11 lists what changes for
+the chip from release 1.0, 1.1 and 1.1.1.
 
 1 Outline and placement
 =======================
@@ -115,7 +109,7 @@ The port budgets of section 4 count from the mean arrival at the registers.
 The chip's tree must therefore reach the clock pin of each copy earlier than
 its own registers by that mean, at each corner, so that the registers of the
 block and of the chip are clocked together. The mean of ``clk`` changes by
-141.5 ps between SS and FF (candidate 1.1.2), so a tree balanced at one
+141.5 ps between SS and FF (release 1.1.2), so a tree balanced at one
 corner must be checked at the others. The macro rows are given for
 completeness, because the block's own tree serves the SRAMs. The timing
 models of the block carry the insertion delay of each clock pin as its
@@ -223,7 +217,7 @@ hold the chip's capturing path may still need.
    :end-before: .. figures: end
 
 Flat timing at the top can read hold inside a block a few ps worse than the
-block timed alone. The block's own worst hold at FF is +5.5 ps (candidate 1.1.2),
+block timed alone. The block's own worst hold at FF is +5.5 ps (release 1.1.2),
 from an issue register to the chip enable of data bank 0; the hold of the
 paths into the SRAM pins rests on the typical-only SRAM view (section 9).
 The ECO stage repairs hold to a 10 ps margin on the block's own extraction
@@ -277,20 +271,20 @@ In a hierarchy the drops of the levels add, so the 3% bound of each rail
 (21 mV at 0.70 V) is divided between the block and the chip. Sign-off measures
 the block's own static drop with ideal supplies at the feed points, at the
 power of the workload run at TT, which includes the stated macro powers. The
-next table gives the drop of release 1.1.1 and of run6 after ECO round 2, which had
+next table gives the drop of release 1.1.2 and of run6 after ECO round 2, which had
 the M5 and M6 straps on a 5.4 µm pitch.
 
 =====  ==========  ==============================  ================  ==================
 Rail   Bound       Block's drop,                   Block's drop,     Left to the chip,
-                   release 1.1.1                   run6 ECO round 2  release 1.1.1
+                   release 1.1.2                   run6 ECO round 2  release 1.1.2
 =====  ==========  ==============================  ================  ==================
 VDD    3%, 21 mV   1.21%, 8.5 mV                   1.70%, 11.9 mV    1.79%, 12.5 mV
-VSS    3%, 21 mV   1.84%, 12.9 mV                  2.36%, 16.5 mV    1.16%, 8.1 mV
+VSS    3%, 21 mV   1.86%, 13.0 mV                  2.36%, 16.5 mV    1.14%, 8.0 mV
 =====  ==========  ==============================  ================  ==================
 
 The chip's bumps and grid down to the feed points of each copy may drop at
-most the bound less the block's drop in this table. The power of release 1.1.1
-on the workload was 82.1 mW at TT, against about 128 mW with every macro
+most the bound less the block's drop in this table. The power of release 1.1.2
+on the workload was 82.5 mW at TT, against about 128 mW with every macro
 clocked every cycle (section 9), so the drop at full rate is larger than in
 the table. The own estimate at full rate reads 19.5 mV on VSS and 16.2 mV on
 VDD at the floorplan.
@@ -337,7 +331,7 @@ Total                                                         about 128 mW
 =======================================  ===================  =============
 
 Eight copies therefore take about 1.0 W at full rate. On the workload,
-release 1.1.1 drew 82.1 mW at TT, of which 51.9 mW were in the macros, or about
+release 1.1.2 drew 82.5 mW at TT, of which 51.9 mW were in the macros, or about
 0.66 W for eight copies.
 
 The figures that rest on the typical-only SRAM views are estimates. They are
@@ -393,7 +387,7 @@ the floorplan, placement and pins of release 1.1 and changes its clock tree
 (section 10.4), so its wires, abstract obstructions, timing models,
 netlist and parasitics differ from those of 1.1. A chip that placed
 release 1.0 or 1.1 must take the new abstract, timing models, netlist and
-parasitics together, and check the three changes below. Candidate 1.1.2
+parasitics together, and check the three changes below. Release 1.1.2
 changes the RTL of the register port (section 11.4) and was built anew
 from it, so its cells, tree, wires, abstract obstructions, timing models,
 netlist and parasitics differ from those of 1.1.1, while its outline,
@@ -445,7 +439,7 @@ The outline, the ``CLASS``, ``SYMMETRY``, the 602 pins (600 signal pins and
 the two supplies) with their layers, and the obstructions of M1 to M6, M8
 and M9 are unchanged. The M7 obstructions, which are drawn from the block's
 own M7 wires and leave the reserved stripes open, grow from 190 to 771
-rectangles in release 1.1, to 804 in release 1.1.1 and to 787 in release
+rectangles in release 1.1, to 804 in release 1.1.1 and to 783 in release
 1.1.2: the packed floorplan routes more of its long nets on M7 between the
 stripes, and each release's route differs from the one before. The chip's own M7 wires over the block must therefore keep to
 the reserved stripes, which the abstract leaves open as before.
@@ -457,7 +451,7 @@ The tree of the packed floorplan is longer, so the clock of the registers
 arrives later than in release 1.0, as the next table gives, in ps at the
 mean over the sinks (section 2 gives the minimum and maximum). The last
 two columns are the changes from release 1.0 and from release 1.1.1 to
-candidate 1.1.2.
+release 1.1.2.
 
 =============  =========  ======  =======  =======  =======  =======  ========  ========
 Clock          Sinks      Corner  1.0      1.1      1.1.1    1.1.2    From 1.0  From 1.1.1
@@ -478,20 +472,20 @@ copy 31.9 ps earlier at SS and 19.4 ps earlier at FF than before, and one
 balanced to release 1.1.1 18.7 ps later at SS and 11.9 ps later at FF
 (to release 1.1, 19.5 and 13.0 ps later), so that the block's registers are clocked with the chip's; the port
 budgets of section 4 count from these means. The ``clk`` registers of
-candidate 1.1.2 arrive from 309.0 to 426.9 ps at SS and from 182.9 to
+release 1.1.2 arrive from 309.0 to 426.9 ps at SS and from 182.9 to
 252.1 ps at FF (1.1.1: 308.9 to 417.6 and 188.3 to 250.7 ps). The timing
 models carry the new figures in their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
-11.4 Register port of candidate 1.1.2
--------------------------------------
+11.4 Register port of release 1.1.2
+-----------------------------------
 
-Candidate 1.1.2 changes the RTL of the register port alone (Yoakum-OCC
+Release 1.1.2 changes the RTL of the register port alone (Yoakum-OCC
 Specification, section 7): after both resets, with any overlap and either
 release order, no access from before them, from power-up or from scan
 shift takes effect, and an access raised near a reset release is
 acknowledged by ``reg_clk`` edge 13, counting the first edge that samples
 both reset inputs high as edge 1 (Yoakum-OCC Interface, section 3). The
 ports and the sequence of section 3 are unchanged. Release 1.1.1's register
-port lacks the fix, so a chip that placed it must take candidate 1.1.2's
+port lacks the fix, so a chip that placed it must take release 1.1.2's
 views together.

@@ -550,7 +550,7 @@ gets its driver swapped for the SLVT twin, which has the same outline and
 pins, so no wire moves. An endpoint then under 5 ps of hold at FF gets the
 RVT twins of the delay cells on its worst path, and then of its other
 cells, one a round (``flow/eco_swap.tcl``). A moved clock gate's new leaf
-is timed without wire before the reroute: in the candidate 1.1.2 run the
+is timed without wire before the reroute: in release 1.1.2's run the
 reroute took bank 0's chip enable to -2.9 ps of hold at FF, and two delay
 cells swapped to RVT brought it to +5.5 ps.
 

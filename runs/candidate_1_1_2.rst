@@ -14,8 +14,8 @@ swaps for slew at SS (commit 4432629) and for hold at FF (commit
 34280e3), which keep the wires (Yoakum-OCC Specification, section 10.5).
 The ECO stage's reroute list is empty. **Its sign-off failed** on
 routing, drc and lvs, because the swap step lost the detailed router's
-patch shapes (section 4); commit 82840c7 mends the step, and the layout
-is to be built again from the ECO stage.
+patch shapes (section 4); commit 82840c7 mends the step, and the clean
+run of release 1.1.2 built the layout again (runs/release_1_1_2.rst).
 
 1. The run
 ----------
@@ -187,7 +187,7 @@ database of 369f1af it swapped one cell for slew and three for hold
 RECT lines.
 
 The timing, electrical, clock and power figures of this run do not
-depend on the patches, so the views in ``views/`` (973cf5d) and the
-integration notes are this run's, marked as candidate 1.1.2; the figures
-of the README's table name it.
-
+depend on the patches, and release 1.1.2's clean run read the same. The
+views that this run wrote were committed in 973cf5d; release 1.1.2's
+replace them (842082d), since the abstract differs where the patches
+lie.

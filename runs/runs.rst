@@ -78,6 +78,8 @@ fix run routed       91ddbff   route     -26.6    -0.15   -10.6      0          
 fix run ECO          91ddbff   signoff   +16.0    0       +8.0       0          0           2,353     124.3     369f1af, FAIL electrical, clocks
 candidate ECO        91ddbff   eco       +10.8    0       -2.9       n/a        0           not run   not run   7551674, leaves split, bank 0 hold
 candidate 1.1.2      91ddbff   signoff   +10.8    0       +5.5       0          27,721      2,350     124.1     34280e3, FAIL routing, drc, lvs
+release 1.1.2 run    91ddbff   signoff   +10.8    0       +5.5       0          0           2,350     124.1     49992e1, FAIL rebuilt (abstract)
+release 1.1.2        91ddbff   signoff   +10.8    0       +5.5       0          0           2,350     124.1     842082d, PASS, release_1_1_2.rst
 ===================  ========  ========  =======  ======  =========  =========  ==========  ========  ========  ==============================
 
 Records: ``model.rst`` (predicted rate), ``first_synthesis.rst`` (cell count
@@ -88,7 +90,8 @@ and FOOTPRINT_TEXELS), ``trial_netlist.rst`` (placed timing rounds), ``backend_f
 tree trials and the closure attempts), ``release_1_0.rst``, ``release_1_1.rst`` and
 ``release_1_1_1.rst`` (the release runs), ``register_port_fix.rst`` (tests of the
 register-port fix and its first layout run), ``candidate_1_1_2.rst`` (the
-fix's layout with the new ECO steps, not signed off), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
+fix's layout with the new ECO steps, built in stages, not signed off),
+``release_1_1_2.rst`` (the fix's clean run and its sign-off), ``closure_1_1.rst`` (fill pins, crossbar region, tree and ECO stage
 of release 1.1, and the clock-spread trial of candidate 1.1.1 in section 13),
 ``floorplan_record.rst`` (bank route
 lengths), ``views.rst`` (timing models against the block).

@@ -4,15 +4,12 @@ Hand-off views
 The chip places eight copies of ``occ`` and reads the block through the
 views that ``make views`` writes under ``build/views`` from the routed
 database, its GDS and the flow variables. The committed views are those of
-candidate 1.1.2, the layout of the register-port fix, which is **not
-signed off** (runs/candidate_1_1_2.rst: its routing, drc and lvs failed
-on patch shapes that a flow step lost; its timing passed). ``make
-views-commit`` wrote them from that run's database after its ECO stage
-(commit 973cf5d). The views of release 1.1.1, the last release signed
-off, are those of ef284ac; they lack the register-port fix. Those of
-release 1.0 and release 1.1 are those of their commits, 3ae55bf and
-013365c. The tables of section 3 come from ``make views-compare`` on the
-candidate's database, which writes every compared figure to
+release 1.1.2, the layout of the register-port fix (runs/release_1_1_2.rst):
+``make views-commit`` wrote them from the database of its clean run of
+49992e1 after the ECO stage, and 842082d commits them. The views of
+release 1.0, release 1.1 and release 1.1.1 are those of their commits,
+3ae55bf, 013365c and ef284ac. The tables of section 3 come from ``make
+views-compare`` on that database, which writes every compared figure to
 ``compared_CORNER.tsv``; ``scripts/views_tables.py`` wrote them into
 ``runs/views_tables.rst``::
 
@@ -20,7 +17,7 @@ candidate's database, which writes every compared figure to
     python3 scripts/views_tables.py build/views/reports > runs/views_tables.rst
 
 The other figures of this record, marked with their release, are release
-1.1.1's unless they say otherwise.
+1.1.2's unless they say otherwise.
 
 It passed at every corner: 1,178 figures a corner, 0 over the tolerance.
 
@@ -29,7 +26,7 @@ Section 4 reads the stand-alone constraints of the same database back with
 section 5 gives the times. The abstract, the three models and the pin
 order are committed as ``views/`` and ``doc/pin_order.rst``, and sign-off's
 rebuilt check compares them with a fresh build; it passed (5 of 5) in the
-release run.
+sign-off checks of release 1.1.2.
 
 1. Views
 --------
@@ -64,8 +61,8 @@ obstructions, so a stock abstract blocked exactly the tracks kept for the
 chip's buses, and ``-bloat_occupied_layers`` blocked all of M7.
 ``flow/views_abstract.tcl`` removes the stripes in its own session, blocks
 the implants and M1 to M6 over the whole outline, and writes M7 to M9 as
-drawn (``-bloat_factor 0``). The abstract then holds 804 M7 obstructions
-(771 in release 1.1, 190 in release 1.0), the straps and the block's own wires, none of them in
+drawn (``-bloat_factor 0``). The abstract then holds 783 M7 obstructions
+(804 in release 1.1.1, 771 in release 1.1, 190 in release 1.0), the straps and the block's own wires, none of them in
 a stripe. The script
 fails when one is: kept in a trial, the stripes gave::
 
@@ -94,7 +91,8 @@ pin's timing groups, and two runs gave the same file.
 will, with 5 fF on every output, and the block at the same corner, both
 from the clock edge at the port with no driving cell, no uncertainty and
 zero port delays. Setup, hold and latency agree within 0.002 ps on all 1,178
-figures at each corner (release 1.1.1). A model with the driving cell left in
+figures at each corner (release 1.1.1; release 1.1.2 passed on all 1,178
+within the tolerance). A model with the driving cell left in
 failed the comparison on 829 figures at TT (up to 8 ps on input setup and
 5 ps on latency), and the SS model judged at FF failed on 1,104 (both in
 the first trial).
@@ -120,19 +118,19 @@ own copy, in ps and fF. ``make views-sdc-readback`` reads each copy back
 without the helper, with the kit's Liberty at each corner (typical SRAM
 views, the kit's clock-gate view) and the views' SPEF, and prints the worst
 setup and hold slack; it fails on a copy that sources another file, which
-it did on a copy of ``func.sdc``. On the release run's database it gave the next
+it did on a copy of ``func.sdc``. On release 1.1.2's database it gave the next
 figures, beside sign-off's of the same database (``slack`` items), in ps.
 
 =================  =================  ===============
 Mode and corner    ``occ_*.sdc``      Sign-off
                    setup / hold       setup / hold
 =================  =================  ===============
-func, SS           +6.17 / +21.19     +6.17 / +21.19
-func, TT           +120.90 / +13.96   +120.96 / +13.96
-func, FF           +171.84 / +7.45    +172.20 / +7.45
-shift, SS          +734.60 / +19.00   +292.77 / +21.19
-shift, TT          +785.40 / +6.79    +464.44 / +13.96
-shift, FF          +812.50 / +0.43    +561.84 / +7.45
+func, SS           +10.83 / +19.97    +10.83 / +19.91
+func, TT           +111.89 / +15.36   +111.59 / +15.36
+func, FF           +164.21 / +5.54    +164.03 / +5.54
+shift, SS          +755.89 / +2.27    +272.61 / +19.91
+shift, TT          +799.19 / +2.28    +449.56 / +15.36
+shift, FF          +822.19 / -0.15    +548.61 / +5.88
 =================  =================  ===============
 
 In func the figures agree within 0.4 ps, because one reference register
@@ -140,22 +138,27 @@ serves all three corners in the copy, where sign-off picks one at each. In
 shift, setup reads better from the copy because the kit's clock-gate
 Liberty has a ``when`` condition on its CLK to GCLK arc, so ``scan_en`` at
 1 stops the clock in the gates and the gated registers have no shift
-paths; sign-off uses clock-gate views without that condition. Shift hold,
-however, reads worse from the copy at SS, TT and FF (+0.43 against
-+7.45 ps at FF; release 1.1's copy read +1.77 against +8.66 ps), where
-release 1.0's copy read better (+8.73 against +8.20 ps). The
-copy's worst shift hold at FF runs from ``cin_valid[0]`` to
-``u_input.count[0]``: its input delay counts from the copy's one reference
-register, clocked at 193.7 ps at FF, while the capturing register is
-clocked at 232.8 ps, so the copy reads that input's hold from an earlier
-reference than sign-off, which picks one at each corner. The copy is
-therefore pessimistic there, and both figures are positive. A chip team that times shift mode from the copy should use
-the same clock-gate views as its own sign-off.
+paths; sign-off uses clock-gate views without that condition. Shift hold
+reads worse from the copy at every corner, and **at FF it misses by
+0.15 ps**, where sign-off reads +5.88 ps (release 1.1.1's copy read
++0.43 against +7.45 ps). The copy's worst shift hold at FF runs from
+``scan_in[1]`` to the scan input of ``u_input.count[1]``: its input delay
+counts from the copy's one reference register,
+``u_issue.conflict[0][34]``, clocked at 185.1 ps at FF, while the
+capturing register is clocked at 207.8 ps, so the copy reads that input's
+hold from an earlier reference than sign-off, which picks one at each
+corner. The same session with the FF Liberty alone loaded read the same
+-0.15 ps on the same path, so the figure does not come from the corners
+sharing a session. A chip that times shift mode from the copy alone
+reads that miss; one that times it with the same clock-gate views and a
+reference at each corner, as sign-off does, does not. It stays open.
 
 5. Run time
 -----------
 
-In release 1.1.1's release run ``make views`` took about 5 min 30 s at
+In release 1.1.2's clean run ``make views`` took about 6 min at 15
+threads (from the ECO stage's GDS, 05:14:08, to the last view written,
+05:20:17). In release 1.1.1's release run it took about 5 min 30 s at
 8 threads (from the times of the ECO stage's GDS, 04:10:35, and of the
 last view written, 04:16:02), and ``make views-sdc-readback`` about two
 minutes for the two modes. On trial 4's database of release 1.1, with no
@@ -169,13 +172,14 @@ of 3.29 GiB, and 5 min 16 s in release 1.1's release run; in release
 The models carry no on-chip-variation derates. ``write_timing_model`` times
 the block without them, so each model gives the nominal figures. The last
 table of section 3 gives how far the models read better than the signed-off
-block over all ports, with the port where they do so most: 32.1 ps of
-input setup, 28.7 ps of input hold, 17.8 ps of latest and 55.2 ps of
-earliest clock-to-output at SS (release 1.1.1). The clock-to-output also has one
+block over all ports, with the port where they do so most: 29.1 ps of
+input setup, 25.8 ps of input hold, 16.0 ps of latest and 54.4 ps of
+earliest clock-to-output at SS (release 1.1.2; release 1.1.1 read 32.1,
+28.7, 17.8 and 55.2 ps). The clock-to-output also has one
 table for early and late, and carries the wire from each output buffer to
 its port as pin capacitance, so even against the nominal block it reads up
-to 13.9 ps late for the latest and 27.5 ps late for the earliest at SS
-(6.5 and 14.7 ps at FF, from ``compared_CORNER.tsv``). The chip must allow for these figures on its paths
+to 14.3 ps late for the latest and 28.8 ps late for the earliest at SS
+(6.6 and 14.9 ps at FF, from ``compared_CORNER.tsv`` of release 1.1.2). The chip must allow for these figures on its paths
 to and from the block, or hold at the block's outputs will look better than
 it is.
 
